@@ -1,0 +1,473 @@
+GME block specification
+=======================
+
+The GME block is the global-motion feature extractor and matcher of one AV1
+encoder core. It takes the luma stream of each frame, scores every pixel for
+cornerness, keeps the strongest corner in each 192x192 grid cell, describes each
+kept corner with a 256-bit binary descriptor read from the frame store, and
+matches the descriptors against those of the previous frame. Matched point pairs
+leave on a 64-bit stream, followed by one trailer word for each frame.
+
+The block is one flat macro at 1.1 GHz with nine single-port SRAM macros. The
+reference document is the paper on a MoFREAK feature-extraction architecture.
+The FAST segment test follows its section III.A (Keypoint Detector), the queue
+between detection and description follows the keypoint FIFO of the same section,
+and the ping-pong patch buffer follows section III.B (Image Preload).
+
+The ports and everything that can be seen at them are given in the interface
+specification (doc/interface.rst). This document gives the function, the
+structure and the sizes. The reference model in model/ implements the function
+bit for bit.
+
+Data flow
+---------
+
+Data flows from west to east through these units.
+
+========================  ==================  ====================================================
+Unit                      Module              Function
+========================  ==================  ====================================================
+pixel input               ``pixel_in``        packet parser, frame and line counters, checks
+frame table               ``frame_table``     four frame slots: configuration, flags, frame number
+line buffers              ``line_buffer``     six previous lines in three RAMs, one column a pixel
+window                    ``window``          7x7 window registers
+FAST test                 ``fast_test``       16-pixel ring, 9 contiguous brighter or darker
+Harris response           ``harris``          gradients, products, 3x3 sums, response, score code
+scoring pipeline          ``score_pipe``      FAST and Harris in one fixed-latency pipeline
+suppression               ``nms``             two score lines in one RAM, 3x3 suppression
+grid selection            ``grid_select``     strongest survivor of each 192x192 cell, two bands
+keypoint queue            ``keypoint_queue``  32-entry FIFO of keypoints and frame ends
+patch fetch               ``patch_fetch``     AXI4 read master, alignment, ping-pong patch RAM
+descriptor                ``descriptor``      4x4 block sums, 256 pair comparisons
+matcher                   ``matcher``         list roles, passes, broadcast, result buffer
+match lane                ``match_lane``      one current descriptor, distance, best and second
+match output              ``match_out``       position look-up, result and trailer words
+wrappers                  ``sram_*``,         SRAM macros and clock gates
+                          ``clock_gate``
+========================  ==================  ====================================================
+
+Frames
+------
+
+Configuration packet
+~~~~~~~~~~~~~~~~~~~~
+
+Every frame is preceded by a configuration packet of exactly 13 bytes on the
+pixel stream, each with ``tuser[1]`` set and the last with ``tlast`` set.
+Multi-byte fields are little-endian.
+
+=====  ==================  ==========================================================
+Byte   Field               Rule
+=====  ==================  ==========================================================
+0      ``fast_threshold``  FAST threshold t, 0 to 255
+1      ``score_threshold`` least score code that is kept, 0 to 255
+2, 3   ``width``           W, a multiple of 32 from 64 to 3840
+4, 5   ``height``          H, from 64 to 2160
+6..9   ``base``            byte address of pixel (0, 0) in the frame store, a multiple of 64
+10, 11 ``stride``          bytes from one row to the next, a multiple of 64, at least W
+12     ``ratio``           bits 3:0 are the match ratio numerator q, bits 7:4 must be 0
+=====  ==================  ==========================================================
+
+A packet is accepted only when it has exactly 13 bytes, ``tlast`` is set on byte
+12 and on no other byte, and every field keeps its rule. A packet that ends early
+with ``tlast``, runs past byte 12 without ``tlast`` (it then ends at the next
+``tlast``), is cut by a pixel, or breaks a field rule is rejected. An accepted
+packet stays pending until the next frame start takes it. A newer accepted packet
+replaces a pending one.
+
+Frame start, lines and end
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame starts with a pixel that has ``tuser[0]`` set and ``tuser[1]`` clear. A
+byte with both bits set is a configuration byte. At a frame start the block takes
+the pending packet and a free frame slot (see below) and the frame is accepted.
+Its pixels get positions in raster order, x from 0 to W-1 and y from 0 to H-1,
+and the frame ends normally after pixel (W-1, H-1). ``tlast`` is expected on
+exactly the pixels with x = W-1. A ``tlast`` elsewhere, or a missing one, sets
+the line flag of the frame, and the position still follows W.
+
+A frame start without a pending packet is ignored. A frame start with a pending
+packet but no free slot is dropped, and its packet is used up. The pixels of an
+ignored or dropped frame are discarded up to the next frame start or
+configuration byte, and so are all pixels that arrive outside a frame.
+
+A configuration byte or a frame start that arrives inside an accepted frame ends
+that frame at once. The frame sets its truncated flag and still sends its
+trailer. The byte is then parsed as the start of a new packet, or the frame start
+is handled as above. The bands of a truncated frame that were already released
+(see Grid selection) are described and matched, and the others are discarded.
+
+Frame slots
+~~~~~~~~~~~
+
+The frame table holds four slots. Each holds a frame's base, stride, ratio,
+frame number and flags. A slot is taken at the frame's start and freed when that
+frame's trailer is accepted on the match stream, so at most four frames can be in
+flight between their first pixel and their trailer. The frame number counts
+accepted frames from 0 after reset, modulo 256. The two-bit slot index is the
+frame's tag, and every keypoint and fetch carries it.
+
+Flags
+~~~~~
+
+Each frame reports eight flags in its trailer.
+
+===  =============  ===================================================================
+Bit  Name           Set when
+===  =============  ===================================================================
+0    ``line``       ``tlast`` disagreed with W on some line of the frame
+1    ``truncated``  the frame ended before pixel (W-1, H-1)
+2    ``overflow``   a keypoint of the frame was dropped (see Keypoint queue)
+3    ``read``       an R beat of one of the frame's patches had ``rresp`` other than OKAY
+4    ``rejected``   since the previous accepted frame, a packet was rejected or a frame
+                    was ignored
+5    ``no_slot``    since the previous accepted frame, a frame was dropped for want of a
+                    free slot
+6,7  zero
+===  =============  ===================================================================
+
+Bits 4 and 5 are collected from the reset or the previous frame start that was
+accepted, and are given to the next accepted frame.
+
+Scoring
+-------
+
+Window
+~~~~~~
+
+The line buffers hold the six rows above the incoming row, and each valid pixel
+(x, y) of an accepted frame shifts the column of seven pixels at x, rows y-6 to y,
+into a 7x7 window. The window then holds columns x-6 to x, and its centre is the
+pixel (cx, cy) = (x-3, y-3). P(i, j) below is the window pixel at column
+cx+i and row cy+j, for i and j from -3 to 3.
+
+Line slot s = row mod 6 lives in macro ``u_line_ram(s/2)`` at word offset
+120*(s mod 2). Word k of a slot holds pixels 32k to 32k+31 of its row, pixel
+32k+n in bits 8n+7 to 8n. The incoming row is written over the slot of the row six
+above it after that word has been read. Rows read at the top of a frame belong to
+the previous frame, which is harmless because such centres lie in the border.
+
+Border
+~~~~~~
+
+A centre is scored only if it lies at least 16 pixels from every edge of the
+frame: 16 <= cx <= W-17 and 16 <= cy <= H-17. Every 32x32 patch then lies inside
+the frame, and no window that mixes two rows or two frames reaches a scored
+centre.
+
+FAST test
+~~~~~~~~~
+
+The ring is the 16-pixel Bresenham circle of radius 3, in this order.
+
+=====  ===  ===  =====  ===  ===  =====  ===  ===  =====  ===  ===
+Index  i    j    Index  i    j    Index  i    j    Index  i    j
+=====  ===  ===  =====  ===  ===  =====  ===  ===  =====  ===  ===
+0      0    -3   4      3    0    8      0    3    12     -3   0
+1      1    -3   5      3    1    9      -1   3    13     -3   -1
+2      2    -2   6      2    2    10     -2   2    14     -2   -2
+3      3    -1   7      1    3    11     -3   1    15     -1   -3
+=====  ===  ===  =====  ===  ===  =====  ===  ===  =====  ===  ===
+
+With c = P(0, 0) and threshold t, ring pixel p is brighter when p > c + t and
+darker when p < c - t, in integer arithmetic. The test passes when at least 9
+consecutive ring pixels, counted round the circle, are all brighter or all
+darker.
+
+Harris response
+~~~~~~~~~~~~~~~
+
+For each of the nine positions (i, j) with i and j from -1 to 1:
+
+* Ix = P(i+1, j) - P(i-1, j) and Iy = P(i, j+1) - P(i, j-1), each from -255 to 255.
+* Sxx, Syy and Sxy are the sums of Ix*Ix, Iy*Iy and Ix*Iy over the nine positions.
+
+Sxx and Syy lie from 0 to 585,225 and Sxy from -585,225 to 585,225. Each is
+floored to 16 bits by an arithmetic shift right by 5 (sxx = floor(Sxx/32) and so
+on), so sxx and syy are at most 18,288 and sxy lies from -18,289 to 18,288. Then
+
+    R = sxx*syy - sxy*sxy - floor((sxx + syy)^2 / 16)
+
+which is a signed value from -418,100,257 to 334,450,944 and fits 31 bits.
+
+Score code
+~~~~~~~~~~
+
+The score code is 0 when R <= 0. Otherwise let e be the bit position of the
+leading one of R (0 to 28) and m the three bits below it, with zeros shifted in
+when e < 3 (m = floor(R * 8 / 2^e) mod 8). The code is (e+1)*8 + m, from 8 to
+239. The code is monotonic in R.
+
+The score of a centre is its code when the centre lies inside the border, the
+FAST test passes and the code is at least ``score_threshold``. Otherwise the
+score is 0.
+
+Latency
+~~~~~~~
+
+The scoring pipeline advances on every cycle. Each stage carries a valid bit,
+and its registers load only when that valid is set, so a score leaves exactly L
+cycles after its window column entered, whether or not other pixels follow.
+L = 9 counts clock edges from the edge that loads a column into the window to the
+edge that loads its score into the output register of ``score_pipe``. L is the
+parameter ``LATENCY`` of ``score_pipe``, the RTL asserts it, and the equivalence
+proofs of every netlist keep it, since they compare register by register.
+
+Suppression and grid selection
+------------------------------
+
+Non-maximum suppression
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A centre survives when its score is not zero, is greater than the scores of the
+four neighbours that come before it in raster order, (cx-1, cy-1), (cx, cy-1),
+(cx+1, cy-1) and (cx-1, cy), and is at least the scores of the four that follow,
+(cx+1, cy), (cx-1, cy+1), (cx, cy+1) and (cx+1, cy+1). Positions outside the
+border score 0. The two previous score lines are held in ``u_score_ram``, 32
+scores a word, 120 words a line.
+
+Grid selection
+~~~~~~~~~~~~~~
+
+The frame is cut into cells of 192x192 pixels: cell column x div 192 and band
+y div 192. A band has ceil(W/192) cells, at most 20, and a frame has ceil(H/192)
+bands, at most 12, so at most 240 keypoints. In each cell the survivor with the
+highest score is kept, and of equal scores the first in raster order.
+
+Band b is released when the input stream accepts the first pixel of row
+192(b+1)+16 of the frame, or when the frame ends. By then every row of its
+patches has been streamed. At a normal end every band not yet released is
+released. At a truncated end only the bands already released count, and the
+others are discarded. A released band enters the keypoint queue cell by cell, in
+increasing cell column, skipping cells without a survivor. The order in which
+keypoints enter the queue is their index in the frame's list.
+
+Grid selection holds two bands, the band being selected and the previous one.
+A released band moves into the queue as the queue has room. If a band must start
+its selection while the other band register still holds keypoints that have not
+moved, those keypoints are dropped and the overflow flag of their frame is set.
+After the last band of a frame has moved or been dropped, a frame-end entry
+follows it into the queue. A frame-end entry is never dropped, and waits for
+room.
+
+Keypoint queue
+~~~~~~~~~~~~~~
+
+The queue holds 32 entries. An entry is a keypoint (x, y, score, tag) or a frame
+end (tag). Its order is the order of description. Keypoints are dropped only as
+described above, which needs the description to be blocked for a long time
+(see Lists), since a band register empties into a queue with room at one
+keypoint a cycle.
+
+Description
+-----------
+
+Patch fetch
+~~~~~~~~~~~
+
+The patch of keypoint (x, y) is rows y-16 to y+15 and columns x-16 to x+15 of
+its frame. Patch row r (0 to 31) starts at byte address
+
+    A = base + (y - 16 + r) * stride + (x - 16)
+
+computed modulo 2^32. The row is read as the two 32-byte beats at A0 = A with
+its five low bits cleared and at A0 + 32: one burst of two beats (``arlen`` = 1),
+or, when A0 mod 4096 = 4064, two bursts of one beat so that no burst crosses a
+4 KB boundary. Bursts have ``arsize`` = 5 (32 bytes) and ``arburst`` = INCR, and
+are issued in row order. Pixel n of the patch row is byte (A - A0) + n of the two
+beats, where byte k of a beat is ``rdata[8k+7:8k]``.
+
+The patch RAM ``u_patch_ram`` holds two patches of 32 words, one row a word, at
+offsets 0 and 32. One half is filled while the other is described. Fetching for
+a keypoint starts once a half is free.
+
+Descriptor
+~~~~~~~~~~
+
+Sample s = 8*by + bx (bx and by from 0 to 7) is the sum of the 16 pixels in
+patch rows 4by to 4by+3 and columns 4bx to 4bx+3, from 0 to 4,080.
+
+For k from 0 to 255 let i = k mod 64 and d = 1, 7, 8 or 9 for k div 64 = 0, 1,
+2 or 3. Pair k compares a_k = i with b_k = (i + d) mod 64, and descriptor bit k
+is 1 when sample a_k is less than sample b_k. The 256 pairs are distinct, and a_k
+differs from b_k in each.
+
+Lists
+-----
+
+Each described frame has a list of its descriptors and positions. List 0 is
+``u_desc_ram0`` with ``u_pos_ram0`` and list 1 is ``u_desc_ram1`` with
+``u_pos_ram1``. Descriptor i of a frame goes to word i of its descriptor RAM and
+its position {score, y, x} to word i of its position RAM (bits 31:24 score, 23:12
+y, 11:0 x). The first frame after reset uses list 0, and each following frame
+uses the other list than the frame before it, including frames with no keypoint.
+
+A frame's first list write waits until the trailer of the frame before it has
+been accepted on the match stream, because that frame's matching reads the list
+that is about to be overwritten. The queue holds the frame's keypoints meanwhile.
+This wait is normal: a frame under 208 rows releases its only band at its end.
+
+Matching
+--------
+
+Once the frame-end entry of frame f has passed description, frame f is matched.
+n_cur is the number of its descriptors and n_prev the number of the frame before
+it (0 for the first frame after reset). With N lanes (parameter ``LANES``):
+
+* When n_prev < 2 there is no second-best distance, and no match passes. No pass
+  is run and only the trailer is sent.
+* Otherwise pass p (from 0 to ceil(n_cur/N)-1) loads current descriptors pN to
+  pN+N-1 into the lanes, and the previous descriptors are broadcast in index
+  order j = 0 to n_prev-1. Each lane computes the Hamming distance d of its
+  descriptor and descriptor j, and updates its best distance, second-best distance
+  and best index, which start at 511, 511 and 0: when d < best, the old best
+  becomes second, best becomes d and the index j; otherwise, when d < second,
+  second becomes d. Ties thus go to the lowest index.
+* Current descriptor i passes when 8*best < q*second, with q the frame's ratio.
+
+Lane loads for the next pass go into shadow registers during the broadcast. A
+pass lasts max(n_prev, N) cycles, because the N shadow loads and the N result
+reads each take N cycles. Results of a pass go into an N-entry result buffer,
+and the next broadcast does not start until that buffer has been emptied, so a
+stalled match stream loses nothing.
+
+With ``tready`` held high, the trailer of frame f leaves
+ceil(n_cur/N) * max(n_prev, N) + D_match cycles after the frame-end entry has
+been taken by the matcher, for n_prev >= 2, and D_match cycles after it
+otherwise. D_match is a constant of the RTL and is stated in the interface
+specification.
+
+Match output
+------------
+
+Each passing current descriptor i gives one result word, in increasing i, and
+the trailer follows with ``tlast``.
+
+=======  ==========================================================
+Bits     Result word
+=======  ==========================================================
+11:0     x of current keypoint i
+23:12    y of current keypoint i
+35:24    x of previous keypoint (best index)
+47:36    y of previous keypoint
+56:48    best distance, 0 to 256
+63:57    second minus best, limited to 127
+=======  ==========================================================
+
+=======  ==========================================================
+Bits     Trailer word
+=======  ==========================================================
+7:0      n_cur
+15:8     n_prev
+23:16    number of result words of the frame
+31:24    frame number
+39:32    flags
+63:40    zero
+=======  ==========================================================
+
+Clocks, reset and modes
+-----------------------
+
+Clock
+~~~~~
+
+``clk`` is the only clock: 1.1 GHz (909 ps) in mode ``func`` and 250 MHz (4.0 ns)
+in mode ``shift``. Mode ``func`` holds ``scan_en`` at 0 and ``shift`` at 1.
+
+Reset
+~~~~~
+
+``rst_n`` is synchronous and active low, the only reset of the one clock domain.
+It is registered at the port and reaches the units through a level of cloned
+reset registers, so the units see it two cycles late. The flops of
+``m_axi_fs_arvalid``, ``m_axi_fs_rready`` and ``m_axis_match_tvalid`` take
+``rst_n`` from the pin, so these outputs are low from the first rising edge at
+which ``rst_n`` is sampled low.
+
+``rst_n`` must be low for at least 4 consecutive rising edges. A reset ends every
+frame in flight without a trailer, frees every slot, empties the queue, the patch
+buffer and both lists (n_prev becomes 0), drops a pending packet and sets the
+frame number to 0. Only control state is reset. Datapath registers are not
+reset, and every output they feed is qualified by a reset valid bit.
+
+Let E0 be the first rising edge at which ``rst_n`` is sampled high. A pixel
+stream transfer sampled at E0 is discarded, and transfers are accepted from the
+next edge on. The frame-store read port and the match stream may start transfers
+from E0 on, but the block issues nothing before E0 + 2.
+
+Clock gating and idle
+~~~~~~~~~~~~~~~~~~~~~
+
+Four clock gates at the trunk gate the unit groups: front end (pixel input
+beyond its port registers, line buffers, window, scoring, suppression, grid
+selection), description (queue, patch fetch, descriptor), matcher (matcher and
+lanes) and output (match output). A gate's enable is its group's busy flag, or
+its wake term, or the internal reset. The front end's wake term is the
+registered ``tvalid``. The pixel port registers, the reset registers, the frame
+table and the busy flags stay on the ungated trunk, and a gated group is entered
+only through an ungated register or a handshake, so no transfer is lost while a
+gate opens and the wake-up latency seen at the ports is zero cycles. Below the
+group gates, register banks have their own gates driven by their stage valid or
+load enable. Every gate's test enable is ``scan_en``.
+
+With the block configured and no frame in flight, only the trunk, the port
+registers and leakage remain.
+
+Scan
+~~~~
+
+Every flop is a scan flop. Eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``
+are stitched by location after the first placement. ``scan_en`` selects shift.
+
+Memories
+--------
+
+All nine macros are single-port (one read or one write a cycle) with a
+typical-only timing view, so every figure that rests on them is an estimate. A
+read returns the word on the cycle after its request.
+
+===================  ===============  ====================  =========================================
+Instance             Macro            Use                   Accesses
+===================  ===============  ====================  =========================================
+``u_line_ram0..2``   fakeram7_256x256 two lines each        2 reads and at most 1 write in 32 pixels
+``u_score_ram``      fakeram7_256x256 two score lines       2 reads and 1 write in 32 pixels
+``u_patch_ram``      fakeram7_64x256  two patches           32 writes and 32 reads a patch
+``u_desc_ram0..1``   fakeram7_256x256 descriptor lists      1 write a keypoint, 1 read a cycle matching
+``u_pos_ram0..1``    fakeram7_256x32  positions             1 write a keypoint, reads by match output
+===================  ===============  ====================  =========================================
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A 3840x2160 stream at 120 frames a second is 995 Mpixel/s. At one pixel a cycle
+that takes 905 Mcycle/s of the 1.1 GHz clock, leaving 10% for packets and
+blanking. The sustained workload must keep at least 0.905 pixels a cycle from its
+first pixel to its last result word.
+
+With N lanes a frame of n_cur keypoints against n_prev takes
+ceil(n_cur/N)*max(n_prev, N) cycles of matching, 7,200 cycles for 240 against 240
+at N = 8, far below the 8.3 million cycles of a 4K frame.
+
+Timing budget at SS
+~~~~~~~~~~~~~~~~~~~
+
+==================  ==================================================================
+Path                Budget
+==================  ==================================================================
+flop to flop        909 - 25 uncertainty, less setup and clock-to-Q of a scan flop
+                    (26 and 69 ps for SDFHx1 LVT), divided by 1.05 for OCV: about 700 ps
+                    of logic, so the scoring datapath is LVT
+RAM read            218 ps access, 240 ps with the 10% derate, so RAM outputs are
+                    registered before any logic
+RAM inputs          50 ps setup and hold (55 ps with the derate), driven from flops
+pixel inputs        360 ps outside, about 490 ps left, straight into a flop
+read port           450 ps each way, R channel captured unconditionally, ``rready``
+                    from a flop
+match stream        410 ps each way, two-entry register slice at the port
+==================  ==================================================================
+
+Every scoring stage's worst path must be at least 55% of the period (500 ps) at
+SS, so each stage holds 500 to 700 ps of logic.
