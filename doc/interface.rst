@@ -129,7 +129,7 @@ packet arrives while a frame is in progress     the frame ends, truncated, and s
                                                 the packet is parsed
 frame start inside a frame                      the frame ends, truncated; the new frame is then accepted,
                                                 ignored or dropped by the usual rules
-second packet before a frame start              the later accepted packet replaces the pending one
+second packet before a frame start              its first byte discards the pending packet
 frame f+1 described while f is matched          f+1 waits, its keypoints held in the queue, until f's trailer
                                                 is accepted
 a fifth frame while four are in flight          the new frame is dropped whole and reported as flag 5

@@ -72,8 +72,9 @@ A packet is accepted only when it has exactly 13 bytes, ``tlast`` is set on byte
 12 and on no other byte, and every field keeps its rule. A packet that ends early
 with ``tlast``, runs past byte 12 without ``tlast`` (it then ends at the next
 ``tlast``), is cut by a pixel, or breaks a field rule is rejected. An accepted
-packet stays pending until the next frame start takes it. A newer accepted packet
-replaces a pending one.
+packet stays pending until the next frame start takes it. The first byte of any
+packet discards a pending one, so a frame start after a rejected packet finds
+nothing pending.
 
 Frame start, lines and end
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
