@@ -176,6 +176,7 @@ class Block:
             self.end_frame(truncated=True)
         if self.packet is None:
             self.packet = []
+            self.pending = None
         self.packet.append(data)
         if not last:
             return
