@@ -1,0 +1,345 @@
+// Line buffers (doc/spec.rst, Window; doc/units.rst, line_buffer).
+//
+// Six previous rows live in three single-port 256x256 RAMs: line slot
+// s = row mod 6 in u_line_ram(s/2) at word offset 120*(s mod 2); word k of a
+// slot holds pixels 32k..32k+31, pixel 32k+n in bits 8n+7:8n. Each valid
+// pixel (x, y) gives one column: the pixels at x of rows y-6..y-1 and the
+// incoming pixel, registered.
+//
+// Word position. Pixels n = x mod 32 of word k = x div 32 read the six slot
+// words of position k from slot_word (n = 0..27) or, for n = 28..31, from
+// slot_tail, a copy of bytes 28..31 taken when pixel 27 arrives. That same
+// pixel starts the prefetch of the next position (word k+1 of this row, or
+// word 0 of the next row after the last word, line_words - 1):
+//
+//   cycle t    pixel n = 27: slot_tail <= bytes 28..31; RAM inputs <- read of
+//              slots 0, 2, 4 (address k')
+//   cycle t+1  the three RAMs read slots 0, 2, 4; RAM inputs <- read of slots
+//              1, 3, 5 (address 120 + k')
+//   cycle t+2  the three RAMs read slots 1, 3, 5; slot_word 0, 2, 4 <- read data
+//   cycle t+3  slot_word 1, 3, 5 <- read data
+//
+// Pixels 28..31 come at t+1 at the earliest and use the tail, and pixel 0 of
+// the next position at t+5 at the earliest, when every slot word is in.
+//
+// Write. The incoming row shifts into `assembly`, one byte per valid pixel.
+// After pixel 31 of a word it holds the whole word, and in the next cycle it
+// is written over word k of the row six above (slot y mod 6), which was read
+// during the previous position. The write cycle follows a pixel 31 and the
+// reads follow a pixel 27 by one and two cycles; since x counts up by one
+// per valid pixel within a frame and a frame starts at x = 0, a pixel 31 can
+// never come zero or one cycle after a pixel 27, so a macro never gets a read
+// and a write in one cycle: each gets two reads and at most one write per 32
+// pixels. Reads of the next position come after the write of the position
+// before, so every word is read after it was last written (both are asserted
+// below in simulation).
+//
+// All RAM inputs come from flops and the read data goes straight into the
+// slot_word flops before any logic. Rows at the top of a frame may hold the
+// previous frame's data; those centres lie in the border.
+
+module line_buffer (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_enable,
+
+    input  wire         pix_valid,
+    input  wire [7:0]   pix_data,
+    input  wire [11:0]  pix_x,
+    input  wire [11:0]  pix_y,
+    input  wire [2:0]   pix_slot,        // y mod 6
+    input  wire         pix_inside,
+    input  wire [6:0]   line_words,      // W / 32
+
+    output wire         line_ram0_enable,
+    output wire         line_ram0_write,
+    output wire [7:0]   line_ram0_address,
+    output wire [255:0] line_ram0_write_data,
+    input  wire [255:0] line_ram0_read_data,
+
+    output wire         line_ram1_enable,
+    output wire         line_ram1_write,
+    output wire [7:0]   line_ram1_address,
+    output wire [255:0] line_ram1_write_data,
+    input  wire [255:0] line_ram1_read_data,
+
+    output wire         line_ram2_enable,
+    output wire         line_ram2_write,
+    output wire [7:0]   line_ram2_address,
+    output wire [255:0] line_ram2_write_data,
+    input  wire [255:0] line_ram2_read_data,
+
+    output reg          column_valid,
+    output reg  [55:0]  column_data,     // byte r: row y-6+r (byte 6 is the incoming pixel)
+    output reg  [11:0]  column_x,
+    output reg  [11:0]  column_y,
+    output reg          column_inside
+);
+
+    // ------------------------------------------------------------------
+    // position of the incoming pixel
+
+    wire [4:0] pixel_n = pix_x[4:0];
+    wire [6:0] word_k  = pix_x[11:5];
+
+    wire prefetch_start = pix_valid & (pixel_n == 5'd27);
+    wire word_complete  = pix_valid & (pixel_n == 5'd31);
+
+    wire [6:0] next_word = (word_k == line_words - 7'd1) ? 7'd0 : word_k + 7'd1;
+
+    // ------------------------------------------------------------------
+    // RAM requests (all RAM inputs from flops)
+
+    reg       read_even;        // this cycle the RAMs read slots 0, 2, 4
+    reg       read_odd;         // this cycle the RAMs read slots 1, 3, 5
+    reg       capture_odd;      // read data holds slots 1, 3, 5
+    reg [6:0] read_word;        // word of the position being fetched
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            read_even   <= 1'b0;
+            read_odd    <= 1'b0;
+            capture_odd <= 1'b0;
+        end else begin
+            read_even   <= prefetch_start;
+            read_odd    <= read_even;
+            capture_odd <= read_odd;
+        end
+    end
+
+    // read data holds slots 0, 2, 4 in the cycle after read_even
+    wire capture_even = read_odd;
+
+    always @(posedge clk) begin
+        if (prefetch_start) read_word <= next_word;
+    end
+
+    // requests for the next cycle
+    wire       read_even_next = prefetch_start;
+    wire       read_odd_next  = read_even;
+    wire [2:0] write_next;      // per RAM
+    assign write_next[0] = word_complete & (pix_slot[2:1] == 2'd0);
+    assign write_next[1] = word_complete & (pix_slot[2:1] == 2'd1);
+    assign write_next[2] = word_complete & (pix_slot[2:1] == 2'd2);
+
+    wire [7:0] write_address_next = (pix_slot[0] ? 8'd120 : 8'd0) + {1'b0, word_k};
+    wire [7:0] read_address_next  = read_odd_next ? 8'd120 + {1'b0, read_word}
+                                                  : {1'b0, next_word};
+
+    reg [2:0] ram_enable;
+    reg [2:0] ram_write;
+    reg [7:0] ram_address [0:2];
+
+    integer m;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            ram_enable <= 3'b000;
+            ram_write  <= 3'b000;
+        end else begin
+            for (m = 0; m < 3; m = m + 1) begin
+                ram_enable[m] <= read_even_next | read_odd_next | write_next[m];
+                ram_write[m]  <= write_next[m];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (m = 0; m < 3; m = m + 1)
+            ram_address[m] <= write_next[m] ? write_address_next : read_address_next;
+    end
+
+    // ------------------------------------------------------------------
+    // write assembly: the incoming row, one byte per valid pixel
+
+    wire pixel_clock;
+
+    clock_gate u_pixel_gate (.clk(clk), .enable(pix_valid), .test_enable(test_enable), .gated_clk(pixel_clock));
+
+    reg [255:0] assembly;
+
+    always @(posedge pixel_clock) begin
+        assembly <= {pix_data, assembly[255:8]};
+    end
+
+    assign line_ram0_enable     = ram_enable[0];
+    assign line_ram0_write      = ram_write[0];
+    assign line_ram0_address    = ram_address[0];
+    assign line_ram0_write_data = assembly;
+    assign line_ram1_enable     = ram_enable[1];
+    assign line_ram1_write      = ram_write[1];
+    assign line_ram1_address    = ram_address[1];
+    assign line_ram1_write_data = assembly;
+    assign line_ram2_enable     = ram_enable[2];
+    assign line_ram2_write      = ram_write[2];
+    assign line_ram2_address    = ram_address[2];
+    assign line_ram2_write_data = assembly;
+
+    // ------------------------------------------------------------------
+    // slot words (loaded straight from the RAM read data) and tails
+
+    wire even_clock, odd_clock, tail_clock;
+
+    clock_gate u_even_gate (.clk(clk), .enable(capture_even),   .test_enable(test_enable), .gated_clk(even_clock));
+    clock_gate u_odd_gate  (.clk(clk), .enable(capture_odd),    .test_enable(test_enable), .gated_clk(odd_clock));
+    clock_gate u_tail_gate (.clk(clk), .enable(prefetch_start), .test_enable(test_enable), .gated_clk(tail_clock));
+
+    reg [255:0] slot_word0, slot_word1, slot_word2, slot_word3, slot_word4, slot_word5;
+    reg [31:0]  slot_tail0, slot_tail1, slot_tail2, slot_tail3, slot_tail4, slot_tail5;
+
+    always @(posedge even_clock) begin
+        slot_word0 <= line_ram0_read_data;
+        slot_word2 <= line_ram1_read_data;
+        slot_word4 <= line_ram2_read_data;
+    end
+
+    always @(posedge odd_clock) begin
+        slot_word1 <= line_ram0_read_data;
+        slot_word3 <= line_ram1_read_data;
+        slot_word5 <= line_ram2_read_data;
+    end
+
+    always @(posedge tail_clock) begin
+        slot_tail0 <= slot_word0[255:224];
+        slot_tail1 <= slot_word1[255:224];
+        slot_tail2 <= slot_word2[255:224];
+        slot_tail3 <= slot_word3[255:224];
+        slot_tail4 <= slot_word4[255:224];
+        slot_tail5 <= slot_word5[255:224];
+    end
+
+    // ------------------------------------------------------------------
+    // column: byte n of each slot, rotated so that byte r is row y-6+r
+
+    wire [255:0] slot_view0 = {slot_tail0, slot_word0[223:0]};
+    wire [255:0] slot_view1 = {slot_tail1, slot_word1[223:0]};
+    wire [255:0] slot_view2 = {slot_tail2, slot_word2[223:0]};
+    wire [255:0] slot_view3 = {slot_tail3, slot_word3[223:0]};
+    wire [255:0] slot_view4 = {slot_tail4, slot_word4[223:0]};
+    wire [255:0] slot_view5 = {slot_tail5, slot_word5[223:0]};
+
+    wire [47:0] slot_pixels = {slot_view5[8*pixel_n +: 8], slot_view4[8*pixel_n +: 8],
+                               slot_view3[8*pixel_n +: 8], slot_view2[8*pixel_n +: 8],
+                               slot_view1[8*pixel_n +: 8], slot_view0[8*pixel_n +: 8]};
+
+    // row y-6+r lives in slot (y + r) mod 6
+    reg [47:0] rows_above;
+    integer r;
+    reg [3:0] slot_of_row;
+
+    always @* begin
+        for (r = 0; r < 6; r = r + 1) begin
+            slot_of_row = {1'b0, pix_slot} + r[3:0];
+            if (slot_of_row >= 4'd6) slot_of_row = slot_of_row - 4'd6;
+            rows_above[8*r +: 8] = slot_pixels[8*slot_of_row +: 8];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) column_valid <= 1'b0;
+        else        column_valid <= pix_valid;
+    end
+
+    always @(posedge pixel_clock) begin
+        column_data   <= {pix_data, rows_above};
+        column_x      <= pix_x;
+        column_y      <= pix_y;
+        column_inside <= pix_inside;
+    end
+
+    // ------------------------------------------------------------------
+    // checks (simulation only)
+
+`ifndef SYNTHESIS
+    /* verilator lint_off BLKSEQ */
+    /* verilator lint_off WIDTHEXPAND */
+    /* verilator lint_off UNUSEDSIGNAL */
+    integer check_cycle;
+    integer check_last_write [0:767];      // cycle of the last write, RAM*256 + address
+    integer check_read_cycle [0:2];        // read issued by each RAM this cycle
+    integer check_word_cycle [0:5];        // when each slot word was read
+    integer check_word_address [0:5];
+    integer check_tail_cycle [0:5];
+    integer check_tail_address [0:5];
+    integer check_i, check_s, check_index;
+    reg [7:0] ram_address_seen [0:2];
+
+    initial begin
+        check_cycle = 0;
+        for (check_i = 0; check_i < 768; check_i = check_i + 1)
+            check_last_write[check_i] = -1;
+        for (check_i = 0; check_i < 6; check_i = check_i + 1) begin
+            check_word_cycle[check_i] = 0;
+            check_word_address[check_i] = 0;
+            check_tail_cycle[check_i] = 0;
+            check_tail_address[check_i] = 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        check_cycle <= check_cycle + 1;
+        if (rst_n) begin
+            // one access per macro per cycle
+            for (check_i = 0; check_i < 3; check_i = check_i + 1) begin
+                if (write_next[check_i] && (read_even_next || read_odd_next))
+                    $error("line_buffer: RAM %0d asked for a read and a write in one cycle", check_i);
+            end
+            // words used by this pixel were read after their last write
+            if (pix_valid) begin
+                for (check_s = 0; check_s < 6; check_s = check_s + 1) begin
+                    if (pixel_n < 5'd28) begin
+                        check_index = (check_s / 2) * 256 + check_word_address[check_s];
+                        if (check_last_write[check_index] >= check_word_cycle[check_s])
+                            $error("line_buffer: slot %0d word at address %0d used after a write (read %0d, written %0d)",
+                                   check_s, check_word_address[check_s], check_word_cycle[check_s],
+                                   check_last_write[check_index]);
+                    end else begin
+                        check_index = (check_s / 2) * 256 + check_tail_address[check_s];
+                        if (check_last_write[check_index] >= check_tail_cycle[check_s])
+                            $error("line_buffer: slot %0d tail at address %0d used after a write (read %0d, written %0d)",
+                                   check_s, check_tail_address[check_s], check_tail_cycle[check_s],
+                                   check_last_write[check_index]);
+                    end
+                end
+            end
+        end
+        // slot words captured at this edge: read in the previous cycle
+        if (capture_even === 1'b1) begin
+            for (check_s = 0; check_s < 6; check_s = check_s + 2) begin
+                check_word_cycle[check_s]   = check_read_cycle[check_s/2];
+                check_word_address[check_s] = ram_address_seen[check_s/2];
+            end
+        end
+        if (capture_odd === 1'b1) begin
+            for (check_s = 1; check_s < 6; check_s = check_s + 2) begin
+                check_word_cycle[check_s]   = check_read_cycle[check_s/2];
+                check_word_address[check_s] = ram_address_seen[check_s/2];
+            end
+        end
+        if (prefetch_start === 1'b1) begin
+            for (check_s = 0; check_s < 6; check_s = check_s + 1) begin
+                check_tail_cycle[check_s]   = check_word_cycle[check_s];
+                check_tail_address[check_s] = check_word_address[check_s];
+            end
+        end
+        // accesses presented this cycle
+        for (check_i = 0; check_i < 3; check_i = check_i + 1) begin
+            if (ram_enable[check_i] === 1'b1 && ram_write[check_i] === 1'b1)
+                check_last_write[check_i*256 + ram_address[check_i]] = check_cycle;
+            if (ram_enable[check_i] === 1'b1 && ram_write[check_i] === 1'b0)
+                check_read_cycle[check_i] = check_cycle;
+        end
+    end
+
+    // address of the access each RAM performed in the previous cycle
+    integer check_m;
+    always @(posedge clk) begin
+        for (check_m = 0; check_m < 3; check_m = check_m + 1)
+            ram_address_seen[check_m] <= ram_address[check_m];
+    end
+    /* verilator lint_on UNUSEDSIGNAL */
+    /* verilator lint_on WIDTHEXPAND */
+    /* verilator lint_on BLKSEQ */
+`endif
+
+endmodule
