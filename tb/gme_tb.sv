@@ -1,0 +1,934 @@
+`timescale 1ns/1ps
+
+module gme_tb;
+
+    localparam int PROGRAM_SIZE = 4096;
+    localparam int WORD_SIZE = 16384;
+    localparam int FETCH_SIZE = 8192;
+    localparam int STORE_SIZE = 32;
+    localparam int QUEUE_SIZE = 256;
+    localparam int ERROR_LIMIT = 10;
+
+    // program opcodes
+    localparam logic [7:0] OP_END = 8'h00;
+    localparam logic [7:0] OP_LIMIT = 8'h01;
+    localparam logic [7:0] OP_IDLE = 8'h02;
+    localparam logic [7:0] OP_BYTE = 8'h03;
+    localparam logic [7:0] OP_FRAME = 8'h04;
+    localparam logic [7:0] OP_RESET = 8'h05;
+    localparam logic [7:0] OP_WAIT_DONE = 8'h06;
+    localparam logic [7:0] OP_WAIT_EVENT = 8'h07;
+    localparam logic [7:0] OP_AXI = 8'h08;
+    localparam logic [7:0] OP_TREADY = 8'h09;
+    localparam logic [7:0] OP_FIGURE_START = 8'h0a;
+    localparam logic [7:0] OP_FIGURE_END = 8'h0b;
+
+    // events for OP_WAIT_EVENT
+    localparam int EVENT_AR_STALLED = 1;
+    localparam int EVENT_MID_BURST = 2;
+    localparam int EVENT_WORDS = 3;
+    localparam int EVENT_BEATS = 4;
+
+    // record kinds in the word and fetch files
+    localparam logic [7:0] KIND_RESULT = 8'h00;
+    localparam logic [7:0] KIND_TRAILER = 8'h01;
+    localparam logic [7:0] KIND_SEGMENT_END = 8'h02;
+    localparam logic [7:0] KIND_RUN_END = 8'h03;
+
+    // ports
+    logic         clk;
+    logic         rst_n;
+    logic [7:0]   pix_tdata;
+    logic         pix_tvalid;
+    logic [1:0]   pix_tuser;
+    logic         pix_tlast;
+    logic [7:0]   scan_out;
+    logic [31:0]  araddr;
+    logic [7:0]   arlen;
+    logic [2:0]   arsize;
+    logic [1:0]   arburst;
+    logic         arvalid;
+    logic         arready;
+    logic [255:0] rdata;
+    logic [1:0]   rresp;
+    logic         rlast;
+    logic         rvalid;
+    logic         rready;
+    logic [63:0]  match_tdata;
+    logic         match_tvalid;
+    logic         match_tready;
+    logic         match_tlast;
+
+    logic         arready_q;
+    logic         rvalid_q;
+
+    assign arready = arready_q & rst_n;
+    assign rvalid = rvalid_q & rst_n;
+
+    gme dut (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .s_axis_pix_tdata   (pix_tdata),
+        .s_axis_pix_tvalid  (pix_tvalid),
+        .s_axis_pix_tuser   (pix_tuser),
+        .s_axis_pix_tlast   (pix_tlast),
+        .scan_en            (1'b0),
+        .scan_in            (8'd0),
+        .scan_out           (scan_out),
+        .m_axi_fs_araddr    (araddr),
+        .m_axi_fs_arlen     (arlen),
+        .m_axi_fs_arsize    (arsize),
+        .m_axi_fs_arburst   (arburst),
+        .m_axi_fs_arvalid   (arvalid),
+        .m_axi_fs_arready   (arready),
+        .m_axi_fs_rdata     (rdata),
+        .m_axi_fs_rresp     (rresp),
+        .m_axi_fs_rlast     (rlast),
+        .m_axi_fs_rvalid    (rvalid),
+        .m_axi_fs_rready    (rready),
+        .m_axis_match_tdata (match_tdata),
+        .m_axis_match_tvalid(match_tvalid),
+        .m_axis_match_tready(match_tready),
+        .m_axis_match_tlast (match_tlast)
+    );
+
+    // run records
+    logic [127:0] program_memory [0:PROGRAM_SIZE-1];
+    logic [71:0]  word_memory [0:WORD_SIZE-1];
+    logic [79:0]  fetch_memory [0:FETCH_SIZE-1];
+    logic [159:0] store_memory [0:STORE_SIZE-1];
+
+    logic [31:0]  store_base [0:STORE_SIZE-1];
+    logic [31:0]  store_stride [0:STORE_SIZE-1];
+    logic [31:0]  store_width [0:STORE_SIZE-1];
+    logic [31:0]  store_height [0:STORE_SIZE-1];
+    logic [31:0]  store_seed [0:STORE_SIZE-1];
+    logic [31:0]  store_dx [0:STORE_SIZE-1];
+    logic [31:0]  store_dy [0:STORE_SIZE-1];
+    int           store_count;
+
+    string        test_name;
+    int           seed;
+    real          period_ns;
+    real          half_low_ns;
+    real          half_high_ns;
+
+    // shared state
+    longint       cycle;
+    int           error_count;
+    longint       last_progress;
+    longint       progress_match;
+    longint       progress_read;
+    longint       cycle_limit;
+    longint       stall_limit;
+
+    int           segment;
+    int           segment_frames_done;
+    int           segment_words;
+    int           segment_beats;
+    int           frame_words;
+    longint       last_trailer_cycle;
+    int           ar_stalled_run;
+    logic         mid_burst_seen;
+
+    logic         armed;
+    int           low_edges;
+    int           high_edges;
+
+    // image and frame store
+    function automatic logic [31:0] mix(input logic [31:0] value);
+        logic [31:0] u;
+        u = value;
+        u = u ^ (u >> 15);
+        u = u * 32'h2C1B3C6D;
+        u = u ^ (u >> 12);
+        u = u * 32'h297A2D39;
+        u = u ^ (u >> 15);
+        return u;
+    endfunction
+
+    function automatic logic [7:0] pixel(input logic [31:0] image_seed, input logic [31:0] dx,
+                                         input logic [31:0] dy, input logic [31:0] x,
+                                         input logic [31:0] y);
+        logic [31:0] column;
+        logic [31:0] row;
+        logic [31:0] block;
+        logic [31:0] pattern;
+        column = x + dx + 32'd1024;
+        row = y + dy + 32'd1024;
+        block = mix((column >> 4) * 32'h9E3779B1 + (row >> 4) * 32'h85EBCA77 + image_seed * 32'hC2B2AE3D);
+        pattern = (column * 32'd3 + row * 32'd5) & 32'd3;
+        return block[31:24] ^ pattern[7:0];
+    endfunction
+
+    function automatic logic [7:0] store_byte(input logic [31:0] address);
+        logic [31:0] offset;
+        logic [63:0] size;
+        logic [31:0] column;
+        logic [31:0] row;
+        logic [31:0] fill;
+        for (int i = 0; i < store_count; i++) begin
+            offset = address - store_base[i];
+            size = 64'(store_height[i]) * 64'(store_stride[i]);
+            if (address >= store_base[i] && 64'(offset) < size) begin
+                column = offset % store_stride[i];
+                row = offset / store_stride[i];
+                if (column < store_width[i]) begin
+                    return pixel(store_seed[i], store_dx[i], store_dy[i], column, row);
+                end
+            end
+        end
+        fill = address * 32'h9E3779B1;
+        return fill[31:24];
+    endfunction
+
+    // errors
+    task automatic fail(input string message);
+        $display("error at cycle %0d: %s", cycle, message);
+        error_count = error_count + 1;
+        if (error_count >= ERROR_LIMIT) begin
+            $display("BENCH FAIL: %0d errors in test %s, first listed above", error_count, test_name);
+            $fatal(1, "stopped after %0d errors", error_count);
+        end
+    endtask
+
+    task automatic finish_run();
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+            $finish;
+        end else begin
+            $display("BENCH FAIL: %0d errors in test %s, first listed above", error_count, test_name);
+            $fatal(1, "test %s failed", test_name);
+        end
+    endtask
+
+    // set-up
+    initial begin
+        clk = 1'b0;
+        rst_n = 1'b0;
+        pix_tdata = 8'd0;
+        pix_tvalid = 1'b0;
+        pix_tuser = 2'd0;
+        pix_tlast = 1'b0;
+        arready_q = 1'b0;
+        rvalid_q = 1'b0;
+        rdata = 256'd0;
+        rresp = 2'd0;
+        rlast = 1'b0;
+        match_tready = 1'b0;
+        cycle = 0;
+        error_count = 0;
+        last_progress = 0;
+        progress_match = 0;
+        progress_read = 0;
+        cycle_limit = 64'd50000000;
+        stall_limit = 64'd1000000;
+        segment = 0;
+        segment_frames_done = 0;
+        segment_words = 0;
+        segment_beats = 0;
+        frame_words = 0;
+        last_trailer_cycle = 0;
+        ar_stalled_run = 0;
+        mid_burst_seen = 1'b0;
+        armed = 1'b0;
+        low_edges = 0;
+        high_edges = 0;
+        seed = 1;
+        period_ns = 0.909;
+
+        if (!$value$plusargs("test=%s", test_name)) begin
+            $display("BENCH FAIL: no +test=NAME given");
+            $fatal(1, "no test");
+        end
+        if ($value$plusargs("seed=%d", seed)) begin
+        end
+        if ($value$plusargs("period_ns=%f", period_ns)) begin
+        end
+        half_low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        half_high_ns = period_ns - half_low_ns;
+
+        for (int i = 0; i < PROGRAM_SIZE; i++) program_memory[i] = '0;
+        for (int i = 0; i < WORD_SIZE; i++) word_memory[i] = {KIND_RUN_END, 64'd0};
+        for (int i = 0; i < FETCH_SIZE; i++) fetch_memory[i] = {KIND_RUN_END, 72'd0};
+        for (int i = 0; i < STORE_SIZE; i++) store_memory[i] = '0;
+        $readmemh($sformatf("tests/cases/%0s.program", test_name), program_memory);
+        $readmemh($sformatf("tests/cases/%0s.words", test_name), word_memory);
+        $readmemh($sformatf("tests/cases/%0s.fetch", test_name), fetch_memory);
+        $readmemh($sformatf("tests/cases/%0s.store", test_name), store_memory);
+
+        store_count = 0;
+        for (int i = 0; i < STORE_SIZE; i++) begin
+            store_base[i] = store_memory[i][31:0];
+            store_stride[i] = {16'd0, store_memory[i][47:32]};
+            store_width[i] = {16'd0, store_memory[i][63:48]};
+            store_height[i] = {16'd0, store_memory[i][79:64]};
+            store_seed[i] = store_memory[i][111:80];
+            store_dx[i] = {{16{store_memory[i][127]}}, store_memory[i][127:112]};
+            store_dy[i] = {{16{store_memory[i][143]}}, store_memory[i][143:128]};
+            if (store_memory[i][159:152] != 8'd0) store_count = i + 1;
+        end
+        $display("test %s, seed %0d, clock period %0.3f ns, %0d stored frames",
+                 test_name, seed, period_ns, store_count);
+    end
+
+    always begin
+        #(half_low_ns) clk = 1'b1;
+        #(half_high_ns) clk = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle > cycle_limit) begin
+            $display("error at cycle %0d: watchdog, run limit of %0d cycles reached", cycle, cycle_limit);
+            $display("BENCH FAIL: watchdog in test %s", test_name);
+            $fatal(1, "watchdog");
+        end
+    end
+
+    // random streams
+    function automatic logic [31:0] next_random(input logic [31:0] state);
+        logic [31:0] value;
+        value = state;
+        value = value ^ (value << 13);
+        value = value ^ (value >> 17);
+        value = value ^ (value << 5);
+        return value;
+    endfunction
+
+    // reset monitor: the checks on the three pin-reset outputs
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            if (low_edges >= 1) begin
+                if (arvalid !== 1'b0) fail("m_axi_fs_arvalid not low during reset");
+                if (rready !== 1'b0) fail("m_axi_fs_rready not low during reset");
+                if (match_tvalid !== 1'b0) fail("m_axis_match_tvalid not low during reset");
+            end
+            low_edges <= low_edges + 1;
+            high_edges <= 0;
+        end else begin
+            if (high_edges < 2) begin
+                if (arvalid !== 1'b0) fail($sformatf("m_axi_fs_arvalid high at E0+%0d", high_edges));
+                if (match_tvalid !== 1'b0) fail($sformatf("m_axis_match_tvalid high at E0+%0d", high_edges));
+            end else begin
+                if (rready !== 1'b1) fail("m_axi_fs_rready not high out of reset");
+            end
+            if ($isunknown({arvalid, rready, match_tvalid})) fail("a valid or ready output is unknown");
+            low_edges <= 0;
+            if (high_edges < 1000) high_edges <= high_edges + 1;
+            armed <= 1'b1;
+        end
+    end
+
+    // match stream checker
+    int          word_pointer;
+    logic        hold_pending;
+    logic [63:0] hold_data;
+    logic        hold_last;
+    logic [31:0] tready_random;
+    int          tready_probability;
+    longint      tready_period;
+    longint      tready_length;
+    int          results_checked;
+    int          trailers_checked;
+
+    initial begin
+        word_pointer = 0;
+        hold_pending = 1'b0;
+        hold_data = 64'd0;
+        hold_last = 1'b0;
+        tready_random = 32'h1234567;
+        tready_probability = 255;
+        tready_period = 0;
+        tready_length = 0;
+        results_checked = 0;
+        trailers_checked = 0;
+    end
+
+    function automatic int skip_segment(input int pointer);
+        int next;
+        next = pointer;
+        while (word_memory[next][71:64] != KIND_SEGMENT_END && word_memory[next][71:64] != KIND_RUN_END) begin
+            next = next + 1;
+        end
+        if (word_memory[next][71:64] == KIND_SEGMENT_END) next = next + 1;
+        return next;
+    endfunction
+
+    always @(posedge clk) begin
+        logic [7:0]  kind;
+        logic [63:0] expected;
+        logic        ready_next;
+
+        if (!rst_n) begin
+            if (armed && low_edges == 0) begin
+                word_pointer <= skip_segment(word_pointer);
+                segment <= segment + 1;
+                segment_frames_done <= 0;
+                segment_words <= 0;
+                frame_words <= 0;
+            end
+            hold_pending <= 1'b0;
+        end else if (armed) begin
+            if (hold_pending) begin
+                if (match_tvalid !== 1'b1 || match_tdata !== hold_data || match_tlast !== hold_last) begin
+                    fail($sformatf("match stream changed while stalled: held %016h last %0d, now valid %0d %016h last %0d",
+                                   hold_data, hold_last, match_tvalid, match_tdata, match_tlast));
+                end
+            end
+            hold_pending <= match_tvalid === 1'b1 && match_tready === 1'b0;
+            hold_data <= match_tdata;
+            hold_last <= match_tlast;
+
+            if (match_tvalid === 1'b1 && match_tready === 1'b1) begin
+                kind = word_memory[word_pointer][71:64];
+                expected = word_memory[word_pointer][63:0];
+                progress_match <= cycle;
+                if (kind == KIND_SEGMENT_END || kind == KIND_RUN_END) begin
+                    fail($sformatf("segment %0d: word %016h last %0d after the last expected frame",
+                                   segment, match_tdata, match_tlast));
+                end else begin
+                    if (match_tdata !== expected || match_tlast !== (kind == KIND_TRAILER)) begin
+                        fail($sformatf("segment %0d frame %0d word %0d: expected %016h last %0d, got %016h last %0d",
+                                       segment, segment_frames_done, frame_words, expected,
+                                       kind == KIND_TRAILER, match_tdata, match_tlast));
+                    end
+                    word_pointer <= word_pointer + 1;
+                end
+                segment_words <= segment_words + 1;
+                if (match_tlast === 1'b1) begin
+                    segment_frames_done <= segment_frames_done + 1;
+                    frame_words <= 0;
+                    last_trailer_cycle <= cycle;
+                    trailers_checked <= trailers_checked + 1;
+                end else begin
+                    frame_words <= frame_words + 1;
+                    results_checked <= results_checked + 1;
+                end
+            end
+        end
+
+        tready_random = next_random(tready_random);
+        if (tready_period != 0 && (cycle % tready_period) < tready_length) begin
+            ready_next = 1'b0;
+        end else if (tready_probability >= 255) begin
+            ready_next = 1'b1;
+        end else begin
+            ready_next = int'(tready_random[15:8]) < tready_probability;
+        end
+        match_tready <= ready_next;
+    end
+
+    // frame-store read slave
+    logic [31:0] queue_address [0:QUEUE_SIZE-1];
+    logic [7:0]  queue_length [0:QUEUE_SIZE-1];
+    longint      queue_time [0:QUEUE_SIZE-1];
+    int          queue_head;
+    int          queue_tail;
+    int          head_beat;
+    int          beats_presented;
+    logic [31:0] axi_random;
+    int          arready_probability;
+    int          rvalid_probability;
+    longint      read_latency;
+    longint      error_beat;
+    logic        ar_hold_pending;
+    logic [31:0] ar_hold_address;
+    logic [7:0]  ar_hold_length;
+    int          fetch_pointer;
+    int          fetch_row;
+    int          fetch_part;
+    int          bursts_checked;
+    int          beats_checked;
+    int          error_beats_sent;
+
+    initial begin
+        queue_head = 0;
+        queue_tail = 0;
+        head_beat = 0;
+        beats_presented = 0;
+        axi_random = 32'h7654321;
+        arready_probability = 255;
+        rvalid_probability = 255;
+        read_latency = 8;
+        error_beat = -1;
+        ar_hold_pending = 1'b0;
+        ar_hold_address = 32'd0;
+        ar_hold_length = 8'd0;
+        fetch_pointer = 0;
+        fetch_row = 0;
+        fetch_part = 0;
+        bursts_checked = 0;
+        beats_checked = 0;
+        error_beats_sent = 0;
+    end
+
+    function automatic int skip_fetch_segment(input int pointer);
+        int next;
+        next = pointer;
+        while (fetch_memory[next][79:72] != KIND_SEGMENT_END && fetch_memory[next][79:72] != KIND_RUN_END) begin
+            next = next + 1;
+        end
+        if (fetch_memory[next][79:72] == KIND_SEGMENT_END) next = next + 1;
+        return next;
+    endfunction
+
+    // entry is {kind, y, x, stride, base}
+    function automatic logic [31:0] patch_row_address(input logic [79:0] entry, input int row);
+        logic [31:0] base;
+        logic [31:0] stride;
+        logic [31:0] x;
+        logic [31:0] y;
+        logic [31:0] address;
+        base = entry[31:0];
+        stride = {16'd0, entry[47:32]};
+        x = {20'd0, entry[59:48]};
+        y = {20'd0, entry[71:60]};
+        address = base + (y - 32'd16 + 32'(row)) * stride + (x - 32'd16);
+        return {address[31:5], 5'd0};
+    endfunction
+
+    always @(posedge clk) begin
+        logic [7:0]   kind;
+        logic [31:0]  row_address;
+        logic [31:0]  expected_address;
+        logic [7:0]   expected_length;
+        logic         split;
+        logic [31:0]  beat_address;
+        logic [255:0] beat_data;
+        logic         presented;
+        logic [11:0]  page_offset;
+
+        if (!rst_n) begin
+            if (armed && low_edges == 0) begin
+                fetch_pointer <= skip_fetch_segment(fetch_pointer);
+                fetch_row <= 0;
+                fetch_part <= 0;
+            end
+            queue_head <= 0;
+            queue_tail <= 0;
+            head_beat <= 0;
+            beats_presented <= 0;
+            rvalid_q <= 1'b0;
+            ar_hold_pending <= 1'b0;
+            ar_stalled_run <= 0;
+            segment_beats <= 0;
+        end else if (armed) begin
+            // address channel
+            if (ar_hold_pending) begin
+                if (arvalid !== 1'b1 || araddr !== ar_hold_address || arlen !== ar_hold_length) begin
+                    fail($sformatf("read address withdrawn or changed while stalled: held %08h len %0d, now valid %0d %08h len %0d",
+                                   ar_hold_address, ar_hold_length, arvalid, araddr, arlen));
+                end
+            end
+            ar_hold_pending <= arvalid === 1'b1 && arready === 1'b0;
+            ar_hold_address <= araddr;
+            ar_hold_length <= arlen;
+            ar_stalled_run <= (arvalid === 1'b1 && arready === 1'b0) ? ar_stalled_run + 1 : 0;
+
+            if (arvalid === 1'b1) begin
+                page_offset = araddr[11:0];
+                if (arsize !== 3'd5) fail($sformatf("arsize %0d, not 5", arsize));
+                if (arburst !== 2'd1) fail($sformatf("arburst %0d, not INCR", arburst));
+                if (arlen > 8'd1) fail($sformatf("arlen %0d, not 0 or 1", arlen));
+                if (araddr[4:0] != 5'd0) fail($sformatf("araddr %08h not aligned to 32 bytes", araddr));
+                if (13'(page_offset) + 13'(arlen) * 13'd32 + 13'd32 > 13'd4096) begin
+                    fail($sformatf("burst at %08h len %0d crosses a 4 KB boundary", araddr, arlen));
+                end
+            end
+
+            if (arvalid === 1'b1 && arready === 1'b1) begin
+                progress_read <= cycle;
+                bursts_checked <= bursts_checked + 1;
+                kind = fetch_memory[fetch_pointer][79:72];
+                if (kind == KIND_SEGMENT_END || kind == KIND_RUN_END) begin
+                    fail($sformatf("segment %0d: read %08h len %0d after the last expected patch",
+                                   segment, araddr, arlen));
+                end else begin
+                    row_address = patch_row_address(fetch_memory[fetch_pointer], fetch_row);
+                    split = row_address[11:0] == 12'd4064;
+                    expected_address = (fetch_part == 1) ? row_address + 32'd32 : row_address;
+                    expected_length = split ? 8'd0 : 8'd1;
+                    if (araddr !== expected_address || arlen !== expected_length) begin
+                        fail($sformatf("segment %0d patch %0d (x %0d y %0d) row %0d: expected read %08h len %0d, got %08h len %0d",
+                                       segment, fetch_pointer, fetch_memory[fetch_pointer][59:48],
+                                       fetch_memory[fetch_pointer][71:60], fetch_row,
+                                       expected_address, expected_length, araddr, arlen));
+                    end
+                    if (split && fetch_part == 0) begin
+                        fetch_part <= 1;
+                    end else begin
+                        fetch_part <= 0;
+                        if (fetch_row == 31) begin
+                            fetch_row <= 0;
+                            fetch_pointer <= fetch_pointer + 1;
+                        end else begin
+                            fetch_row <= fetch_row + 1;
+                        end
+                    end
+                end
+                if ((queue_tail - queue_head) >= QUEUE_SIZE) begin
+                    fail("more than 256 read bursts outstanding");
+                end
+                queue_address[queue_tail % QUEUE_SIZE] <= araddr;
+                queue_length[queue_tail % QUEUE_SIZE] <= arlen;
+                queue_time[queue_tail % QUEUE_SIZE] <= cycle + read_latency;
+                queue_tail <= queue_tail + 1;
+            end
+
+            // data channel
+            presented = rvalid_q;
+            if (rvalid_q && rready === 1'b1) begin
+                presented = 1'b0;
+                progress_read <= cycle;
+                beats_checked <= beats_checked + 1;
+                segment_beats <= segment_beats + 1;
+                mid_burst_seen <= !rlast;
+            end else begin
+                mid_burst_seen <= 1'b0;
+            end
+            axi_random = next_random(axi_random);
+            if (!presented && queue_head != queue_tail && queue_time[queue_head % QUEUE_SIZE] <= cycle
+                && (rvalid_probability >= 255 || int'(axi_random[23:16]) < rvalid_probability)) begin
+                beat_address = queue_address[queue_head % QUEUE_SIZE] + 32'(head_beat) * 32'd32;
+                for (int k = 0; k < 32; k++) begin
+                    beat_data[8*k +: 8] = store_byte(beat_address + 32'(k));
+                end
+                rdata <= beat_data;
+                rvalid_q <= 1'b1;
+                rlast <= head_beat == int'(queue_length[queue_head % QUEUE_SIZE]);
+                if (longint'(beats_presented) == error_beat) begin
+                    rresp <= 2'b10;
+                    error_beats_sent <= error_beats_sent + 1;
+                end else begin
+                    rresp <= 2'b00;
+                end
+                beats_presented <= beats_presented + 1;
+                if (head_beat == int'(queue_length[queue_head % QUEUE_SIZE])) begin
+                    head_beat <= 0;
+                    queue_head <= queue_head + 1;
+                end else begin
+                    head_beat <= head_beat + 1;
+                end
+            end else if (!presented) begin
+                rvalid_q <= 1'b0;
+            end
+        end
+
+        axi_random = next_random(axi_random);
+        arready_q <= arready_probability >= 255 || int'(axi_random[7:0]) < arready_probability;
+    end
+
+    // stimulus sequencer
+    logic [127:0] command;
+    logic [7:0]   opcode;
+    logic         command_active;
+    int           program_counter;
+    longint       remaining;
+    logic [31:0]  pixel_random;
+    int           gap_probability;
+    int           gap_maximum;
+    longint       gap_left;
+    logic         gap_decided;
+    int           frame_image;
+    int           frame_width;
+    int           frame_height;
+    int           frame_x;
+    int           frame_y;
+    longint       frame_sent;
+    longint       frame_limit;
+    int           fault_kind;
+    int           fault_line;
+    logic         figure_armed;
+    logic         figure_started;
+    longint       figure_pixels;
+    longint       figure_first_cycle;
+    longint       figure_last_pixel_cycle;
+    int           drain_left;
+    logic         finishing;
+
+    initial begin
+        command = '0;
+        opcode = OP_END;
+        command_active = 1'b0;
+        program_counter = 0;
+        remaining = 0;
+        pixel_random = 32'h2468ace;
+        gap_probability = 0;
+        gap_maximum = 1;
+        gap_left = 0;
+        gap_decided = 1'b0;
+        frame_image = 0;
+        frame_width = 0;
+        frame_height = 0;
+        frame_x = 0;
+        frame_y = 0;
+        frame_sent = 0;
+        frame_limit = 0;
+        fault_kind = 0;
+        fault_line = 0;
+        figure_armed = 1'b0;
+        figure_started = 1'b0;
+        figure_pixels = 0;
+        figure_first_cycle = 0;
+        figure_last_pixel_cycle = 0;
+        drain_left = 0;
+        finishing = 1'b0;
+    end
+
+    initial begin
+        #0;
+        pixel_random = pixel_random ^ 32'(seed);
+        tready_random = tready_random ^ (32'(seed) * 32'd7919);
+        axi_random = axi_random ^ (32'(seed) * 32'd104729);
+        if (pixel_random == 0) pixel_random = 1;
+        if (tready_random == 0) tready_random = 1;
+        if (axi_random == 0) axi_random = 1;
+    end
+
+    function automatic longint idle_cycles();
+        longint latest;
+        latest = last_progress;
+        if (progress_match > latest) latest = progress_match;
+        if (progress_read > latest) latest = progress_read;
+        return cycle - latest;
+    endfunction
+
+    function automatic logic event_reached(input int kind, input longint count);
+        case (kind)
+            EVENT_AR_STALLED: return longint'(ar_stalled_run) >= count;
+            EVENT_MID_BURST: return mid_burst_seen;
+            EVENT_WORDS: return longint'(segment_words) >= count;
+            EVENT_BEATS: return longint'(segment_beats) >= count;
+            default: return 1'b1;
+        endcase
+    endfunction
+
+    always @(posedge clk) begin
+        logic        busy;
+        logic [7:0]  data;
+        logic [1:0]  user;
+        logic        last;
+        int          steps;
+
+        pix_tvalid <= 1'b0;
+        pix_tdata <= 8'd0;
+        pix_tuser <= 2'd0;
+        pix_tlast <= 1'b0;
+
+        busy = 1'b0;
+        steps = 0;
+        while (!busy && !finishing) begin
+            steps = steps + 1;
+            if (steps > 64) begin
+                busy = 1'b1;
+            end else if (!command_active) begin
+                command = program_memory[program_counter];
+                opcode = command[127:120];
+                program_counter = program_counter + 1;
+                command_active = 1'b1;
+                remaining = longint'(command[95:64]);
+                gap_left = 0;
+                gap_decided = 1'b0;
+                case (opcode)
+                    OP_FRAME: begin
+                        frame_image = int'(command[103:96]);
+                        fault_line = int'(command[119:104]);
+                        frame_width = int'(command[79:64]);
+                        frame_height = int'(command[95:80]);
+                        frame_limit = longint'(command[63:32]);
+                        if (frame_limit == 0) frame_limit = longint'(frame_width) * longint'(frame_height);
+                        gap_probability = int'(command[7:0]);
+                        gap_maximum = int'(command[15:8]);
+                        if (gap_maximum == 0) gap_maximum = 1;
+                        fault_kind = int'(command[19:16]);
+                        frame_x = 0;
+                        frame_y = 0;
+                        frame_sent = 0;
+                    end
+                    OP_RESET: begin
+                        remaining = longint'(command[119:96]);
+                        rst_n <= 1'b0;
+                        busy = 1'b1;
+                    end
+                    default: begin
+                    end
+                endcase
+            end else begin
+                case (opcode)
+                    OP_LIMIT: begin
+                        cycle_limit = longint'(command[95:64]);
+                        stall_limit = longint'(command[63:32]);
+                        command_active = 1'b0;
+                    end
+
+                    OP_IDLE: begin
+                        if (remaining == 0) begin
+                            command_active = 1'b0;
+                        end else begin
+                            remaining = remaining - 1;
+                            busy = 1'b1;
+                        end
+                    end
+
+                    OP_BYTE: begin
+                        if (remaining != 0) begin
+                            remaining = remaining - 1;
+                        end else begin
+                            pix_tvalid <= 1'b1;
+                            pix_tdata <= command[103:96];
+                            pix_tuser <= command[105:104];
+                            pix_tlast <= command[106];
+                            command_active = 1'b0;
+                            last_progress = cycle;
+                        end
+                        busy = 1'b1;
+                    end
+
+                    OP_FRAME: begin
+                        if (!gap_decided) begin
+                            gap_decided = 1'b1;
+                            if (gap_probability != 0 && frame_sent != 0) begin
+                                pixel_random = next_random(pixel_random);
+                                if (int'(pixel_random[15:8]) < gap_probability) begin
+                                    gap_left = 1 + longint'(pixel_random[31:16]) % longint'(gap_maximum);
+                                end
+                            end
+                        end
+                        if (gap_left != 0) begin
+                            gap_left = gap_left - 1;
+                        end else begin
+                            data = pixel(store_seed[frame_image], store_dx[frame_image], store_dy[frame_image],
+                                         32'(frame_x), 32'(frame_y));
+                            user = (frame_sent == 0) ? 2'b01 : 2'b00;
+                            last = frame_x == frame_width - 1;
+                            if (fault_kind == 1 && frame_y == fault_line) last = 1'b0;
+                            if (fault_kind == 2 && frame_y == fault_line && frame_x == frame_width / 2) last = 1'b1;
+                            pix_tvalid <= 1'b1;
+                            pix_tdata <= data;
+                            pix_tuser <= user;
+                            pix_tlast <= last;
+                            last_progress = cycle;
+                            if (figure_armed) begin
+                                if (!figure_started) begin
+                                    figure_started = 1'b1;
+                                    figure_first_cycle = cycle + 1;
+                                end
+                                figure_pixels = figure_pixels + 1;
+                                figure_last_pixel_cycle = cycle + 1;
+                            end
+                            gap_decided = 1'b0;
+                            frame_sent = frame_sent + 1;
+                            if (frame_x == frame_width - 1) begin
+                                frame_x = 0;
+                                frame_y = frame_y + 1;
+                            end else begin
+                                frame_x = frame_x + 1;
+                            end
+                            if (frame_sent >= frame_limit) command_active = 1'b0;
+                        end
+                        busy = 1'b1;
+                    end
+
+                    OP_RESET: begin
+                        remaining = remaining - 1;
+                        if (remaining <= 0) begin
+                            rst_n <= 1'b1;
+                            command_active = 1'b0;
+                        end else begin
+                            busy = 1'b1;
+                        end
+                    end
+
+                    OP_WAIT_DONE: begin
+                        if (segment_frames_done >= int'(command[95:64])) begin
+                            command_active = 1'b0;
+                        end else begin
+                            if (idle_cycles() > stall_limit) begin
+                                fail($sformatf("no progress for %0d cycles while waiting for %0d frames of segment %0d, %0d done",
+                                               stall_limit, command[95:64], segment, segment_frames_done));
+                                finish_run();
+                            end
+                            busy = 1'b1;
+                        end
+                    end
+
+                    OP_WAIT_EVENT: begin
+                        if (event_reached(int'(command[103:96]), longint'(command[95:64]))) begin
+                            command_active = 1'b0;
+                        end else begin
+                            if (idle_cycles() > stall_limit) begin
+                                fail($sformatf("no progress for %0d cycles while waiting for event %0d",
+                                               stall_limit, command[103:96]));
+                                finish_run();
+                            end
+                            busy = 1'b1;
+                        end
+                    end
+
+                    OP_AXI: begin
+                        arready_probability = int'(command[103:96]);
+                        rvalid_probability = int'(command[111:104]);
+                        read_latency = longint'(command[95:64]);
+                        error_beat = (command[63:32] == 32'hffffffff) ? -1 : longint'(command[63:32]);
+                        command_active = 1'b0;
+                    end
+
+                    OP_TREADY: begin
+                        tready_probability = int'(command[103:96]);
+                        tready_period = longint'(command[95:64]);
+                        tready_length = longint'(command[63:32]);
+                        command_active = 1'b0;
+                    end
+
+                    OP_FIGURE_START: begin
+                        figure_armed = 1'b1;
+                        figure_started = 1'b0;
+                        figure_pixels = 0;
+                        command_active = 1'b0;
+                    end
+
+                    OP_FIGURE_END: begin
+                        figure_armed = 1'b0;
+                        $display("FIGURE stream_pixels %0d", figure_pixels);
+                        $display("FIGURE stream_cycles %0d", last_trailer_cycle - figure_first_cycle + 1);
+                        $display("FIGURE match_cycles %0d", last_trailer_cycle - figure_last_pixel_cycle);
+                        $display("pixel rate %0.4f pixels a cycle",
+                                 real'(figure_pixels) / real'(last_trailer_cycle - figure_first_cycle + 1));
+                        command_active = 1'b0;
+                    end
+
+                    OP_END: begin
+                        if (word_memory[word_pointer][71:64] == KIND_RUN_END
+                            && fetch_memory[fetch_pointer][79:72] == KIND_RUN_END
+                            && queue_head == queue_tail && !rvalid_q) begin
+                            finishing = 1'b1;
+                            drain_left = 500;
+                        end else if (idle_cycles() > stall_limit) begin
+                            fail($sformatf("no progress for %0d cycles at the end: %0d frames of segment %0d done, expected word %016h next, patch %0d next",
+                                           stall_limit, segment_frames_done, segment,
+                                           word_memory[word_pointer][63:0], fetch_pointer));
+                            finish_run();
+                        end
+                        busy = 1'b1;
+                    end
+
+                    default: begin
+                        fail($sformatf("unknown opcode %02h at program entry %0d", opcode, program_counter - 1));
+                        finish_run();
+                    end
+                endcase
+            end
+        end
+
+        if (finishing) begin
+            if (drain_left == 0) begin
+                $display("checked %0d result words, %0d trailers, %0d read bursts, %0d beats (%0d with an error response) in %0d cycles",
+                         results_checked, trailers_checked, bursts_checked, beats_checked, error_beats_sent, cycle);
+                finish_run();
+            end
+            drain_left = drain_left - 1;
+        end
+    end
+
+endmodule
