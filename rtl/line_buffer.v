@@ -248,7 +248,18 @@ module line_buffer (
     end
 
     // ------------------------------------------------------------------
-    // checks (simulation only)
+    // checks
+
+`ifdef FORMAL
+    // one access per macro per cycle (proved under the assumption that x
+    // counts up by one per valid pixel within a frame and a frame starts at
+    // x = 0)
+    always @* begin
+        if (rst_n) assert (!((|write_next) && (read_even_next || read_odd_next)));
+    end
+`endif
+
+    // simulation only
 
 `ifndef SYNTHESIS
     /* verilator lint_off BLKSEQ */
