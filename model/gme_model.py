@@ -280,6 +280,11 @@ class Block:
             result.matches = matches
 
 
+def match_beats(frames):
+    """(tdata, tlast) of every word on the match stream, frame after frame."""
+    return [beat for frame in frames for beat in frame.beats]
+
+
 def run(transfers, read, lanes=8, extra_flags=None, dropped_starts=(), debug=False):
     """Results of every accepted frame of a pixel stream, in order.
 
