@@ -71,8 +71,12 @@ module patch_fetch #(
     reg         head_half;
 
     // prepare stage
+    localparam LOOKUP = 2'd0;
+    localparam OFFSET = 2'd1;
+    localparam MULTIPLY = 2'd2;
+
     reg         prepare_valid;
-    reg         prepare_loaded;
+    reg  [1:0]  prepare_step;
     reg         prepare_end;
     reg  [11:0] prepare_x;
     reg  [11:0] prepare_y;
@@ -83,7 +87,7 @@ module patch_fetch #(
     reg  [15:0] prepare_stride;
     reg  [31:0] prepare_address;
 
-    wire prepare_done = prepare_valid & (prepare_end | (prepare_loaded & (prepare_multiplier == 12'd0)));
+    wire prepare_done = prepare_valid & (prepare_end | ((prepare_step == MULTIPLY) & (prepare_multiplier == 12'd0)));
 
     // issue stage
     reg         issue_active;
@@ -130,15 +134,20 @@ module patch_fetch #(
     always @(posedge clk) begin
         if (!rst_n) begin
             prepare_valid <= 1'b0;
-            prepare_loaded <= 1'b0;
         end else if (kp_valid & ~prepare_valid) begin
             prepare_valid <= 1'b1;
-            prepare_loaded <= 1'b0;
         end else if (allocate) begin
             prepare_valid <= 1'b0;
-            prepare_loaded <= 1'b0;
-        end else if (prepare_valid) begin
-            prepare_loaded <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            prepare_step <= LOOKUP;
+        end else if (kp_valid & ~prepare_valid) begin
+            prepare_step <= LOOKUP;
+        end else if (prepare_valid & (prepare_step != MULTIPLY)) begin
+            prepare_step <= prepare_step + 2'd1;
         end
     end
 
@@ -150,20 +159,25 @@ module patch_fetch #(
             prepare_score <= kp_score;
             prepare_tag <= kp_tag;
             prepare_multiplier <= kp_y - 12'd16;
-        end else if (prepare_loaded) begin
+        end else if (prepare_valid & (prepare_step == MULTIPLY)) begin
             prepare_multiplier <= prepare_multiplier >> 1;
         end
     end
 
-    // row 0 address by shift and add over the bits of y - 16
+    // row 0 address: base, then x - 16, then shift and add over the bits of
+    // y - 16, one bit a cycle
+    wire [31:0] prepare_addend = (prepare_step == OFFSET) ? {20'd0, prepare_x - 12'd16} : {5'd0, prepare_multiplicand};
+
     always @(posedge clk) begin
-        if (prepare_valid & ~prepare_loaded) begin
-            prepare_address <= fetch_base + {20'd0, prepare_x - 12'd16};
+        if (prepare_valid & (prepare_step == LOOKUP)) begin
+            prepare_address <= fetch_base;
             prepare_stride <= fetch_stride;
             prepare_multiplicand <= {11'd0, fetch_stride};
-        end else if (prepare_loaded) begin
+        end else if (prepare_valid & (prepare_step == OFFSET)) begin
+            prepare_address <= prepare_address + prepare_addend;
+        end else if (prepare_valid & (prepare_step == MULTIPLY)) begin
             if (prepare_multiplier[0]) begin
-                prepare_address <= prepare_address + {5'd0, prepare_multiplicand};
+                prepare_address <= prepare_address + prepare_addend;
             end
             prepare_multiplicand <= prepare_multiplicand << 1;
         end
