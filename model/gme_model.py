@@ -122,11 +122,14 @@ class Block:
     """The block fed one transfer or reset at a time; frames collects the results.
 
     read(address) returns the frame-store byte at a 32-bit address. lanes is the
-    lane count N, which changes match_cycles only. Flags 2 (overflow), 3 (read)
-    and 5 (no slot) depend on timing or on the memory's responses, so the model
-    never raises them itself: extra_flags maps the index of an accepted frame in
-    frames to flag bits ORed into its trailer, and dropped_starts holds the
-    positions in the transfer sequence of frame starts that found no free slot.
+    lane count N, which changes match_cycles only.
+
+    Flags 2 (overflow), 3 (read) and 5 (no slot) depend on timing or on the
+    memory's responses, so they come from the caller. extra_flags maps the index
+    of an accepted frame in frames to flag bits ORed into its trailer, and changes
+    no list. dropped_starts holds the positions in the transfer sequence of frame
+    starts that found no free slot. Such a start uses up its packet, is not
+    counted as accepted, and sets flag 5 of the next accepted frame.
     """
 
     def __init__(self, read, lanes=8, extra_flags=None, dropped_starts=(), debug=False):
@@ -274,8 +277,8 @@ class Block:
         self.previous = keypoints
 
         if self.debug:
-            result.scores = scores
-            result.survivors = survivors
+            result.scores = scores.astype(np.uint8)
+            result.survivors = survivors.astype(np.uint8)
             result.keypoints = keypoints
             result.matches = matches
 
