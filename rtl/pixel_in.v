@@ -163,7 +163,7 @@ module pixel_in (
 
             if (accept) begin
                 pending_valid <= 1'b1;
-            end else if (start_byte) begin
+            end else if (start_byte || config_byte && !packet_open) begin
                 pending_valid <= 1'b0;
             end
         end
