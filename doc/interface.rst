@@ -127,8 +127,8 @@ Case                                            Outcome
 ==============================================  ===============================================================
 packet arrives while a frame is in progress     the frame ends, truncated, and sends its trailer with flag 1;
                                                 the packet is parsed
-frame start inside a frame                      the frame ends, truncated; the new frame is then accepted,
-                                                ignored or dropped by the usual rules
+frame start inside a frame                      the frame ends, truncated; the new frame finds no packet
+                                                pending and is ignored (flag 4 of the next accepted frame)
 second packet before a frame start              its first byte discards the pending packet
 frame f+1 described while f is matched          f+1 waits, its keypoints held in the queue, until f's trailer
                                                 is accepted

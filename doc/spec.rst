@@ -94,8 +94,9 @@ configuration byte, and so are all pixels that arrive outside a frame.
 
 A configuration byte or a frame start that arrives inside an accepted frame ends
 that frame at once. The frame sets its truncated flag and still sends its
-trailer. The byte is then parsed as the start of a new packet, or the frame start
-is handled as above. The bands of a truncated frame that were already released
+trailer. The byte is then parsed as the start of a new packet. A frame start
+inside a frame can never find a packet pending, since a packet's first byte would
+already have ended the frame, so that frame is ignored. The bands of a truncated frame that were already released
 (see Grid selection) are described and matched, and the others are discarded.
 
 Frame slots
@@ -196,8 +197,8 @@ Score code
 
 The score code is 0 when R <= 0. Otherwise let e be the bit position of the
 leading one of R (0 to 28) and m the three bits below it, with zeros shifted in
-when e < 3 (m = floor(R * 8 / 2^e) mod 8). The code is (e+1)*8 + m, from 8 to
-239. The code is monotonic in R.
+when e < 3 (m = floor(R * 8 / 2^e) mod 8). The code is (e+1)*8 + m. Since R is at most 334,450,944 (e = 28), the code
+lies from 8 to 233. The code is monotonic in R.
 
 The score of a centre is its code when the centre lies inside the border, the
 FAST test passes and the code is at least ``score_threshold``. Otherwise the
@@ -271,7 +272,7 @@ its frame. Patch row r (0 to 31) starts at byte address
 
     A = base + (y - 16 + r) * stride + (x - 16)
 
-computed modulo 2^32. The row is read as the two 32-byte beats at A0 = A with
+computed modulo 2^32, and A0 + 32 wraps likewise. The row is read as the two 32-byte beats at A0 = A with
 its five low bits cleared and at A0 + 32: one burst of two beats (``arlen`` = 1),
 or, when A0 mod 4096 = 4064, two bursts of one beat so that no burst crosses a
 4 KB boundary. Bursts have ``arsize`` = 5 (32 bytes) and ``arburst`` = INCR, and
