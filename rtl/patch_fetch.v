@@ -508,6 +508,7 @@ module patch_fetch #(
             assert (!beat_valid | (half_state[receive_half] == FILLING));
             assert (!(patch_ram_enable & patch_ram_write) | (half_state[patch_ram_address[5]] == FILLING) | ((half_state[patch_ram_address[5]] == FULL) & (&patch_ram_address[4:0])));
             assert (!(patch_ram_enable & ~patch_ram_write) | (half_state[patch_ram_address[5]] == FULL));
+            assert (!(row_received & read_start));
             assert (!read_start | (half_state[head_half] == FULL));
             assert (!patch_read | (read_count != 3'd4) | read_start);
             assert (!patch_done | patch_ready);
