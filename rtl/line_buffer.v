@@ -251,11 +251,142 @@ module line_buffer (
     // checks
 
 `ifdef FORMAL
-    // one access per macro per cycle (proved under the assumption that x
-    // counts up by one per valid pixel within a frame and a frame starts at
-    // x = 0)
+    // Unit proof (SymbiYosys, k-induction) of the two access rules, under
+    // assumptions on the pixel stream that pixel_in gives: the first valid
+    // pixel after reset has x = 0; later ones have x = 0 (a new frame) or
+    // x + 1 of the one before, wrapping to 0 at W = 32 * line_words; W is
+    // from 64 to 3840 and changes only at x = 0. Proved with line_buffer as
+    // the top (read_verilog -formal -DSYNTHESIS, a pass-through clock_gate
+    // model, flatten, prep; mode prove, depth 20, smtbmc yices).
+    reg        formal_past;
+    reg        formal_seen;
+    reg [11:0] formal_last_x;
+    reg [6:0]  formal_last_words;
+    reg [6:0]  formal_prefetch_k;      // word of the last pixel 27
+    reg        formal_prefetched;      // a pixel 27 since reset
+    initial formal_past = 1'b0;
+
+    wire [11:0] formal_next_x = (formal_last_x[11:5] == formal_last_words - 7'd1 && formal_last_x[4:0] == 5'd31)
+                                ? 12'd0 : formal_last_x + 12'd1;
+
+    always @(posedge clk) begin
+        formal_past <= 1'b1;
+        if (!rst_n) formal_seen <= 1'b0;
+        else if (pix_valid) begin
+            formal_seen       <= 1'b1;
+            formal_last_x     <= pix_x;
+            formal_last_words <= line_words;
+        end
+        if (prefetch_start) formal_prefetch_k <= word_k;
+        if (!rst_n) formal_prefetched <= 1'b0;
+        else if (prefetch_start) formal_prefetched <= 1'b1;
+    end
+
+    always @* begin
+        if (!formal_past) assume (!rst_n);
+        if (rst_n && pix_valid) begin
+            assume (line_words >= 7'd2 && line_words <= 7'd120);
+            assume (word_k < line_words);
+            assume (pix_x == 12'd0 ||
+                    (formal_seen && pix_x == formal_next_x && line_words == formal_last_words));
+        end
+    end
+
+    // rule 1: one access per macro per cycle
     always @* begin
         if (rst_n) assert (!((|write_next) && (read_even_next || read_odd_next)));
+    end
+
+    // rule 2: every slot word or tail that a pixel uses was read after the
+    // last write of its address. Each word and tail carries the address it
+    // was read from and a stale bit, set by a write of that address.
+    reg [7:0] formal_access_address [0:2];   // address presented in the previous cycle
+    reg [7:0] formal_word_address [0:5];
+    reg [7:0] formal_tail_address [0:5];
+    reg [5:0] formal_word_stale;
+    reg [5:0] formal_tail_stale;
+    integer   fs;
+
+    function formal_hit;                     // a write of (RAM, address) this cycle
+        input integer ram;
+        input [7:0] address;
+        begin
+            formal_hit = ram_enable[ram] && ram_write[ram] && (ram_address[ram] == address);
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        for (fs = 0; fs < 3; fs = fs + 1)
+            formal_access_address[fs] <= ram_address[fs];
+        if (!rst_n) begin
+            formal_word_stale <= 6'd0;
+            formal_tail_stale <= 6'd0;
+        end else begin
+            for (fs = 0; fs < 6; fs = fs + 1) begin
+                if ((fs % 2 == 0) ? capture_even : capture_odd) begin
+                    formal_word_address[fs] <= formal_access_address[fs/2];
+                    formal_word_stale[fs]   <= formal_hit(fs/2, formal_access_address[fs/2]);
+                end else begin
+                    formal_word_stale[fs]   <= formal_word_stale[fs] | formal_hit(fs/2, formal_word_address[fs]);
+                end
+                if (prefetch_start) begin
+                    formal_tail_address[fs] <= formal_word_address[fs];
+                    formal_tail_stale[fs]   <= formal_word_stale[fs] | formal_hit(fs/2, formal_word_address[fs]);
+                end else begin
+                    formal_tail_stale[fs]   <= formal_tail_stale[fs] | formal_hit(fs/2, formal_tail_address[fs]);
+                end
+            end
+        end
+    end
+
+    always @* begin
+        if (rst_n && pix_valid) begin
+            for (fs = 0; fs < 6; fs = fs + 1)
+                assert (pixel_n < 5'd28 ? !formal_word_stale[fs] : !formal_tail_stale[fs]);
+        end
+    end
+
+    // invariants that make the proof inductive
+    wire [4:0] formal_last_n = formal_last_x[4:0];
+    always @* begin
+        if (formal_past && rst_n) begin
+            // the last pixel 27 was in the word of the last pixel when that is 27..31
+            if (formal_seen && formal_last_n >= 5'd27) begin
+                assert (formal_prefetched);
+                assert (formal_prefetch_k == formal_last_x[11:5]);
+            end
+            if (formal_prefetched) assert (read_word != formal_prefetch_k && read_word < 7'd120);
+            if (formal_seen) assert (formal_last_words >= 7'd2 && formal_last_words <= 7'd120 &&
+                                     formal_last_x[11:5] < formal_last_words);
+            // the prefetch pipeline and the pixels beside it
+            if (read_even)   assert (formal_seen && formal_last_n == 5'd27);
+            if (read_odd)    assert (formal_seen && (formal_last_n == 5'd27 || formal_last_n == 5'd28 || formal_last_n == 5'd0));
+            if (capture_odd) assert (formal_seen && (formal_last_n == 5'd27 || formal_last_n == 5'd28 ||
+                                     formal_last_n == 5'd29 || formal_last_n == 5'd0 || formal_last_n == 5'd1));
+            if (read_even || read_odd || capture_odd) assert (formal_prefetched);
+            for (fs = 0; fs < 3; fs = fs + 1) begin
+                if (read_even) assert (ram_enable[fs] && !ram_write[fs] && ram_address[fs] == {1'b0, read_word});
+                if (read_odd)  assert (ram_enable[fs] && !ram_write[fs] && ram_address[fs] == 8'd120 + {1'b0, read_word}
+                                       && formal_access_address[fs] == {1'b0, read_word});
+                if (capture_odd) assert (formal_access_address[fs] == 8'd120 + {1'b0, read_word});
+                // a write follows a pixel 31 and goes to the word of that pixel
+                if (ram_enable[fs] && ram_write[fs])
+                    assert (formal_seen && formal_last_n == 5'd31 &&
+                            (ram_address[fs] == {1'b0, formal_last_x[11:5]} ||
+                             ram_address[fs] == 8'd120 + {1'b0, formal_last_x[11:5]}));
+                if (ram_enable[fs] && !ram_write[fs]) assert (read_even || read_odd);
+            end
+            // slot words hold the fetched position once the captures are done
+            for (fs = 0; fs < 6; fs = fs + 1) begin
+                assert (!formal_word_stale[fs]);
+                if (formal_prefetched && !read_even && !read_odd && !capture_odd)
+                    assert (formal_word_address[fs] == ((fs % 2) ? 8'd120 : 8'd0) + {1'b0, read_word});
+                if (capture_odd && (fs % 2 == 0))
+                    assert (formal_word_address[fs] == {1'b0, read_word});
+                if (formal_tail_stale[fs])
+                    assert (!(formal_seen && formal_last_n >= 5'd27 && formal_last_n <= 5'd30));
+            end
+        end
     end
 `endif
 
