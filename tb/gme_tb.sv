@@ -132,6 +132,7 @@ module gme_tb;
     logic         mid_burst_seen;
 
     logic         armed;
+    logic         rready_reported;
     int           low_edges;
     int           high_edges;
 
@@ -232,6 +233,7 @@ module gme_tb;
         ar_stalled_run = 0;
         mid_burst_seen = 1'b0;
         armed = 1'b0;
+        rready_reported = 1'b0;
         low_edges = 0;
         high_edges = 0;
         seed = 1;
@@ -306,12 +308,14 @@ module gme_tb;
             end
             low_edges <= low_edges + 1;
             high_edges <= 0;
+            rready_reported <= 1'b0;
         end else begin
             if (high_edges < 2) begin
                 if (arvalid !== 1'b0) fail($sformatf("m_axi_fs_arvalid high at E0+%0d", high_edges));
                 if (match_tvalid !== 1'b0) fail($sformatf("m_axis_match_tvalid high at E0+%0d", high_edges));
-            end else begin
-                if (rready !== 1'b1) fail("m_axi_fs_rready not high out of reset");
+            end else if (rready !== 1'b1 && !rready_reported) begin
+                fail("m_axi_fs_rready low out of reset, reported once a reset");
+                rready_reported <= 1'b1;
             end
             if ($isunknown({arvalid, rready, match_tvalid})) fail("a valid or ready output is unknown");
             low_edges <= 0;

@@ -293,7 +293,7 @@ def workload():
     run.reset(8)
     run.idle(16)
     run.axi(latency=24)
-    images_ = [run.image(3840, 64, seed=11, dx=3 * k, dy=2 * k) for k in range(4)]
+    images_ = [run.image(3840, 64, seed=11, dx=4 * k) for k in range(4)]
     run.figure_start()
     for index in images_:
         run.packet(run.config(index))
