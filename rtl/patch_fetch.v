@@ -353,15 +353,12 @@ module patch_fetch #(
         end
     end
 
+    wire [4:0] next_offset = allocate_patch ? prepare_address[4:0] : half_offset[~receive_half];
+
     always @(posedge clk) begin
         if (receive_finish | ~receive_active) begin
-            if (allocate_patch) begin
-                receive_offset <= prepare_address[4:0];
-                receive_tag <= prepare_tag;
-            end else begin
-                receive_offset <= half_offset[~receive_half];
-                receive_tag <= half_tag[~receive_half];
-            end
+            receive_offset <= next_offset;
+            receive_tag <= allocate_patch ? prepare_tag : half_tag[~receive_half];
         end
     end
 
@@ -400,14 +397,22 @@ module patch_fetch #(
         end
     endgenerate
 
-    // byte n of the row comes from the first beat when n + offset < 32
+    // byte n of the row comes from the first beat when n + offset < 32, kept
+    // as a mask so that the byte gate enables stay short
+    reg  [31:0] receive_first;
+
     genvar index;
     generate
         for (index = 0; index < 32; index = index + 1) begin : row_byte
             localparam [5:0] FIRST_LIMIT = 32 - index;
-            wire from_first = {1'b0, receive_offset} < FIRST_LIMIT;
-            wire load = beat_valid & (beat_count[0] ^ from_first);
+            wire load = beat_valid & (beat_count[0] ^ receive_first[index]);
             wire byte_clk;
+
+            always @(posedge clk) begin
+                if (receive_finish | ~receive_active) begin
+                    receive_first[index] <= {1'b0, next_offset} < FIRST_LIMIT;
+                end
+            end
 
             clock_gate u_gate (
                 .clk         (clk),
