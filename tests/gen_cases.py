@@ -330,12 +330,14 @@ def back_to_back():
     run.idle(10)
     # the last beat of frame 0 arrives while frame 1 streams
     run.axi(latency=20, error=(0, -1, 63))
+    # unrelated content with a lax ratio passes many matches, so a ratio taken
+    # from the wrong frame shows
     frames = [
         (run.image(960, 64, seed=41, stride=1024), 7, None),
-        (run.image(960, 64, seed=41, dx=2, dy=1, stride=4096), 15, (1, 30)),
-        (run.image(960, 64, seed=41, dx=4, dy=2, stride=2048), 3, None),
-        (run.image(960, 64, seed=41, dx=6, dy=3, stride=960), 0, None),
-        (run.image(960, 64, seed=41, dx=8, dy=4, stride=1984), 7, None),
+        (run.image(960, 64, seed=42, stride=4096), 15, (1, 30)),
+        (run.image(960, 64, seed=42, dx=4, dy=2, stride=2048), 3, None),
+        (run.image(960, 64, seed=43, stride=960), 0, None),
+        (run.image(960, 64, seed=43, dx=8, dy=4, stride=1984), 7, None),
     ]
     for index, ratio, fault in frames:
         run.packet(run.config(index, ratio=ratio))

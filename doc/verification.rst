@@ -1,0 +1,141 @@
+GME block verification
+======================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/gme_tb.sv``, written from the specification (doc/spec.rst) and the
+interface specification (doc/interface.rst) without reference to the RTL. The
+expected words come from the reference model in ``model/``. The generator
+``tests/gen_cases.py`` builds every run's stimulus, runs the model on it and
+writes both to ``tests/cases/``, so the stimulus and its expected results have
+one source.
+
+Testbench
+---------
+
+The design stands once as ``dut`` with its default parameters. The testbench
+has four parts, each a clocked process.
+
+==================  ===========================================================================
+Part                Function
+==================  ===========================================================================
+sequencer           runs the stimulus program: packets, frames with ``tvalid`` gaps and ``tlast``
+                    faults, resets, waits on port events, and the settings of the other parts
+read slave          AXI4 read slave of 256 bits serving the frame store, with ``arready`` and
+                    ``rvalid`` stalls, a read latency and an error response on a chosen beat
+fetch checker       compares every read burst with the patch rows of the expected keypoints
+match checker       compares every match-stream word with the model, drives ``tready``
+==================  ===========================================================================
+
+The frame store and the streamed images are computed on the fly from the
+image function of ``model/images.py`` (the same 32-bit hash in SystemVerilog),
+so no image is stored. A byte that no stored frame holds reads as the
+background value.
+
+Checks
+~~~~~~
+
+=================================  ===========================================================
+Check                              Rule
+=================================  ===========================================================
+match words                        every word and its ``tlast`` equal the model's, frame by frame
+match stream hold                  ``tvalid``, ``tdata`` and ``tlast`` stay unchanged while
+                                   ``tvalid`` is high and ``tready`` low
+read bursts                        ``arsize`` 5, ``arburst`` INCR, ``arlen`` 0 or 1, address
+                                   aligned to 32 bytes, no burst across a 4 KB boundary
+read order                         each burst is the next patch row of the next expected keypoint,
+                                   split in two single beats exactly when A0 mod 4096 = 4064
+read address hold                  ``arvalid`` stays high with ``araddr`` and ``arlen`` unchanged
+                                   until accepted
+reset                              ``arvalid``, ``rready`` and ``m_axis_match_tvalid`` are low from
+                                   the second edge of a reset, ``arvalid`` and ``tvalid`` stay low at
+                                   E0 and E0 + 1, and ``rready`` is high from E0 + 2 on
+unknown values                     the valid and ready outputs are never X or Z out of reset
+completion                         every expected frame and patch has arrived at the end of a run,
+                                   and nothing more arrives in the 500 cycles that follow
+progress                           a run fails when no port moves for its stall limit, or when it
+                                   passes its cycle limit
+=================================  ===========================================================
+
+The read slave and the match checker hold ``arready``, ``rvalid`` and every
+transfer off while ``rst_n`` is low, as a fabric that shares the reset does. A
+reset ends every frame in flight: the words of frames that were cut must be a
+prefix of the model's, and the expectations then restart with the next
+segment, the traffic up to the next reset, with n_prev 0 and frame number 0.
+The model is run once a segment, with any transfer sampled at E0 left out.
+
+Flags that rest on timing are set by the scenario and not by the model. An
+error response on beat k after a reset belongs to patch k div 64 in description
+order, so the generator sets flag 3 of that patch's frame. A frame that arrives
+while four frames hold the slots is passed to the model as dropped. No run is
+built to overflow the keypoint queue, so flag 2 must never appear.
+
+Runs
+----
+
+=============  =============================================================  ============================================
+Run            Stimulus                                                       Rule or review finding
+=============  =============================================================  ============================================
+workload       four 3840x64 frames with global motion, packets and frames     throughput (Sizes and margins), power
+               back to back at the least blanking, ``tready`` high, read      activity
+               latency 24
+wide           a 3840x64 frame with ``tvalid`` gaps between 1920x64 frames,   Frames, Patch fetch, Match stream
+               ``tready`` stalls of 2,000 cycles, random ``arready`` and
+               ``rvalid`` stalls, latency 40, an error response
+backtoback     five 960x64 frames at the least blanking with different        R2, flags 0 and 3
+               base, stride and ratio, a missing ``tlast`` in the second,
+               an error response on the last beat of the first
+wake           a packet in the first cycle after 700 idle cycles, a packet    R3, Reset
+               whose first byte is at E0 + 1, and one at E0
+idlereset      a reset of 100 edges while idle after two full lists, a        R4
+               frame with no packet, then configured frames
+resetaxi       resets of 4 edges with a read address held off and between     R5
+               the two beats of a burst, then normal frames
+lists          n_prev of 0, 1, 2, 3 and 10, a frame with no keypoint,         R6, Matching
+               ``tready`` low for 4,000 of every 5,000 cycles and for
+               20,000 at once
+slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots
+               frames while ``tready`` is low, the fifth dropped (flag 5)
+resets         resets in mid-frame, between the beats of a burst and in the   Reset
+               middle of a result packet, each followed by a packet at
+               E0 + 1
+packets        zero and one feature, every packet rejection, packets cut by   Configuration packet, Frame start, flags 1
+               a pixel and by a frame start, pixels outside frames,           and 4
+               truncation by a packet after band 0 and by a frame start
+bands          a 3840x210 frame (two bands released two rows apart, 43       Grid selection, Keypoint queue, R7
+               keypoints) with read latency 60 and ``rvalid`` low half the
+               time, followed at once by three 64x64 frames
+=============  =============================================================  ============================================
+
+The workload prints three figures. ``stream_pixels`` counts its pixels and
+``stream_cycles`` the cycles from the first pixel to the acceptance of the last
+trailer, both inclusive, so the pixel rate is their ratio. ``match_cycles`` is
+the part of it after the last pixel.
+
+Records
+-------
+
+Every run has four files in ``tests/cases/``, read with ``$readmemh``. The
+first line of each says that the generator wrote it.
+
+==============  ================================================================================
+File            Entries
+==============  ================================================================================
+NAME.program    128-bit commands: opcode in bits 127:120, then fields of 24, 32, 32 and 32 bits
+NAME.store      160-bit frames: valid, dy, dx, seed, height, width, stride and base
+NAME.words      72-bit words: kind (result, trailer, segment end, run end) and the 64-bit word
+NAME.fetch      80-bit keypoints: kind, y, x, stride and base of the frame
+==============  ================================================================================
+
+The opcodes are listed at the top of the generator and of the testbench.
+
+Running
+-------
+
+``make cases`` runs the generator, ``make sim`` builds the testbench with
+Verilator in ``build/sim/`` and runs every run, and ``make sim-poppy`` runs
+them in the four-state simulator. Each prints a line a run with its result and
+wall time. A run takes ``+test=NAME``, and optionally ``+seed=N``, which moves
+the random stalls and gaps but not the expected words, and ``+period_ns=X``
+(default 0.909). A run ends with the line ``BENCH PASS``, or with ``BENCH
+FAIL`` and the count of errors, each of which was printed with its cycle and
+its expected and actual values.
