@@ -54,8 +54,8 @@ module grid_select (
     reg  [1:0]   bank_tag  [0:1];
     reg  [3:0]   bank_band [0:1];
     reg  [CELLS-1:0] cell_valid [0:1];
-    wire [31:0]  cell_data [0:2*CELLS-1];
-    wire [7:0]   cell_score [0:2*CELLS-1];
+    wire [31:0]  data0 [0:CELLS-1];
+    wire [31:0]  data1 [0:CELLS-1];
 
     // frame ends waiting for their frame's bands
     reg  [1:0]   end_tag [0:3];
@@ -87,8 +87,11 @@ module grid_select (
     wire         output_free;
     wire         take_bank;
     wire         take_end;
-    reg  [4:0]   lowest;
-    reg  [CELLS-1:0] lowest_mask;
+    reg  [4:0]   lowest0;
+    reg  [4:0]   lowest1;
+    wire [CELLS-1:0] first [0:1];
+    wire [1:0]   pop;
+    wire [1:0]   emptied;
     wire [31:0]  candidate_data;
 
     wire [1:0]   owned;
@@ -164,7 +167,7 @@ module grid_select (
     assign target   = hit ? newest : held[newest] ? ~newest : newest;
     assign allocate = survive & ~hit;
 
-    assign stored_score = cell_score[{27'd0, newest} * CELLS + {27'd0, survivor_cell}];
+    assign stored_score = newest ? data1[survivor_cell][31:24] : data0[survivor_cell][31:24];
     assign stored_valid = cell_valid[newest][survivor_cell];
     assign better       = ~stored_valid | (survivor_score > stored_score);
     assign write_cell   = survive & (allocate | better);
@@ -182,21 +185,21 @@ module grid_select (
     assign take_bank       = output_free & candidate_first;
     assign take_end        = output_free & end_pending & ~candidate_first;
 
+    // first cell of each register, chosen between them after the search
     always @(*) begin
-        lowest = 5'd0;
+        lowest0 = 5'd0;
+        lowest1 = 5'd0;
         for (i = CELLS - 1; i >= 0; i = i - 1) begin
-            if (cell_valid[candidate][i]) begin
-                lowest = i[4:0];
+            if (cell_valid[0][i]) begin
+                lowest0 = i[4:0];
+            end
+            if (cell_valid[1][i]) begin
+                lowest1 = i[4:0];
             end
         end
     end
 
-    always @(*) begin
-        lowest_mask = {CELLS{1'b0}};
-        lowest_mask[lowest] = take_bank;
-    end
-
-    assign candidate_data = cell_data[{27'd0, candidate} * CELLS + {27'd0, lowest}];
+    assign candidate_data = candidate ? data1[lowest1] : data0[lowest0];
 
     // band register state
     generate
@@ -208,8 +211,13 @@ module grid_select (
                                     | frame_end & ~frame_truncated);
             assign discard[b]   = owned[b] & frame_end & frame_truncated;
             assign allocated[b] = allocate & (target == b);
-            assign remaining[b] = cell_valid[b] & ~(candidate == b ? lowest_mask : {CELLS{1'b0}});
-            assign drop[b]      = allocated[b] & held[b] & (|remaining[b]);
+            // the popped cell is the lowest valid one; emptied when it was the last
+            assign first[b]     = cell_valid[b] & ~(cell_valid[b] - {{(CELLS-1){1'b0}}, 1'b1});
+            assign pop[b]       = take_bank & (candidate == b);
+            assign remaining[b] = cell_valid[b] & ~(first[b] & {CELLS{pop[b]}});
+            assign emptied[b]   = (cell_valid[b] & ~first[b]) == {CELLS{1'b0}}
+                                & (pop[b] | first[b] == {CELLS{1'b0}});
+            assign drop[b]      = allocated[b] & held[b] & ~emptied[b];
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -225,7 +233,7 @@ module grid_select (
                     released[b] <= 1'b0;
                     cell_valid[b] <= {CELLS{1'b0}};
                 end else begin
-                    if (released[b] && remaining[b] == {CELLS{1'b0}}) begin
+                    if (released[b] && emptied[b]) begin
                         held[b] <= 1'b0;
                     end
                     if (release_hit[b]) begin
@@ -263,8 +271,11 @@ module grid_select (
                     data <= {survivor_score, survivor_y, survivor_x};
                 end
 
-                assign cell_data[b * CELLS + c] = data;
-                assign cell_score[b * CELLS + c] = data[31:24];
+                if (b == 0) begin : first
+                    assign data0[c] = data;
+                end else begin : second
+                    assign data1[c] = data;
+                end
 
             end
 
