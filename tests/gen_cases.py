@@ -465,8 +465,10 @@ def lists():
         run.packet(run.config(index, score=score))
         run.frame(index)
         if number == 5:
+            # frames 3 to 5 hold three slots until tready returns
             run.idle(20000)
             run.tready(255, period=5000, length=4000)
+            run.wait_done()
     run.wait_done()
     run.end()
     return run
