@@ -93,8 +93,8 @@ module patch_fetch #(
     reg         issue_active;
     reg  [4:0]  issue_row;
     reg         issue_second;
-    reg  [31:0] issue_address;
-    reg  [15:0] issue_stride;
+    reg  [26:0] issue_address;
+    reg  [10:0] issue_stride;
 
     // address staging and port
     reg  [26:0] request_address [0:1];
@@ -165,19 +165,18 @@ module patch_fetch #(
     end
 
     // row 0 address: base, then x - 16, then shift and add over the bits of
-    // y - 16, one bit a cycle
-    wire [31:0] prepare_addend = (prepare_step == OFFSET) ? {20'd0, prepare_x - 12'd16} : {5'd0, prepare_multiplicand};
-
+    // y - 16, one bit a cycle, all through the one adder input
     always @(posedge clk) begin
         if (prepare_valid & (prepare_step == LOOKUP)) begin
             prepare_address <= fetch_base;
             prepare_stride <= fetch_stride;
-            prepare_multiplicand <= {11'd0, fetch_stride};
+            prepare_multiplicand <= {15'd0, prepare_x - 12'd16};
         end else if (prepare_valid & (prepare_step == OFFSET)) begin
-            prepare_address <= prepare_address + prepare_addend;
+            prepare_address <= prepare_address + {5'd0, prepare_multiplicand};
+            prepare_multiplicand <= {11'd0, prepare_stride};
         end else if (prepare_valid & (prepare_step == MULTIPLY)) begin
             if (prepare_multiplier[0]) begin
-                prepare_address <= prepare_address + prepare_addend;
+                prepare_address <= prepare_address + {5'd0, prepare_multiplicand};
             end
             prepare_multiplicand <= prepare_multiplicand << 1;
         end
@@ -228,11 +227,12 @@ module patch_fetch #(
         end
     end
 
-    // bursts of one patch, in row order
-    wire issue_split = &issue_address[11:5];
+    // bursts of one patch, in row order, addressed in beats since the
+    // stride is a multiple of 64
+    wire issue_split = &issue_address[6:0];
     wire issue_push = issue_active & (request_count != 2'd2) & (rows_pending != ROWS_OUTSTANDING);
     wire issue_row_end = issue_push & (~issue_split | issue_second);
-    wire [19:0] issue_page_next = issue_address[31:12] + 20'd1;
+    wire [19:0] issue_page_next = issue_address[26:7] + 20'd1;
     wire row_received = beat_valid & beat_count[0];
 
     always @(posedge clk) begin
@@ -249,8 +249,8 @@ module patch_fetch #(
         if (allocate_patch) begin
             issue_row <= 5'd0;
             issue_second <= 1'b0;
-            issue_address <= prepare_address;
-            issue_stride <= prepare_stride;
+            issue_address <= prepare_address[31:5];
+            issue_stride <= prepare_stride[15:5];
         end else if (issue_push) begin
             if (issue_row_end) begin
                 issue_row <= issue_row + 5'd1;
@@ -273,7 +273,7 @@ module patch_fetch #(
 
     always @(posedge clk) begin
         if (issue_push) begin
-            request_address[request_write_pointer] <= issue_second ? {issue_page_next, 7'd0} : issue_address[31:5];
+            request_address[request_write_pointer] <= issue_second ? {issue_page_next, 7'd0} : issue_address;
             request_single[request_write_pointer] <= issue_split;
         end
     end
