@@ -445,6 +445,8 @@ module gme_tb;
     int          bursts_checked;
     int          beats_checked;
     int          error_beats_sent;
+    logic        stop_mid_burst;
+    logic        read_stopped;
 
     initial begin
         queue_head = 0;
@@ -465,6 +467,8 @@ module gme_tb;
         bursts_checked = 0;
         beats_checked = 0;
         error_beats_sent = 0;
+        stop_mid_burst = 1'b0;
+        read_stopped = 1'b0;
     end
 
     function automatic int skip_fetch_segment(input int pointer);
@@ -514,6 +518,7 @@ module gme_tb;
             head_beat <= 0;
             beats_presented <= 0;
             rvalid_q <= 1'b0;
+            read_stopped <= 1'b0;
             ar_hold_pending <= 1'b0;
             ar_stalled_run <= 0;
             segment_beats <= 0;
@@ -588,11 +593,14 @@ module gme_tb;
                 beats_checked <= beats_checked + 1;
                 segment_beats <= segment_beats + 1;
                 mid_burst_seen <= !rlast;
+                // a reset is to follow, so the rest of the burst is held back
+                if (!rlast && stop_mid_burst) read_stopped <= 1'b1;
             end else begin
                 mid_burst_seen <= 1'b0;
             end
             axi_random = next_random(axi_random);
-            if (!presented && queue_head != queue_tail && queue_time[queue_head % QUEUE_SIZE] <= cycle
+            if (!presented && !read_stopped && !(stop_mid_burst && rvalid_q && rready === 1'b1 && !rlast)
+                && queue_head != queue_tail && queue_time[queue_head % QUEUE_SIZE] <= cycle
                 && (rvalid_probability >= 255 || int'(axi_random[23:16]) < rvalid_probability)) begin
                 beat_address = queue_address[queue_head % QUEUE_SIZE] + 32'(head_beat) * 32'd32;
                 for (int k = 0; k < 32; k++) begin
@@ -753,7 +761,11 @@ module gme_tb;
                     OP_RESET: begin
                         remaining = longint'(command[119:96]);
                         rst_n <= 1'b0;
+                        stop_mid_burst = 1'b0;
                         busy = 1'b1;
+                    end
+                    OP_WAIT_EVENT: begin
+                        if (int'(command[103:96]) == EVENT_MID_BURST) stop_mid_burst = 1'b1;
                     end
                     default: begin
                     end
