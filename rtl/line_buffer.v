@@ -22,8 +22,8 @@
 // Pixels 28..31 come at t+1 at the earliest and use the tail, and pixel 0 of
 // the next position at t+5 at the earliest, when every slot word is in.
 //
-// Write. The incoming row shifts into `assembly`, one byte per valid pixel.
-// After pixel 31 of a word it holds the whole word, and in the next cycle it
+// Write. Pixel n of the incoming row goes into byte n of `assembly`. After
+// pixel 31 of a word it holds the whole word, and in the next cycle it
 // is written over word k of the row six above (slot y mod 6), which was read
 // during the previous position. The write cycle follows a pixel 31 and the
 // reads follow a pixel 27 by one and two cycles; since x counts up by one
@@ -150,17 +150,32 @@ module line_buffer (
     end
 
     // ------------------------------------------------------------------
-    // write assembly: the incoming row, one byte per valid pixel
+    // write assembly: pixel n of the incoming word into byte n, each byte on
+    // its own gated clock, so a pixel clocks 8 flops and not the whole word
 
     wire pixel_clock;
 
     clock_gate u_pixel_gate (.clk(clk), .enable(pix_valid), .test_enable(test_enable), .gated_clk(pixel_clock));
 
-    reg [255:0] assembly;
+    wire [255:0] assembly;
 
-    always @(posedge pixel_clock) begin
-        assembly <= {pix_data, assembly[255:8]};
-    end
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 32; byte_index = byte_index + 1) begin : assembly_byte
+            wire byte_clock;
+            clock_gate u_byte_gate (
+                .clk         (clk),
+                .enable      (pix_valid && pixel_n == byte_index),
+                .test_enable (test_enable),
+                .gated_clk   (byte_clock)
+            );
+            reg [7:0] assembly_value;
+            always @(posedge byte_clock) begin
+                assembly_value <= pix_data;
+            end
+            assign assembly[8*byte_index +: 8] = assembly_value;
+        end
+    endgenerate
 
     assign line_ram0_enable     = ram_enable[0];
     assign line_ram0_write      = ram_write[0];
