@@ -210,8 +210,10 @@ Latency
 The scoring pipeline advances on every cycle. Each stage carries a valid bit,
 and its registers load only when that valid is set, so a score leaves exactly L
 cycles after its window column entered, whether or not other pixels follow.
-L = 9 counts clock edges from the edge that loads a column into the window to the
-edge that loads its score into the output register of ``score_pipe``. L is the
+L = 4 counts clock edges from the edge that loads a column into the window to the
+edge that loads its score into the output register of ``score_pipe``. The whole
+scoring chain is about 2.3 ns of logic at SS, so four stages of 540 to 690 ps hold
+it, and a fifth stage would leave every stage under the 55% floor. L is the
 parameter ``LATENCY`` of ``score_pipe``, the RTL asserts it, and the equivalence
 proofs of every netlist keep it, since they compare register by register.
 
