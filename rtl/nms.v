@@ -273,8 +273,9 @@ module nms (
         end
     endgenerate
 
-    // stage c: the centre is the middle of the 3x3 and lags one row and one pixel;
-    // row y-1 of the first input row is left from the previous frame
+    // stage c: the centre is the middle of the 3x3 and lags one row and one pixel.
+    // Rows above the frame are left from the previous frame, and at x = 0 the centre
+    // is the last pixel of such a row when y = 1, so both are masked.
     assign survive = middle1 != 8'd0
                   && middle1 > top2
                   && middle1 > top1
@@ -284,6 +285,7 @@ module nms (
                   && middle1 >= bottom2
                   && middle1 >= bottom1
                   && middle1 >= bottom0
+                  && c_x != 12'd0
                   && c_y != 12'd0;
 
     clock_gate u_output_gate (
