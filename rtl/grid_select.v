@@ -41,8 +41,8 @@ module grid_select (
     // survivor waiting for its cell
     reg          survivor_valid;
     reg  [7:0]   survivor_score;
-    reg  [11:0]  survivor_x;
-    reg  [11:0]  survivor_y;
+    reg  [7:0]   survivor_x;
+    reg  [7:0]   survivor_y;
     reg  [4:0]   survivor_cell;
     reg  [3:0]   survivor_band;
 
@@ -54,8 +54,8 @@ module grid_select (
     reg  [1:0]   bank_tag  [0:1];
     reg  [3:0]   bank_band [0:1];
     reg  [CELLS-1:0] cell_valid [0:1];
-    wire [31:0]  data0 [0:CELLS-1];
-    wire [31:0]  data1 [0:CELLS-1];
+    wire [23:0]  data0 [0:CELLS-1];
+    wire [23:0]  data1 [0:CELLS-1];
 
     // frame ends waiting for their frame's bands
     reg  [1:0]   end_tag [0:3];
@@ -67,6 +67,8 @@ module grid_select (
     wire         survivor_clock;
     wire [5:0]   cell_of_x;
     wire [5:0]   band_of_y;
+    wire [5:0]   x_in_cell;
+    wire [5:0]   y_in_band;
 
     wire         survive;
     wire         hit;
@@ -92,7 +94,10 @@ module grid_select (
     wire [CELLS-1:0] first [0:1];
     wire [1:0]   pop;
     wire [1:0]   emptied;
-    wire [31:0]  candidate_data;
+    wire [23:0]  candidate_data;
+    wire [4:0]   candidate_cell;
+    wire [5:0]   cell_start;
+    wire [5:0]   band_start;
 
     wire [1:0]   owned;
     wire [1:0]   release_hit;
@@ -135,8 +140,11 @@ module grid_select (
 
     // survivor stage
     assign survivor_load = centre_valid & live & ~frame_end & (centre_score != 8'd0);
+    // a cell is three 64-pixel columns, so a position within it is kept in 8 bits
     assign cell_of_x = centre_x[11:6] / 6'd3;
     assign band_of_y = centre_y[11:6] / 6'd3;
+    assign x_in_cell = centre_x[11:6] % 6'd3;
+    assign y_in_band = centre_y[11:6] % 6'd3;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -155,8 +163,8 @@ module grid_select (
 
     always @(posedge survivor_clock) begin
         survivor_score <= centre_score;
-        survivor_x <= centre_x;
-        survivor_y <= centre_y;
+        survivor_x <= {x_in_cell[1:0], centre_x[5:0]};
+        survivor_y <= {y_in_band[1:0], centre_y[5:0]};
         survivor_cell <= cell_of_x[4:0];
         survivor_band <= band_of_y[3:0];
     end
@@ -167,7 +175,7 @@ module grid_select (
     assign target   = hit ? newest : held[newest] ? ~newest : newest;
     assign allocate = survive & ~hit;
 
-    assign stored_score = newest ? data1[survivor_cell][31:24] : data0[survivor_cell][31:24];
+    assign stored_score = newest ? data1[survivor_cell][23:16] : data0[survivor_cell][23:16];
     assign stored_valid = cell_valid[newest][survivor_cell];
     assign better       = ~stored_valid | (survivor_score > stored_score);
     assign write_cell   = survive & (allocate | better);
@@ -200,6 +208,9 @@ module grid_select (
     end
 
     assign candidate_data = candidate ? data1[lowest1] : data0[lowest0];
+    assign candidate_cell = candidate ? lowest1 : lowest0;
+    assign cell_start     = {1'b0, candidate_cell} * 6'd3;
+    assign band_start     = {2'b00, bank_band[candidate]} * 6'd3;
 
     // band register state
     generate
@@ -254,10 +265,10 @@ module grid_select (
                 end
             end
 
-            // one gated register per cell: {score, y, x}
+            // one gated register per cell: score and the position within the cell
             for (c = 0; c < CELLS; c = c + 1) begin : cell_register
 
-                reg  [31:0] data;
+                reg  [23:0] data;
                 wire        data_clock;
 
                 clock_gate u_cell_gate (
@@ -332,9 +343,9 @@ module grid_select (
     always @(posedge output_clock) begin
         push_end <= take_end;
         push_tag <= take_end ? end_head : bank_tag[candidate];
-        push_score <= candidate_data[31:24];
-        push_y <= candidate_data[23:12];
-        push_x <= candidate_data[11:0];
+        push_score <= candidate_data[23:16];
+        push_y <= {band_start + {4'd0, candidate_data[15:14]}, candidate_data[13:8]};
+        push_x <= {cell_start + {4'd0, candidate_data[7:6]}, candidate_data[5:0]};
     end
 
     // overflow of the dropped band's frame
@@ -358,6 +369,7 @@ module grid_select (
         if (rst_n) begin
             assert (!(survivor_valid && frame_end && !frame_truncated));
             assert (!(survivor_load && (cell_of_x[5] || band_of_y[5:4] != 2'd0)));
+            assert (!(survivor_load && (x_in_cell[5:2] != 4'd0 || y_in_band[5:2] != 4'd0)));
             assert (!(survive && held[newest] && released[newest] && bank_band[newest] == survivor_band
                       && bank_tag[newest] == pixel_tag));
             assert (!(allocated[0] && held[0] && !released[0]));
