@@ -1,0 +1,46 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(DESIGN_CONFIG))))
+ROOT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+export DESIGN_NAME = gme
+export DESIGN_NICKNAME = gme
+export PLATFORM = asap7
+export NUM_CORES ?= 8
+
+# design
+export SYNTH_NETLIST_FILES = $(ROOT_DIR)/build/flow/synth/gme.v
+export SDC_FILE = $(ROOT_DIR)/constraints/gme_func.sdc
+
+# the flow leaves scan_en free, so that the shift paths get hold repair too
+export SCAN_EN_FREE = 1
+
+# libraries at ss; rvt comes first, so taps, ties and fill are rvt
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+RAM_MASTERS = fakeram7_256x256 fakeram7_64x256 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lef/$(ram).lef)
+export ADDITIONAL_LIBS = $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 54
+export FLOORPLAN_ASPECT = 1.6
+export FLOORPLAN_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY = 0.62
