@@ -1,0 +1,286 @@
+# holds the floorplan and the placed design to the plan's outline, macro, pin, scan and layer rules
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set utilization_target 54.0
+set utilization_tolerance 0.5
+set aspect_target 1.6
+set aspect_tolerance 0.01
+set least_core_height 170.0
+set least_channel 20.0
+set chain_count 8
+set top_signal_layer M7
+set failures 0
+
+proc result {passed name detail} {
+    global failures
+    if {$passed} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc box_microns {box} {
+    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+foreach ram {fakeram7_256x256 fakeram7_64x256 fakeram7_256x32} {
+    read_lef $platform/lef/$ram.lef
+}
+
+# flow settings
+set config [open $::env(FLOW_CONFIG)]
+set settings [read $config]
+close $config
+if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> top_layer]} {
+    error "no MAX_ROUTING_LAYER in $::env(FLOW_CONFIG)"
+}
+result [expr {$top_layer eq $top_signal_layer}] routing_layers "signals end at $top_layer"
+
+# outline and utilization at the floorplan, before scan flops and repair
+read_def $::env(FLOORPLAN_DEF)
+set block [ord::get_db_block]
+lassign [box_microns [$block getCoreArea]] left bottom right top
+set width [expr {$right - $left}]
+set height [expr {$top - $bottom}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} continue
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / ($width * $height)}]
+set aspect [expr {$width / $height}]
+result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
+    [format "%.2f%% of a %.1f x %.1f um core (%.1f%% +- %.1f)" $utilization $width $height $utilization_target $utilization_tolerance]
+result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] aspect [format "%.3f, wider than tall" $aspect]
+result [expr {$height >= $least_core_height}] core_height [format "%.1f um (at least %.0f)" $height $least_core_height]
+odb::dbChip_destroy [[ord::get_db] getChip]
+
+# placed design
+read_def $::env(PLACED_DEF)
+set block [ord::get_db_block]
+lassign [box_microns [$block getCoreArea]] left bottom right top
+lassign [box_microns [$block getDieArea]] die_left die_bottom die_right die_top
+
+# macros: orientation, core, keep-outs, channels
+set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+}]
+set soft {}
+set hard {}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        lappend soft [box_microns [$blockage getBBox]]
+    } elseif {[$blockage getMaxDensity] == 0} {
+        lappend hard [box_microns [$blockage getBBox]]
+    }
+}
+result [expr {[llength $macros] == 9}] macro_count "[llength $macros] rams"
+foreach inst $macros {
+    set name [$inst getName]
+    set orientation [$inst getOrient]
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    result [expr {$orientation in {R0 MY}}] orientation/$name $orientation
+    result [expr {$x0 >= $left - 1e-3 && $y0 >= $bottom - 1e-3 && $x1 <= $right + 1e-3 && $y1 <= $top + 1e-3}] \
+        inside/$name [format "(%.2f %.2f) (%.2f %.2f)" $x0 $y0 $x1 $y1]
+
+    # the pins lie on the master's left edge, which my turns to the east
+    if {$orientation eq "MY"} {
+        set edge $x1
+        set side east
+        set reach [expr {$right - $x1}]
+    } else {
+        set edge $x0
+        set side west
+        set reach [expr {$x0 - $left}]
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        lassign [box_microns [$other getBBox]] u0 v0 u1 v1
+        if {$v1 <= $y0 || $v0 >= $y1} continue
+        if {$side eq "east" && $u0 >= $x1} { set reach [expr {min($reach, $u0 - $x1)}] }
+        if {$side eq "west" && $u1 <= $x0} { set reach [expr {min($reach, $x0 - $u1)}] }
+    }
+    result [expr {$reach >= $least_channel}] channel/$name [format "%.1f um clear to the %s of the pins" $reach $side]
+    set kept 0
+    foreach area $soft {
+        lassign $area a0 b0 a1 b1
+        if {$b0 <= $y0 + 1e-3 && $b1 >= $y1 - 1e-3 && (abs($a0 - $edge) < 1e-3 || abs($a1 - $edge) < 1e-3)} {
+            set kept 1
+        }
+    }
+    result $kept keep_out/$name "keep-out along the $side pin edge"
+}
+result [expr {[llength $hard] >= 3}] slivers "[llength $hard] hard blockages between stacked rams"
+
+# pin sides
+proc side_of {term} {
+    global die_left die_bottom die_right die_top
+    set found {}
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            lassign [box_microns $box] x0 y0 x1 y1
+            if {$x0 <= $die_left + 1e-3} { lappend found west }
+            if {$x1 >= $die_right - 1e-3} { lappend found east }
+            if {$y1 >= $die_top - 1e-3} { lappend found north }
+            if {$y0 <= $die_bottom + 1e-3} { lappend found south }
+        }
+    }
+    lsort -unique $found
+}
+set sides {
+    west {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*}
+    north {m_axi_fs_*}
+    east {m_axis_match_*}
+}
+set wrong {}
+set layers {}
+set port_count 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    incr port_count
+    set name [$term getName]
+    set wanted ""
+    dict for {side patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { set wanted $side }
+        }
+    }
+    set found [side_of $term]
+    if {$found ne $wanted} {
+        lappend wrong "$name on [expr {$found eq "" ? "no edge" : $found}], not $wanted"
+    }
+    foreach pin [$term getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]} {
+                lappend layers "$name on [$layer getName]"
+            }
+        }
+    }
+}
+result [expr {[llength $wrong] == 0}] pin_sides \
+    [expr {[llength $wrong] ? "[llength $wrong] misplaced, such as [lindex $wrong 0]" : "$port_count ports on their edges"}]
+result [expr {[llength $layers] == 0}] pin_layers \
+    [expr {[llength $layers] ? "[llength $layers] above $top_signal_layer, such as [lindex $layers 0]" : "all on $top_signal_layer or below"}]
+
+# scan chains, traced from scan_in through buffers and scan flops to scan_out
+proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
+proc is_repeater {inst} {
+    set master [$inst getMaster]
+    expr {[regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isBlock]}
+}
+proc scan_loads {net} {
+    set found {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[is_scan_flop $inst] && [[$pin getMTerm] getName] eq "SI"} {
+            lappend found $pin
+        } elseif {[is_repeater $inst] && [$pin isInputSignal]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$out getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc reaches_port {net port} {
+    foreach term [$net getBTerms] {
+        if {[$term getName] eq $port} { return 1 }
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[is_repeater $inst] && [$pin isInputSignal]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+proc driven_by_port {net port} {
+    foreach term [$net getBTerms] {
+        if {[$term getName] eq $port} { return 1 }
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[is_repeater $inst] && [$pin isOutputSignal]} {
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal] && [$in getNet] ne "NULL" && [driven_by_port [$in getNet] $port]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+set scan_flops [lmap inst [$block getInsts] { if {![is_scan_flop $inst]} continue; set inst }]
+set plain_flops [lmap inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(DFF|DHL|DLL)} [$master getName]]} continue
+    set inst
+}]
+result [expr {[llength $plain_flops] == 0}] scan_flops "[llength $scan_flops] scan flops, [llength $plain_flops] without scan"
+set lengths {}
+set seen [dict create]
+set broken {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set term [$block findBTerm "scan_in\[$chain\]"]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        lappend broken "scan_in\[$chain\] is missing or drives nothing"
+        lappend lengths 0
+        continue
+    }
+    set net [$term getNet]
+    set length 0
+    while 1 {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            lappend broken "[$inst getName] is in two chains"
+            break
+        }
+        dict set seen [$inst getName] $chain
+        incr length
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} break
+    }
+    if {$net eq "NULL" || ![reaches_port $net "scan_out\[$chain\]"]} {
+        lappend broken "chain $chain ends after $length flops without reaching scan_out\[$chain\]"
+    }
+    lappend lengths $length
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+result [expr {[llength $broken] == 0}] chains \
+    [expr {[llength $broken] ? [lindex $broken 0] : "$chain_count chains from scan_in to scan_out"}]
+result [expr {$longest - $shortest <= 1 && [dict size $seen] == [llength $scan_flops]}] chain_balance \
+    "lengths $lengths, [dict size $seen] of [llength $scan_flops] scan flops"
+set unheld 0
+foreach inst $scan_flops {
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || ![driven_by_port $net scan_en]} { incr unheld }
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || ![driven_by_port $net scan_en]} { incr unheld }
+}
+result [expr {$unheld == 0}] scan_enable "$unheld scan flops and clock gates without scan_en"
+
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
+if {$failures} {
+    exit 1
+}
