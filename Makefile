@@ -1,5 +1,6 @@
 export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tb/bench.mk
 
 ROOT := $(CURDIR)
 BUILD := build/flow
