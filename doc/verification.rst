@@ -66,8 +66,12 @@ The model is run once a segment, with any transfer sampled at E0 left out.
 Flags that rest on timing are set by the scenario and not by the model. An
 error response on beat k after a reset belongs to patch k div 64 in description
 order, so the generator sets flag 3 of that patch's frame. A frame that arrives
-while four frames hold the slots is passed to the model as dropped. No run is
-built to overflow the keypoint queue, so flag 2 must never appear.
+while four frames hold the slots is passed to the model as dropped. Only the
+slots run overflows the keypoint queue. How many keypoints of the overflowing
+frame were moved before the drop depends on how many the fetch and descriptor
+hold, which the specification leaves open, so the trailers of that frame and
+the two after it are compared only in the fields that do not depend on it, and
+the rest of that run's reads are checked for protocol alone.
 
 Runs
 ----
@@ -93,8 +97,10 @@ resetaxi       resets of 4 edges with a read address held off and between     R5
 lists          n_prev of 0, 1, 2, 3 and 10, a frame with no keypoint,         R6, Matching
                ``tready`` low for 4,000 of every 5,000 cycles and for
                20,000 at once
-slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots
-               frames while ``tready`` is low, the fifth dropped (flag 5)
+slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots, Keypoint queue
+               frames while ``tready`` is low: two 3840x64 frames fill the
+               queue, the bands of a 64x420 frame drop keypoints (flag 2),
+               and the fifth frame is dropped (flag 5)
 resets         resets in mid-frame, between the beats of a burst and in the   Reset
                middle of a result packet, each followed by a packet at
                E0 + 1

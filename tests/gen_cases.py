@@ -36,6 +36,11 @@ KIND_RESULT = 0
 KIND_TRAILER = 1
 KIND_SEGMENT_END = 2
 KIND_RUN_END = 3
+KIND_LOOSE = 4
+
+# trailer fields compared for frames whose counts rest on timing
+CHECK_NUMBER_FLAGS = 0xFFFF_FFFF_FF00_0000
+CHECK_ALL_BUT_PREVIOUS = 0xFFFF_FFFF_FF00_00FF
 
 USER_PIXEL = 0
 USER_START = 1
@@ -65,6 +70,8 @@ class Segment:
     def __init__(self):
         self.chunks = []
         self.declared = 0
+        self.loose = {}
+        self.flags = {}
         self.frames = None
 
 
@@ -126,8 +133,17 @@ class Run:
             self.byte(value, user, number in last_at, gap if number == 0 else 0)
 
     def frame(self, index, width=None, height=None, count=0, gap_probability=0, gap_maximum=1,
-              fault=None, accepted=True, dropped=False):
-        """Stream a frame of stored image index (its pixels at the stream's own width)."""
+              fault=None, accepted=True, dropped=False, loose=None, flags=0):
+        """Stream a frame of stored image index (its pixels at the stream's own width).
+
+        loose is the mask of the trailer fields to compare for a frame whose
+        keypoint count the model can't know, and flags are those that the
+        scenario sets (overflow).
+        """
+        if loose is not None:
+            self.segment.loose[self.segment.declared] = loose
+        if flags:
+            self.segment.flags[self.segment.declared] = flags
         assert not self.at_e0, "a frame start at E0 is not modelled"
         entry = self.store[index]
         width = width or entry["width"]
@@ -205,21 +221,22 @@ def segment_transfers(segment):
 def predict(run):
     store = images.FrameStore([images.Frame(s["base"], s["stride"], s["width"], s["height"],
                                             s["seed"], s["dx"], s["dy"]) for s in run.store])
-    errors = {}
     for position, (kind, segment_number, detail) in run.deferred.items():
         if kind == "error":
-            errors.setdefault(segment_number, {})[detail[0]] = gme_model.READ_ERROR
+            flags = run.segments[segment_number].flags
+            flags[detail[0]] = flags.get(detail[0], 0) | gme_model.READ_ERROR
     for number, segment in enumerate(run.segments):
         transfers, dropped = segment_transfers(segment)
-        frames = gme_model.run(transfers, store.read, extra_flags=errors.get(number, {}),
+        frames = gme_model.run(transfers, store.read, extra_flags=segment.flags,
                                dropped_starts=dropped, debug=True)
         if len(frames) != segment.declared:
             raise SystemExit(f"{run.name}: segment {number} has {len(frames)} accepted frames, "
                              f"the scenario declares {segment.declared}")
         segment.frames = [dict(words=frame.words,
                                keypoints=[(k.x, k.y) for k in frame.keypoints],
-                               base=frame.config.base, stride=frame.config.stride)
-                          for frame in frames]
+                               base=frame.config.base, stride=frame.config.stride,
+                               loose=segment.loose.get(index))
+                          for index, frame in enumerate(frames)]
 
     for position, (kind, segment_number, detail) in run.deferred.items():
         frames = run.segments[segment_number].frames
@@ -252,10 +269,18 @@ def write(run):
     fetches = []
     for number, segment in enumerate(run.segments):
         end = KIND_RUN_END if number == len(run.segments) - 1 else KIND_SEGMENT_END
+        checked = True
         for frame in segment.frames:
-            words += [(KIND_RESULT, word) for word in frame["words"][:-1]]
+            if frame["loose"] is None:
+                words += [(KIND_RESULT, word) for word in frame["words"][:-1]]
+            else:
+                words.append((KIND_LOOSE, frame["loose"]))
+                if checked:
+                    fetches.append((KIND_LOOSE, 0, 0, 0, 0))
+                    checked = False
             words += [(KIND_TRAILER, word) for word in frame["words"][-1:]]
-            fetches += [(KIND_RESULT, frame["base"], frame["stride"], x, y) for x, y in frame["keypoints"]]
+            if checked:
+                fetches += [(KIND_RESULT, frame["base"], frame["stride"], x, y) for x, y in frame["keypoints"]]
         words.append((end, 0))
         fetches.append((end, 0, 0, 0, 0))
     with open(os.path.join(CASES, run.name + ".words"), "w") as out:
@@ -479,27 +504,39 @@ def slots():
     run.reset(8)
     run.idle(10)
     run.axi(latency=16)
-    large = run.image(960, 64, seed=71)
-    small = [run.image(64, 64, seed=72, dx=k, dy=k) for k in range(10)]
-    run.packet(run.config(large))
-    run.frame(large)
+    first = run.image(960, 64, seed=71)
+    small = [run.image(64, 64, seed=72, dx=k, dy=k) for k in range(8)]
+    full = [run.image(3840, 64, seed=73, dx=k) for k in range(2)]
+    tall = run.image(64, 420, seed=74)
+    run.packet(run.config(first))
+    run.frame(first)
     for index in small[:3]:
         run.packet(run.config(index))
         run.frame(index)
     run.wait_done()
 
-    # four frames hold the four slots, so the fifth is dropped whole
+    # With tready low, frame 3's trailer holds the list, so frames 4 and 5 fill
+    # the queue. Band 1 of frame 6 then drops the unmoved keypoints of frame 5,
+    # and band 2 drops band 0 of frame 6. The fifth frame in flight is dropped.
     run.tready(0)
-    for number, index in enumerate(small[3:8]):
-        run.packet(run.config(index))
-        run.frame(index, accepted=number < 4, dropped=number == 4)
+    run.packet(run.config(small[3]))
+    run.frame(small[3])
+    run.packet(run.config(full[0]))
+    run.frame(full[0])
+    run.packet(run.config(full[1]))
+    run.frame(full[1], loose=CHECK_NUMBER_FLAGS, flags=gme_model.OVERFLOW)
+    run.packet(run.config(tall))
+    run.frame(tall, loose=CHECK_NUMBER_FLAGS, flags=gme_model.OVERFLOW)
+    run.packet(run.config(small[4]))
+    run.frame(small[4], accepted=False, dropped=True)
     run.idle(3000)
     run.tready(255)
     run.wait_done()
-    run.packet(run.config(small[8]))
-    run.frame(small[8])
-    run.packet(run.config(small[9]))
-    run.frame(small[9])
+    run.packet(run.config(small[5]))
+    run.frame(small[5], loose=CHECK_ALL_BUT_PREVIOUS)
+    for index in small[6:8]:
+        run.packet(run.config(index))
+        run.frame(index)
     run.wait_done()
     run.end()
     return run
@@ -624,6 +661,10 @@ def packets():
     run.packet(good)
     run.frame(small, height=66)
     run.idle(30)
+
+    # a tlast in the middle of a line
+    run.packet(good)
+    run.frame(moved, fault=(2, 10))
 
     # truncation by a packet after band 0 is released, and by a frame start
     run.packet(run.config(large))
