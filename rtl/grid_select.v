@@ -46,8 +46,8 @@ module grid_select (
     reg  [4:0]   survivor_cell;
     reg  [3:0]   survivor_band;
 
-    // two band registers; held and not released is a band still selecting or
-    // waiting for its release, held and released is a band moving to the queue
+    // two band registers: a band held and not released is still selecting or
+    // waiting for its release, and a band held and released is moving to the queue
     reg  [1:0]   held;
     reg  [1:0]   released;
     reg          newest;
@@ -222,7 +222,7 @@ module grid_select (
                                     | frame_end & ~frame_truncated);
             assign discard[b]   = owned[b] & frame_end & frame_truncated;
             assign allocated[b] = allocate & (target == b);
-            // the popped cell is the lowest valid one; emptied when it was the last
+            // the popped cell is the lowest valid one, and the register empties with its last cell
             assign first[b]     = cell_valid[b] & ~(cell_valid[b] - {{(CELLS-1){1'b0}}, 1'b1});
             assign pop[b]       = take_bank & (candidate == b);
             assign remaining[b] = cell_valid[b] & ~(first[b] & {CELLS{pop[b]}});

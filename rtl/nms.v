@@ -91,7 +91,7 @@ module nms (
 
     genvar n;
 
-    // stage a
+    // stage valids
     always @(posedge clk) begin
         if (!rst_n) begin
             a_valid <= 1'b0;
