@@ -1,4 +1,5 @@
-# placed timing in the functional mode at ss, as sign-off constrains it
+# placed timing in the functional mode at ss, as sign-off constrains it, and the
+# placed design's own checks: constrained endpoints and connected supplies
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -17,3 +18,16 @@ report_tns -digits 1 >> $report
 report_wns -digits 1 >> $report
 report_worst_slack -max -digits 1 >> $report
 report_worst_slack -min -digits 1 >> $report
+
+set failed {}
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
+    lappend failed "unconstrained or unclocked endpoints"
+}
+foreach net {VDD VSS} {
+    if {![check_power_grid -net $net]} {
+        lappend failed "$net is not connected to every cell"
+    }
+}
+if {[llength $failed]} {
+    error "placed design: [join $failed {, }]"
+}
