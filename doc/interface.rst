@@ -55,7 +55,8 @@ reset sends no more words and no trailer.
 
 Let E0 be the first rising edge at which ``rst_n`` is sampled high. A pixel
 stream transfer sampled at E0 is discarded, and every transfer from E0 + 1 on is
-accepted. Note that a configuration packet whose first byte falls on E0 is
+accepted. The logic behind the read port leaves reset at E0 + 2, so
+``m_axi_fs_rready`` rises at E0 + 2 and no R beat is accepted before then. Note that a configuration packet whose first byte falls on E0 is
 therefore rejected as too short, and the frame behind it is ignored.
 
 Pixel stream
@@ -102,8 +103,8 @@ Read port
 The read port is an AXI4 read master with one ID. Each patch row is read as one
 burst of two 32-byte beats, or as two bursts of one beat when the pair would
 cross a 4 KB boundary. Bursts are issued in patch and row order, and beats are
-expected in issue order. ``m_axi_fs_rready`` is high whenever the block is out of
-reset, since room for every beat is reserved before its burst is issued. A beat
+expected in issue order. ``m_axi_fs_rready`` is high from E0 + 2 on (see Reset) until the
+next reset, since room for every beat is reserved before its burst is issued. A beat
 whose ``rresp`` is not OKAY is used as delivered and sets flag 3 of the frame
 that read it. ``rlast`` is not needed by the block and is only checked.
 

@@ -396,8 +396,8 @@ reset, and every output they feed is qualified by a reset valid bit.
 
 Let E0 be the first rising edge at which ``rst_n`` is sampled high. A pixel
 stream transfer sampled at E0 is discarded, and transfers are accepted from the
-next edge on. The frame-store read port and the match stream may start transfers
-from E0 on, but the block issues nothing before E0 + 2.
+next edge on. The units leave reset at E0 + 2. ``m_axi_fs_rready`` rises then, and
+the block issues no AR and no result word before it.
 
 Clock gating and idle
 ~~~~~~~~~~~~~~~~~~~~~
