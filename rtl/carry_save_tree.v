@@ -1,25 +1,13 @@
-// Carry-save adder tree (word-level Wallace tree of 3:2 compressors).
-//
-// Adds ROWS words of WIDTH bits modulo 2^WIDTH and leaves the result as two
-// words, sum_word + carry_word, for a final carry-propagate adder that a later
-// pipeline stage owns. Each level takes the rows three at a time; a group of
-// three becomes a sum word (bitwise XOR) and a carry word (bitwise majority,
-// one place up), and the one or two rows left over pass to the next level.
-// Constant-zero bits of a row fold away in synthesis, so rows that only cover
-// part of the width cost only the cells of their span.
-//
-// Purely combinational.
-
 module carry_save_tree #(
     parameter integer WIDTH = 16,
     parameter integer ROWS  = 3
 ) (
-    input  wire [ROWS*WIDTH-1:0] rows,        // row r in bits r*WIDTH +: WIDTH
+    input  wire [ROWS*WIDTH-1:0] rows,
     output wire [WIDTH-1:0]      sum_word,
     output wire [WIDTH-1:0]      carry_word
 );
 
-    // number of rows after `level` levels of 3:2 compression
+    // row count per level
     function integer rows_after;
         input integer start;
         input integer level;
@@ -33,7 +21,7 @@ module carry_save_tree #(
         end
     endfunction
 
-    // number of levels needed to reach two rows
+    // level count
     function integer levels_for;
         input integer start;
         integer n, l;
@@ -50,22 +38,23 @@ module carry_save_tree #(
 
     localparam integer LEVELS = levels_for(ROWS);
 
-    // stage[l] holds the rows entering level l, flattened
+    // rows entering each level
     wire [ROWS*WIDTH-1:0] stage [0:LEVELS];
 
     assign stage[0] = rows;
 
+    // 3:2 compression
     genvar l, g;
     generate
         for (l = 0; l < LEVELS; l = l + 1) begin : level
-            localparam integer N_IN   = rows_after(ROWS, l);
-            localparam integer GROUPS = N_IN / 3;
-            localparam integer LEFT   = N_IN % 3;
+            localparam integer LEVEL_ROWS   = rows_after(ROWS, l);
+            localparam integer GROUPS = LEVEL_ROWS / 3;
+            localparam integer LEFT   = LEVEL_ROWS % 3;
             for (g = 0; g < GROUPS; g = g + 1) begin : group
                 wire [WIDTH-1:0] x = stage[l][(3*g+0)*WIDTH +: WIDTH];
                 wire [WIDTH-1:0] y = stage[l][(3*g+1)*WIDTH +: WIDTH];
                 wire [WIDTH-1:0] z = stage[l][(3*g+2)*WIDTH +: WIDTH];
-                // the carry out of the top bit leaves the modulus
+                // the top carry is dropped, since the sum is modulo 2^WIDTH
                 wire [WIDTH-2:0] majority = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0])
                                           | (y[WIDTH-2:0] & z[WIDTH-2:0]);
                 assign stage[l+1][(2*g+0)*WIDTH +: WIDTH] = x ^ y ^ z;
@@ -82,6 +71,7 @@ module carry_save_tree #(
         end
     endgenerate
 
+    // final pair
     generate
         if (ROWS == 1) begin : single
             assign sum_word   = rows[WIDTH-1:0];

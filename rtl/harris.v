@@ -1,65 +1,18 @@
-// Harris response and score code (doc/spec.rst, Harris response and Score code).
-//
-// Pipeline inside score_pipe. The window registers are stage 0; this module
-// holds the Harris registers of stages 1 to 3 and gives the stage 4 logic
-// (code and threshold test) to score_pipe, whose output register is stage 4.
-// Every bank loads on its own gated clock (stageN_clock, gated by the valid
-// entering stage N), so a stage keeps its value while no window moves.
-//
-//   stage 1  central differences of the window's right-hand Harris column
-//            (column cx+1, rows cy-1..cy+1), their squares and products as
-//            partial-product rows, summed over the three rows as carry-save
-//            pairs (the column sums of Ix*Ix, Iy*Iy and Ix*Iy)
-//   stage 2  3x3 sums: this column's carry-save pair plus the column sums of
-//            the two windows before (kept in stage2_history*), carry-propagate,
-//            shift right by 5; sxx + syy; ones' complement of sxy
-//   stage 3  R as 16*R' + 15 - ... in one carry-save tree of partial-product
-//            rows: 16*sxx*syy - 16*sxy^2 - (sxx+syy)^2 + 15, and the least R
-//            whose code reaches score_threshold
-//   stage 4  final adder, R = floor(X/16), code, R >= threshold R
-//            (logic only; the register is in score_pipe)
-//
-// The column sums of the two previous windows are those of columns cx-1 and
-// cx of this window when the previous two windows were the two pixels before
-// it on the same row; otherwise (row and frame starts) the centre lies in the
-// border and its score is 0 anyway.
-//
-// Arithmetic notes (all exact):
-// * Ix = a - b as a 9-bit two's complement value x with sign s; with
-//   u = x[7:0] ^ {8{s}}, |x| = u + s and x*x = u*u + s*(2u + 1).
-// * Ix*Iy is a 9x9 signed product, Baugh-Wooley rows plus the constant
-//   2^9 - 2^17 per product.
-// * sxy*sxy with n = sxy[15] and u = sxy[14:0] ^ {15{n}} is u*u + n*(2u+1).
-// * R = sxx*syy - sxy^2 - floor((sxx+syy)^2/16) = ceil(X/16) with
-//   X = 16*sxx*syy - 16*sxy^2 - (sxx+syy)^2, so R = (X + 15) >> 4
-//   (arithmetic), and X + 15 is summed in one tree.
-// * A row r confined to the bits of mask M is negated as (r ^ M) - M; the
-//   -M terms of all negated rows and the +15 go into one constant row.
-// * Squares use folded rows: row i of u*u holds u_i at 2i and u_i*u_j at
-//   i+j+1 for j > i; rows i and i+8 (i+4 for 8 bits) share one word where
-//   their bits do not overlap.
-// * The code is at least score_threshold exactly when R >= threshold_r,
-//   the least R with that code (the code is monotonic in R); threshold_r >= 1,
-//   so the test also gives R > 0.
-
-// Unused bits are by design: the low bits of the sums (dropped by the shifts)
-// and the upper bits of the helper functions' fixed-width results.
+// the low bits of the sums and the top bits of the helpers' fixed-width results
+// are left unused on purpose
 /* verilator lint_off UNUSEDSIGNAL */
 
 module harris (
-    input  wire         stage1_clock,       // gated by the valid entering stage 1
+    input  wire         stage1_clock,
     input  wire         stage2_clock,
     input  wire         stage3_clock,
-    input  wire [391:0] window_pixels,      // byte 7*r + c: row cy-3+r, column cx-3+c
+    input  wire [391:0] window_pixels,
     input  wire [7:0]   score_threshold,
-    output wire [7:0]   code,               // stage 4 logic: score code of R (R > 0)
-    output wire         above_threshold     // stage 4 logic: R > 0 and code >= threshold
+    output wire [7:0]   code,
+    output wire         above_threshold
 );
 
-    // ------------------------------------------------------------------
-    // helpers
-
-    // window pixel P(i, j), i and j from -3 to 3
+    // window pixel at (i, j)
     function [7:0] pixel;
         input [391:0] window;
         input integer i;
@@ -69,7 +22,7 @@ module harris (
         end
     endfunction
 
-    // row i of the folded square of the n-bit value u (bits 2i .. i+n)
+    // folded square row
     function [35:0] square_row;
         input [15:0] u;
         input integer n;
@@ -83,7 +36,7 @@ module harris (
         end
     endfunction
 
-    // bits lo .. hi-1 set
+    // bits lo to hi-1
     function [35:0] span_mask;
         input integer lo;
         input integer hi;
@@ -95,7 +48,7 @@ module harris (
         end
     endfunction
 
-    // mask of folded-square row i of an n-bit value, shifted left by sh
+    // folded square row mask
     function [35:0] square_mask;
         input integer n;
         input integer i;
@@ -105,8 +58,10 @@ module harris (
         end
     endfunction
 
-    // least R whose score code is at least t (t <= 8 gives 1); for t >= 240 it
-    // exceeds every R that can occur (R < 2^29)
+    // least response with code t
+    // the code rises with the response, so comparing the response against
+    // this value replaces a compare of codes, and at t of 240 or more it lies
+    // above every response that can occur
     function [30:0] threshold_r;
         input [7:0] t;
         reg [4:0] e_plus_1;
@@ -124,11 +79,9 @@ module harris (
         end
     endfunction
 
-    // ------------------------------------------------------------------
-    // stage 1: differences, products and column sums (carry-save)
-
-    localparam integer W_SQ = 20;   // Sxx, Syy < 2^20
-    localparam integer W_XY = 21;   // |Sxy| < 2^20, two's complement
+    // stage 1 column sums
+    localparam integer W_SQ = 20;
+    localparam integer W_XY = 21;
 
     wire [6*3*W_SQ-1:0] rows_xx;
     wire [6*3*W_SQ-1:0] rows_yy;
@@ -137,13 +90,15 @@ module harris (
     genvar jj, b;
     generate
         for (jj = 0; jj < 3; jj = jj + 1) begin : column_row
-            // Harris column i = 1, row j = jj - 1
+            // gradients at column 1
             wire [8:0] ix = {1'b0, pixel(window_pixels, 2, jj-1)} - {1'b0, pixel(window_pixels, 0, jj-1)};
             wire [8:0] iy = {1'b0, pixel(window_pixels, 1, jj)}   - {1'b0, pixel(window_pixels, 1, jj-2)};
             wire [7:0] ux = ix[7:0] ^ {8{ix[8]}};
             wire [7:0] uy = iy[7:0] ^ {8{iy[8]}};
 
-            // squares: five folded rows of u*u and the row s*(2u + 1)
+            // squares
+            // a negative difference x is squared as u*u + 2u + 1 with u = ~x, so
+            // no negation sits ahead of the rows
             wire [35:0] sx0 = square_row({8'd0, ux}, 8, 0);
             wire [35:0] sx4 = square_row({8'd0, ux}, 8, 4);
             wire [35:0] sx15 = square_row({8'd0, ux}, 8, 1) | square_row({8'd0, ux}, 8, 5);
@@ -170,7 +125,7 @@ module harris (
             assign rows_yy[(6*jj+4)*W_SQ +: W_SQ] = sy37[W_SQ-1:0];
             assign rows_yy[(6*jj+5)*W_SQ +: W_SQ] = {{(W_SQ-9){1'b0}}, sys};
 
-            // product: Baugh-Wooley rows of ix * iy (constant added below)
+            // signed product rows
             for (b = 0; b < 8; b = b + 1) begin : product_row
                 wire [8:0] bits = {~(ix[8] & iy[b]), ix[7:0] & {8{iy[b]}}};
                 assign rows_xy[(9*jj+b)*W_XY +: W_XY] = {{(W_XY-9){1'b0}}, bits} << b;
@@ -180,7 +135,7 @@ module harris (
         end
     endgenerate
 
-    // three times 2^9 - 2^17, modulo 2^21
+    // baugh-wooley constant of the three products
     localparam [W_XY-1:0] XY_CONSTANT = 3 * (21'd512 - 21'd131072);
     assign rows_xy[27*W_XY +: W_XY] = XY_CONSTANT;
 
@@ -208,15 +163,15 @@ module harris (
         stage1_column_xy_carry <= column_xy_carry;
     end
 
-    // ------------------------------------------------------------------
-    // stage 2: 3x3 sums, shift, sxx + syy
-
-    // column sums of the two previous windows (column cx and cx-1 of this one)
+    // stage 2 window sums
+    // the two earlier column sums are right only when the two earlier windows
+    // were the pixels just before on the same row, which holds for every
+    // centre inside the border
     reg [17:0] stage2_history1_xx, stage2_history2_xx;
     reg [17:0] stage2_history1_yy, stage2_history2_yy;
     reg [18:0] stage2_history1_xy, stage2_history2_xy;
 
-    // this window's column sums (column cx+1), binary, for the windows after it
+    // column sums for later windows
     wire [17:0] column_xx = stage1_column_xx_sum[17:0] + stage1_column_xx_carry[17:0];
     wire [17:0] column_yy = stage1_column_yy_sum[17:0] + stage1_column_yy_carry[17:0];
     wire [18:0] column_xy = stage1_column_xy_sum[18:0] + stage1_column_xy_carry[18:0];
@@ -235,7 +190,7 @@ module harris (
 
     reg [14:0] stage2_sxx, stage2_syy;
     reg [15:0] stage2_sxx_plus_syy;
-    reg [14:0] stage2_sxy_ones;          // sxy ^ sign: |sxy| - sign
+    reg [14:0] stage2_sxy_ones;
     reg        stage2_sxy_negative;
 
     always @(posedge stage2_clock) begin
@@ -252,15 +207,17 @@ module harris (
         stage2_history2_xy  <= stage2_history1_xy;
     end
 
-    // ------------------------------------------------------------------
-    // stage 3: X + 15 = 16*sxx*syy - 16*sxy^2 - (sxx+syy)^2 + 15, carry-save
-
+    // stage 3 response tree
+    // the tree sums x + 15 with x = 16*sxx*syy - 16*sxy^2 - (sxx+syy)^2, and
+    // since only the trace term is floored, the response is (x + 15) >> 4
     localparam integer W_R = 36;
     localparam integer ROWS_R = 15 + 9 + 9 + 1;
 
-    // masks of the negated rows: 16*u*u (8 words), 16*n*(2u+1), v*v (9 words)
+    // negated row masks
+    // a row r within mask m is negated as (r ^ m) - m, and every -m and the
+    // +15 go into one constant row
     function [W_R-1:0] negated_mask;
-        input integer r;   // 0..7 u*u words, 8 the n*(2u+1) row, 9..17 v*v words
+        input integer r;
         begin
             if (r < 7)       negated_mask = square_mask(15, r, 4) | square_mask(15, r + 8, 4);
             else if (r == 7) negated_mask = square_mask(15, 7, 4);
@@ -289,21 +246,21 @@ module harris (
 
     genvar k;
     generate
-        // 16 * sxx * syy
+        // sxx times syy
         for (k = 0; k < 15; k = k + 1) begin : product_rows
             assign rows_r[k*W_R +: W_R] =
                 {{(W_R-15){1'b0}}, stage2_sxx & {15{stage2_syy[k]}}} << (k + 4);
         end
-        // -16 * u*u
+        // minus sxy squared
         for (k = 0; k < 8; k = k + 1) begin : sxy_square_rows
             wire [35:0] word = (k < 7) ? (square_row(u3, 15, k) | square_row(u3, 15, k + 8))
                                        : square_row(u3, 15, 7);
             assign rows_r[(15+k)*W_R +: W_R] = (word << 4) ^ negated_mask(k);
         end
-        // -16 * n * (2u + 1)
+        // sign correction of the square
         assign rows_r[23*W_R +: W_R] =
             ({20'd0, {stage2_sxy_ones, 1'b1} & {16{stage2_sxy_negative}}} << 4) ^ negated_mask(8);
-        // -(sxx + syy)^2
+        // minus trace squared
         for (k = 0; k < 9; k = k + 1) begin : sum_square_rows
             wire [35:0] word = (k == 0) ? square_row(v3, 16, 0)
                              : (k == 1) ? square_row(v3, 16, 8)
@@ -327,17 +284,15 @@ module harris (
         stage3_threshold_r <= threshold_r(score_threshold);
     end
 
-    // ------------------------------------------------------------------
-    // stage 4 logic: R, code, threshold
-
+    // stage 4 code and threshold
     wire [W_R-1:0] x_plus_15 = stage3_r_sum + stage3_r_carry;
     wire [31:0]    r_value   = x_plus_15[35:4];
 
     assign above_threshold = ~r_value[31] & (r_value[30:0] >= stage3_threshold_r);
 
-    // leading one of R[28:0] (R < 2^29): suffix OR, one-hot lead, encode
+    // leading one and mantissa
     wire [28:0] r_bits = r_value[28:0];
-    reg  [28:0] ones_above;      // ones_above[k]: some bit above k is set
+    reg  [28:0] ones_above;
     reg  [28:0] lead;
     reg  [4:0]  lead_position;
     reg  [2:0]  mantissa;

@@ -1,22 +1,3 @@
-// Scoring pipeline: FAST and Harris in one fixed-latency pipeline
-// (doc/spec.rst, Border, Score code, Latency; doc/units.rst, score_pipe).
-//
-// Edge 0 loads a column into the window (window_valid is then high). Stage N
-// registers load at edge N, and stage LATENCY is this module's output
-// register, so score_valid rises exactly LATENCY cycles after window_valid,
-// whether or not other windows follow. Each stage carries a valid bit
-// (stageN_valid, reset); the data banks of stage N load on a gated clock whose
-// enable is the valid entering stage N, so nothing moves unless a window does.
-//
-//   stage 1  FAST test; Harris differences, products, column sums (carry-save)
-//   stage 2  Harris 3x3 sums, >> 5, sxx + syy
-//   stage 3  Harris R as a carry-save pair; least R for score_threshold
-//   stage 4  final adder, score code, score rule -> score (output register)
-//
-// The score is the code when the centre lies inside the border
-// (window_inside), the FAST test passes and the code is at least
-// score_threshold; otherwise 0.
-
 module score_pipe #(
     parameter integer LATENCY = 4
 ) (
@@ -38,16 +19,7 @@ module score_pipe #(
 
     localparam integer STAGES = 4;
 
-    generate
-        if (LATENCY != STAGES) begin : latency_check
-            // the staging below has STAGES register stages: LATENCY must match
-            score_pipe_latency_must_be_4 u_latency_mismatch ();
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------
-    // valid bits and stage clock gates
-
+    // stage valids
     reg stage1_valid, stage2_valid, stage3_valid, stage4_valid;
 
     always @(posedge clk) begin
@@ -66,16 +38,18 @@ module score_pipe #(
 
     assign score_valid = stage4_valid;
 
-    wire stage1_clock, stage2_clock, stage3_clock, stage4_clock;
+    // stage clock gates
+    wire stage1_clock;
+    wire stage2_clock;
+    wire stage3_clock;
+    wire stage4_clock;
 
     clock_gate u_stage1_gate (.clk(clk), .enable(window_valid), .test_enable(test_enable), .gated_clk(stage1_clock));
     clock_gate u_stage2_gate (.clk(clk), .enable(stage1_valid), .test_enable(test_enable), .gated_clk(stage2_clock));
     clock_gate u_stage3_gate (.clk(clk), .enable(stage2_valid), .test_enable(test_enable), .gated_clk(stage3_clock));
     clock_gate u_stage4_gate (.clk(clk), .enable(stage3_valid), .test_enable(test_enable), .gated_clk(stage4_clock));
 
-    // ------------------------------------------------------------------
-    // FAST (stage 1 logic) and Harris (stages 1 to 4)
-
+    // segment test
     wire fast_pass;
 
     fast_test u_fast_test (
@@ -84,6 +58,7 @@ module score_pipe #(
         .pass           (fast_pass)
     );
 
+    // corner response
     wire [7:0] harris_code;
     wire       harris_above_threshold;
 
@@ -97,9 +72,7 @@ module score_pipe #(
         .above_threshold (harris_above_threshold)
     );
 
-    // ------------------------------------------------------------------
-    // centre position and the FAST and border terms of the score rule
-
+    // centre and border terms
     reg        stage1_keep, stage2_keep, stage3_keep;
     reg [11:0] stage1_x, stage2_x, stage3_x;
     reg [11:0] stage1_y, stage2_y, stage3_y;
@@ -122,7 +95,7 @@ module score_pipe #(
         stage3_y    <= stage2_y;
     end
 
-    // stage 4: the output register
+    // output register
     reg [7:0]  stage4_score;
     reg [11:0] stage4_x, stage4_y;
 
@@ -136,28 +109,18 @@ module score_pipe #(
     assign score_x = stage4_x;
     assign score_y = stage4_y;
 
-    // ------------------------------------------------------------------
-    // checks (simulation only)
-
-`ifndef SYNTHESIS
-    // a valid window gives score_valid exactly LATENCY cycles later, and
-    // score_valid never rises otherwise
-    reg [LATENCY-1:0] check_window_history;
-    reg               check_reset_seen;
-
-    initial check_reset_seen = 1'b0;
+    // latency check
+    // the window history feeds only the assertions, so synthesis removes it
+    reg [LATENCY-1:0] window_history;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            check_window_history <= {LATENCY{1'b0}};
-            check_reset_seen     <= 1'b1;
-        end else begin
-            check_window_history <= {check_window_history[LATENCY-2:0], window_valid};
-            if (check_reset_seen && (check_window_history[LATENCY-1] !== score_valid))
-                $error("score_pipe: score_valid is %b, but window_valid was %b %0d cycles before",
-                       score_valid, check_window_history[LATENCY-1], LATENCY);
-        end
+        if (!rst_n) window_history <= {LATENCY{1'b0}};
+        else        window_history <= {window_history[LATENCY-2:0], window_valid};
     end
-`endif
+
+    always @(posedge clk) begin
+        assert (LATENCY == STAGES);
+        if (rst_n) assert (score_valid == window_history[LATENCY-1]);
+    end
 
 endmodule

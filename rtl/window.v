@@ -1,24 +1,16 @@
-// 7x7 window (doc/spec.rst, Window; doc/units.rst, window).
-//
-// Each valid column (pixels of rows y-6 to y at x) shifts into the window:
-// column x-6+c in bytes 7*r + c, row y-6+r. The window then holds columns
-// x-6 to x, and its centre is (x-3, y-3). The centre and the border flag of
-// the column ride along. The pixel bank loads on a clock gated by
-// column_valid; window_valid is a reset control bit.
-
 module window (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         test_enable,
     input  wire         column_valid,
-    input  wire [55:0]  column_data,     // byte r: row y-6+r
+    input  wire [55:0]  column_data,
     input  wire [11:0]  column_x,
     input  wire [11:0]  column_y,
-    input  wire         column_inside,   // centre (x-3, y-3) lies inside the border
+    input  wire         column_inside,
     output reg          window_valid,
-    output wire [391:0] window_pixels,   // byte 7*r + c: row y-6+r, column x-6+c
-    output reg  [11:0]  window_x,        // x - 3
-    output reg  [11:0]  window_y,        // y - 3
+    output wire [391:0] window_pixels,
+    output reg  [11:0]  window_x,
+    output reg  [11:0]  window_y,
     output reg          window_inside
 );
 
@@ -36,8 +28,8 @@ module window (
         .gated_clk   (shift_clock)
     );
 
-    // pixels[r][c] as window_pixels; new column enters at c = 6
-    reg [7:0] window_column [0:6][0:6];   // [r][c]
+    // new column enters at c = 6
+    reg [7:0] window_column [0:6][0:6];
 
     integer r, c;
 
