@@ -47,8 +47,8 @@ read order                         each burst is the next patch row of the next 
 read address hold                  ``arvalid`` stays high with ``araddr`` and ``arlen`` unchanged
                                    until accepted
 reset                              ``arvalid``, ``rready`` and ``m_axis_match_tvalid`` are low from
-                                   the second edge of a reset, ``arvalid`` and ``tvalid`` stay low at
-                                   E0 and E0 + 1, and ``rready`` is high from E0 + 2 on
+                                   the second edge of a reset and at E0 and E0 + 1, and ``rready``
+                                   is high from E0 + 3 on
 unknown values                     the valid and ready outputs are never X or Z out of reset
 completion                         every expected frame and patch has arrived at the end of a run,
                                    and nothing more arrives in the 500 cycles that follow

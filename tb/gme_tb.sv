@@ -311,11 +311,13 @@ module gme_tb;
             high_edges <= 0;
             rready_reported <= 1'b0;
         end else begin
+            // rready rises at E0 + 2, so it is first sampled high at E0 + 3
             if (high_edges < 2) begin
                 if (arvalid !== 1'b0) fail($sformatf("m_axi_fs_arvalid high at E0+%0d", high_edges));
                 if (match_tvalid !== 1'b0) fail($sformatf("m_axis_match_tvalid high at E0+%0d", high_edges));
-            end else if (rready !== 1'b1 && !rready_reported) begin
-                fail("m_axi_fs_rready low out of reset, reported once a reset");
+                if (rready !== 1'b0) fail($sformatf("m_axi_fs_rready high at E0+%0d", high_edges));
+            end else if (high_edges >= 3 && rready !== 1'b1 && !rready_reported) begin
+                fail("m_axi_fs_rready low after E0+2, reported once a reset");
                 rready_reported <= 1'b1;
             end
             if ($isunknown({arvalid, rready, match_tvalid})) fail("a valid or ready output is unknown");
