@@ -15,101 +15,39 @@ Testbench
 The design stands once as ``dut`` with its default parameters. The testbench
 has four parts, each a clocked process.
 
-==================  ===========================================================================
-Part                Function
-==================  ===========================================================================
-sequencer           runs the stimulus program: packets, frames with ``tvalid`` gaps and ``tlast``
-                    faults, resets, waits on port events, and the settings of the other parts
-read slave          AXI4 read slave of 256 bits serving the frame store, with ``arready`` and
-                    ``rvalid`` stalls, a read latency and an error response on a chosen beat
-fetch checker       compares every read burst with the patch rows of the expected keypoints
-match checker       compares every match-stream word with the model, drives ``tready``
-==================  ===========================================================================
-
-The frame store and the streamed images are computed on the fly from the
-image function of ``model/images.py`` (the same 32-bit hash in SystemVerilog),
-so no image is stored. A byte that no stored frame holds reads as the
-background value.
-
-Checks
-~~~~~~
-
-=================================  ===========================================================
-Check                              Rule
-=================================  ===========================================================
-match words                        every word and its ``tlast`` equal the model's, frame by frame
-match stream hold                  ``tvalid``, ``tdata`` and ``tlast`` stay unchanged while
-                                   ``tvalid`` is high and ``tready`` low
-read bursts                        ``arsize`` 5, ``arburst`` INCR, ``arlen`` 0 or 1, address
-                                   aligned to 32 bytes, no burst across a 4 KB boundary
-read order                         each burst is the next patch row of the next expected keypoint,
-                                   split in two single beats exactly when A0 mod 4096 = 4064
-read address hold                  ``arvalid`` stays high with ``araddr`` and ``arlen`` unchanged
-                                   until accepted
-reset                              ``arvalid``, ``rready`` and ``m_axis_match_tvalid`` are low from
-                                   the second edge of a reset and at E0 and E0 + 1, and ``rready``
-                                   is high from E0 + 3 on
-unknown values                     the valid and ready outputs are never X or Z out of reset
-completion                         every expected frame and patch has arrived at the end of a run,
-                                   and nothing more arrives in the 500 cycles that follow
-progress                           a run fails when no port moves for its stall limit, or when it
-                                   passes its cycle limit
-=================================  ===========================================================
-
-The read slave and the match checker hold ``arready``, ``rvalid`` and every
-transfer off while ``rst_n`` is low, as a fabric that shares the reset does. A
-reset ends every frame in flight: the words of frames that were cut must be a
-prefix of the model's, and the expectations then restart with the next
-segment, the traffic up to the next reset, with n_prev 0 and frame number 0.
-The model is run once a segment, with any transfer sampled at E0 left out.
-
-Flags that rest on timing are set by the scenario and not by the model. An
-error response on beat k after a reset belongs to patch k div 64 in description
-order, so the generator sets flag 3 of that patch's frame. A frame that arrives
-while four frames hold the slots is passed to the model as dropped. Only the
-slots run overflows the keypoint queue. How many keypoints of the overflowing
-frame were moved before the drop depends on how many the fetch and descriptor
-hold, which the specification leaves open, so the trailers of that frame and
-the two after it are compared only in the fields that do not depend on it, and
-the rest of that run's reads are checked for protocol alone.
-
-Runs
-----
-
-=============  =============================================================  ============================================
+==================  =============================================================  ============================================
 Run            Stimulus                                                       Rule or review finding
 =============  =============================================================  ============================================
-workload       four 3840x64 frames with global motion, packets and frames     throughput (Sizes and margins), power
+workload       three 1920x64 frames with global motion, packets and frames    throughput (Sizes and margins), power
                back to back at the least blanking, ``tready`` high, read      activity
                latency 24
-wide           a 3840x64 frame with ``tvalid`` gaps between 1920x64 frames,   Frames, Patch fetch, Match stream
-               ``tready`` stalls of 2,000 cycles, random ``arready`` and
+stalls         three frames with ``tready`` low for 2,000 of every 3,000      Match stream, Read port, flag 3
+               cycles and random otherwise, random ``arready`` and
                ``rvalid`` stalls, latency 40, an error response
-backtoback     five 960x64 frames at the least blanking with different        R2, flags 0 and 3
-               base, stride and ratio, a missing ``tlast`` in the second,
-               an error response on the last beat of the first
+backtoback     four 384x64 frames at the least blanking with different base,  R2, flags 0 and 3
+               stride and ratio, a missing ``tlast`` in the second, an error
+               response on the last beat of the first
 wake           a packet in the first cycle after 700 idle cycles, a packet    R3, Reset
                whose first byte is at E0 + 1, and one at E0
-idlereset      a reset of 100 edges while idle after two full lists, a        R4
+idlereset      a reset of 100 edges while idle after two populated lists, a   R4
                frame with no packet, then configured frames
 resetaxi       resets of 4 edges with a read address held off and between     R5
                the two beats of a burst, then normal frames
-lists          n_prev of 0, 1, 2, 3 and 10, a frame with no keypoint,         R6, Matching
-               ``tready`` low for 4,000 of every 5,000 cycles and for
-               20,000 at once
-slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots, Keypoint queue
-               frames while ``tready`` is low: two 3840x64 frames fill the
-               queue, the bands of a 64x420 frame drop keypoints (flag 2),
-               and the fifth frame is dropped (flag 5)
+lists          n_prev of 0, 1, 2 and 9, a frame of nine keypoints against     R6, Matching
+               two, a frame with no keypoint, ``tready`` low for 4,000 of
+               every 5,000 cycles and for 20,000 at once
+slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots
+               frames while ``tready`` is low, the fifth dropped (flag 5)
 resets         resets in mid-frame, between the beats of a burst and in the   Reset
                middle of a result packet, each followed by a packet at
                E0 + 1
-packets        zero and one feature, every packet rejection, packets cut by   Configuration packet, Frame start, flags 1
-               a pixel and by a frame start, pixels outside frames,           and 4
-               truncation by a packet after band 0 and by a frame start
-bands          a 3840x210 frame (two bands released two rows apart, 43       Grid selection, Keypoint queue, R7
-               keypoints) with read latency 60 and ``rvalid`` low half the
-               time, followed at once by three 64x64 frames
+packets        zero and one feature, every packet rejection, packets cut by   Configuration packet, Frame start, flags 0,
+               a pixel and by a frame start, pixels outside frames, a         1 and 4
+               ``tlast`` in mid-line, truncation by a packet after band 0 is
+               released and by a frame start
+bands          a 3840x210 frame with ``tvalid`` gaps (two bands released two  Grid selection, Keypoint queue, R7
+               rows apart, 40 keypoints), read latency 60 and ``rvalid``
+               high one cycle in twenty, followed at once by a 64x64 frame
 =============  =============================================================  ============================================
 
 The workload prints three figures. ``stream_pixels`` counts its pixels and

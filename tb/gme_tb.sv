@@ -34,7 +34,6 @@ module gme_tb;
     localparam logic [7:0] KIND_TRAILER = 8'h01;
     localparam logic [7:0] KIND_SEGMENT_END = 8'h02;
     localparam logic [7:0] KIND_RUN_END = 8'h03;
-    localparam logic [7:0] KIND_LOOSE = 8'h04;
 
     // ports
     logic         clk;
@@ -317,7 +316,7 @@ module gme_tb;
                 if (match_tvalid !== 1'b0) fail($sformatf("m_axis_match_tvalid high at E0+%0d", high_edges));
                 if (rready !== 1'b0) fail($sformatf("m_axi_fs_rready high at E0+%0d", high_edges));
             end else if (high_edges >= 3 && rready !== 1'b1 && !rready_reported) begin
-                fail("m_axi_fs_rready low after E0+2, reported once a reset");
+                fail($sformatf("m_axi_fs_rready low at E0+%0d, reported once a reset", high_edges));
                 rready_reported <= 1'b1;
             end
             if ($isunknown({arvalid, rready, match_tvalid})) fail("a valid or ready output is unknown");
@@ -394,17 +393,6 @@ module gme_tb;
                 if (kind == KIND_SEGMENT_END || kind == KIND_RUN_END) begin
                     fail($sformatf("segment %0d: word %016h last %0d after the last expected frame",
                                    segment, match_tdata, match_tlast));
-                end else if (kind == KIND_LOOSE) begin
-                    // a frame whose keypoint count rests on timing: its results pass
-                    // unchecked and its trailer is compared under the mask
-                    if (match_tlast === 1'b1) begin
-                        if ((match_tdata & expected) !== (word_memory[word_pointer + 1][63:0] & expected)) begin
-                            fail($sformatf("segment %0d frame %0d trailer: expected %016h under mask %016h, got %016h",
-                                           segment, segment_frames_done, word_memory[word_pointer + 1][63:0],
-                                           expected, match_tdata));
-                        end
-                        word_pointer <= word_pointer + 2;
-                    end
                 end else begin
                     if (match_tdata !== expected || match_tlast !== (kind == KIND_TRAILER)) begin
                         fail($sformatf("segment %0d frame %0d word %0d: expected %016h last %0d, got %016h last %0d",
@@ -567,8 +555,6 @@ module gme_tb;
                 if (kind == KIND_SEGMENT_END || kind == KIND_RUN_END) begin
                     fail($sformatf("segment %0d: read %08h len %0d after the last expected patch",
                                    segment, araddr, arlen));
-                end else if (kind == KIND_LOOSE) begin
-                    // keypoints were dropped, so the rest of the segment's reads go unchecked
                 end else begin
                     row_address = patch_row_address(fetch_memory[fetch_pointer], fetch_row);
                     split = row_address[11:0] == 12'd4064;
@@ -932,8 +918,7 @@ module gme_tb;
 
                     OP_END: begin
                         if (word_memory[word_pointer][71:64] == KIND_RUN_END
-                            && (fetch_memory[fetch_pointer][79:72] == KIND_RUN_END
-                                || fetch_memory[fetch_pointer][79:72] == KIND_LOOSE)
+                            && fetch_memory[fetch_pointer][79:72] == KIND_RUN_END
                             && queue_head == queue_tail && !rvalid_q) begin
                             finishing = 1'b1;
                             drain_left = 500;

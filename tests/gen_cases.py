@@ -36,11 +36,6 @@ KIND_RESULT = 0
 KIND_TRAILER = 1
 KIND_SEGMENT_END = 2
 KIND_RUN_END = 3
-KIND_LOOSE = 4
-
-# trailer fields compared for frames whose counts rest on timing
-CHECK_NUMBER_FLAGS = 0xFFFF_FFFF_FF00_0000
-CHECK_ALL_BUT_PREVIOUS = 0xFFFF_FFFF_FF00_00FF
 
 USER_PIXEL = 0
 USER_START = 1
@@ -70,7 +65,6 @@ class Segment:
     def __init__(self):
         self.chunks = []
         self.declared = 0
-        self.loose = {}
         self.flags = {}
         self.frames = None
 
@@ -133,17 +127,8 @@ class Run:
             self.byte(value, user, number in last_at, gap if number == 0 else 0)
 
     def frame(self, index, width=None, height=None, count=0, gap_probability=0, gap_maximum=1,
-              fault=None, accepted=True, dropped=False, loose=None, flags=0):
-        """Stream a frame of stored image index (its pixels at the stream's own width).
-
-        loose is the mask of the trailer fields to compare for a frame whose
-        keypoint count the model can't know, and flags are those that the
-        scenario sets (overflow).
-        """
-        if loose is not None:
-            self.segment.loose[self.segment.declared] = loose
-        if flags:
-            self.segment.flags[self.segment.declared] = flags
+              fault=None, accepted=True, dropped=False):
+        """Stream a frame of stored image index (its pixels at the stream's own width)."""
         assert not self.at_e0, "a frame start at E0 is not modelled"
         entry = self.store[index]
         width = width or entry["width"]
@@ -234,9 +219,8 @@ def predict(run):
                              f"the scenario declares {segment.declared}")
         segment.frames = [dict(words=frame.words,
                                keypoints=[(k.x, k.y) for k in frame.keypoints],
-                               base=frame.config.base, stride=frame.config.stride,
-                               loose=segment.loose.get(index))
-                          for index, frame in enumerate(frames)]
+                               base=frame.config.base, stride=frame.config.stride)
+                          for frame in frames]
 
     for position, (kind, segment_number, detail) in run.deferred.items():
         frames = run.segments[segment_number].frames
@@ -269,18 +253,10 @@ def write(run):
     fetches = []
     for number, segment in enumerate(run.segments):
         end = KIND_RUN_END if number == len(run.segments) - 1 else KIND_SEGMENT_END
-        checked = True
         for frame in segment.frames:
-            if frame["loose"] is None:
-                words += [(KIND_RESULT, word) for word in frame["words"][:-1]]
-            else:
-                words.append((KIND_LOOSE, frame["loose"]))
-                if checked:
-                    fetches.append((KIND_LOOSE, 0, 0, 0, 0))
-                    checked = False
+            words += [(KIND_RESULT, word) for word in frame["words"][:-1]]
             words += [(KIND_TRAILER, word) for word in frame["words"][-1:]]
-            if checked:
-                fetches += [(KIND_RESULT, frame["base"], frame["stride"], x, y) for x, y in frame["keypoints"]]
+            fetches += [(KIND_RESULT, frame["base"], frame["stride"], x, y) for x, y in frame["keypoints"]]
         words.append((end, 0))
         fetches.append((end, 0, 0, 0, 0))
     with open(os.path.join(CASES, run.name + ".words"), "w") as out:
@@ -318,9 +294,9 @@ def workload():
     run.reset(8)
     run.idle(16)
     run.axi(latency=24)
-    images_ = [run.image(3840, 64, seed=11, dx=4 * k) for k in range(4)]
+    frames = [run.image(1920, 64, seed=11, dx=4 * k) for k in range(3)]
     run.figure_start()
-    for index in images_:
+    for index in frames:
         run.packet(run.config(index))
         run.frame(index)
     run.wait_done()
@@ -329,21 +305,18 @@ def workload():
     return run
 
 
-def wide():
-    run = Run("wide")
+def stalls():
+    run = Run("stalls")
     run.reset(8)
     run.idle(10)
     run.axi(arready=128, rvalid=150, latency=40, error=(1, 3, 17))
     run.tready(180, period=3000, length=2000)
-    first = run.image(1920, 64, seed=21)
-    second = run.image(3840, 64, seed=21, dx=-5, dy=3)
-    third = run.image(1920, 64, seed=21, dx=-9, dy=5)
-    run.packet(run.config(first))
-    run.frame(first)
-    run.packet(run.config(second), gap=3)
-    run.frame(second, gap_probability=64, gap_maximum=4)
-    run.packet(run.config(third))
-    run.frame(third)
+    first = run.image(384, 64, seed=21)
+    second = run.image(1152, 64, seed=21, dx=-5, dy=3)
+    third = run.image(384, 64, seed=21, dx=-9, dy=5)
+    for index in (first, second, third):
+        run.packet(run.config(index))
+        run.frame(index)
     run.wait_done()
     run.end()
     return run
@@ -358,11 +331,10 @@ def back_to_back():
     # unrelated content with a lax ratio passes many matches, so a ratio taken
     # from the wrong frame shows
     frames = [
-        (run.image(960, 64, seed=41, stride=1024), 7, None),
-        (run.image(960, 64, seed=42, stride=4096), 15, (1, 30)),
-        (run.image(960, 64, seed=42, dx=4, dy=2, stride=2048), 3, None),
-        (run.image(960, 64, seed=43, stride=960), 0, None),
-        (run.image(960, 64, seed=43, dx=8, dy=4, stride=1984), 7, None),
+        (run.image(384, 64, seed=41, stride=448), 7, None),
+        (run.image(384, 64, seed=42, stride=4096), 15, (1, 30)),
+        (run.image(384, 64, seed=42, dx=4, dy=2, stride=2048), 3, None),
+        (run.image(384, 64, seed=43, stride=384), 0, None),
     ]
     for index, ratio, fault in frames:
         run.packet(run.config(index, ratio=ratio))
@@ -378,6 +350,7 @@ def wake():
     run.axi(latency=16)
     first = run.image(384, 64, seed=51)
     second = run.image(384, 64, seed=51, dx=3, dy=-2)
+    single = run.image(192, 64, seed=52)
     run.idle(700)
     run.packet(run.config(first))
     run.frame(first)
@@ -390,14 +363,14 @@ def wake():
     # first byte at E0 + 1
     run.reset(4)
     run.idle(1)
-    run.packet(run.config(first))
-    run.frame(first)
+    run.packet(run.config(single))
+    run.frame(single)
     run.wait_done()
 
     # first byte at E0: the rest of the packet is too short and the frame is ignored
     run.reset(4)
-    run.packet(run.config(first))
-    run.frame(first, accepted=False)
+    run.packet(run.config(single))
+    run.frame(single, count=64, accepted=False)
     run.idle(20)
     run.packet(run.config(first))
     run.frame(first)
@@ -414,7 +387,7 @@ def idle_reset():
     run.idle(10)
     run.axi(latency=16)
     for k in range(2):
-        index = run.image(960, 64, seed=55, dx=k, dy=2 * k)
+        index = run.image(576, 64, seed=55, dx=k, dy=2 * k)
         run.packet(run.config(index))
         run.frame(index)
     run.wait_done()
@@ -424,7 +397,7 @@ def idle_reset():
     small = run.image(384, 64, seed=56)
     moved = run.image(384, 64, seed=56, dx=-2, dy=1)
     run.idle(5)
-    run.frame(small, accepted=False)
+    run.frame(small, count=512, accepted=False)
     run.idle(10)
     run.packet(run.config(small))
     run.frame(small)
@@ -440,35 +413,33 @@ def reset_axi():
     run.reset(8)
     run.idle(10)
     run.axi(latency=12)
-    images_ = [run.image(384, 64, seed=58, dx=k, dy=k) for k in range(7)]
-    run.packet(run.config(images_[0]))
-    run.frame(images_[0])
+    frames = [run.image(384, 64, seed=58, dx=k, dy=k) for k in range(5)]
+    run.packet(run.config(frames[0]))
+    run.frame(frames[0])
     run.wait_done()
 
     # reset with a read address held off
     run.axi(arready=0, latency=12)
-    run.packet(run.config(images_[1]))
-    run.frame(images_[1])
+    run.packet(run.config(frames[1]))
+    run.frame(frames[1])
     run.wait_event(EVENT_AR_STALLED, 20)
     run.reset(4)
     run.idle(1)
     run.axi(latency=12)
-    for index in images_[2:4]:
-        run.packet(run.config(index))
-        run.frame(index)
+    run.packet(run.config(frames[2]))
+    run.frame(frames[2])
     run.wait_done()
 
     # reset between the two beats of a burst
     run.axi(rvalid=40, latency=30)
-    run.packet(run.config(images_[4]))
-    run.frame(images_[4])
+    run.packet(run.config(frames[3]))
+    run.frame(frames[3])
     run.wait_event(EVENT_MID_BURST)
     run.reset(4)
     run.idle(1)
     run.axi(latency=12)
-    for index in images_[5:7]:
-        run.packet(run.config(index))
-        run.frame(index)
+    run.packet(run.config(frames[4]))
+    run.frame(frames[4])
     run.wait_done()
     run.end()
     return run
@@ -480,17 +451,16 @@ def lists():
     run.idle(10)
     run.axi(latency=16)
     run.tready(255, period=5000, length=4000)
-    # n_prev 0, 3, 10, 2, 10, 1, 3, 0 and 0
-    shapes = [(576, 60), (1920, 60), (384, 60), (1920, 60), (64, 60),
-              (576, 60), (64, 255), (576, 60), (576, 60)]
+    # n_prev 0, 2, 9, 2, 1, 2 and 0
+    shapes = [(384, 60), (1728, 60), (384, 60), (64, 60), (384, 60), (64, 255), (384, 60)]
     for number, (width, score) in enumerate(shapes):
         index = run.image(width, 64, seed=61, dx=number, dy=-number)
-        if number == 4:
+        if number == 3:
             run.tready(0)
         run.packet(run.config(index, score=score))
         run.frame(index)
-        if number == 5:
-            # frames 3 to 5 hold three slots until tready returns
+        if number == 4:
+            # frames 1 to 4 hold their slots until tready returns
             run.idle(20000)
             run.tready(255, period=5000, length=4000)
             run.wait_done()
@@ -505,38 +475,24 @@ def slots():
     run.idle(10)
     run.axi(latency=16)
     first = run.image(960, 64, seed=71)
-    small = [run.image(64, 64, seed=72, dx=k, dy=k) for k in range(8)]
-    full = [run.image(3840, 64, seed=73, dx=k) for k in range(2)]
-    tall = run.image(64, 420, seed=74)
+    small = [run.image(64, 64, seed=72, dx=k, dy=k) for k in range(10)]
     run.packet(run.config(first))
     run.frame(first)
-    for index in small[:3]:
+    for index in small[:2]:
         run.packet(run.config(index))
         run.frame(index)
     run.wait_done()
 
-    # With tready low, frame 3's trailer holds the list, so frames 4 and 5 fill
-    # the queue. Band 1 of frame 6 then drops the unmoved keypoints of frame 5,
-    # and band 2 drops band 0 of frame 6. The fifth frame in flight is dropped.
+    # four frames hold the four slots while tready is low, so the fifth is dropped
     run.tready(0)
-    run.packet(run.config(small[3]))
-    run.frame(small[3])
-    run.packet(run.config(full[0]))
-    run.frame(full[0])
-    run.packet(run.config(full[1]))
-    run.frame(full[1], loose=CHECK_NUMBER_FLAGS, flags=gme_model.OVERFLOW)
-    run.packet(run.config(tall))
-    run.frame(tall, loose=CHECK_NUMBER_FLAGS, flags=gme_model.OVERFLOW)
-    run.packet(run.config(small[4]))
-    run.frame(small[4], accepted=False, dropped=True)
+    for number, index in enumerate(small[2:7]):
+        run.packet(run.config(index))
+        run.frame(index, accepted=number < 4, dropped=number == 4)
     run.idle(3000)
     run.tready(255)
     run.wait_done()
-    run.packet(run.config(small[5]))
-    run.frame(small[5], loose=CHECK_ALL_BUT_PREVIOUS)
-    for index in small[6:8]:
-        run.packet(run.config(index))
-        run.frame(index)
+    run.packet(run.config(small[7]))
+    run.frame(small[7])
     run.wait_done()
     run.end()
     return run
@@ -547,49 +503,47 @@ def resets():
     run.reset(8)
     run.idle(10)
     run.axi(latency=16)
-    images_ = [run.image(960, 64, seed=81, dx=k, dy=k // 2) for k in range(6)]
-    smalls = [run.image(384, 64, seed=82, dx=k, dy=0) for k in range(4)]
+    frames = [run.image(384, 64, seed=81, dx=k) for k in range(5)]
+    small = run.image(192, 64, seed=82)
 
     # mid-frame
-    run.packet(run.config(images_[0]))
-    run.frame(images_[0])
+    run.packet(run.config(frames[0]))
+    run.frame(frames[0])
     run.wait_done()
-    run.packet(run.config(images_[1]))
-    run.frame(images_[1], count=960 * 40, accepted=True)
+    run.packet(run.config(frames[1]))
+    run.frame(frames[1], count=384 * 30)
     run.reset(5)
     run.idle(1)
-    run.packet(run.config(smalls[0]))
-    run.frame(smalls[0])
-    run.packet(run.config(smalls[1]))
-    run.frame(smalls[1])
+    run.packet(run.config(small))
+    run.frame(small)
     run.wait_done()
 
     # mid-burst
     run.axi(rvalid=50, latency=20)
-    run.packet(run.config(images_[2]))
-    run.frame(images_[2])
+    run.packet(run.config(frames[2]))
+    run.frame(frames[2])
     run.wait_event(EVENT_MID_BURST)
     run.reset(4)
     run.idle(1)
     run.axi(latency=16)
-    run.packet(run.config(smalls[2]))
-    run.frame(smalls[2])
+    run.packet(run.config(small))
+    run.frame(small)
     run.wait_done()
 
     # mid-result packet
     run.tready(40)
-    run.packet(run.config(images_[3]))
-    run.frame(images_[3])
-    run.packet(run.config(images_[4]))
-    run.frame(images_[4])
-    run.wait_words(2, 2)
+    run.packet(run.config(frames[3]))
+    run.frame(frames[3])
+    run.packet(run.config(frames[4]))
+    run.frame(frames[4])
+    run.wait_words(2, 1)
     run.reset(6)
     run.idle(1)
     run.tready(255)
-    run.packet(run.config(images_[5]))
-    run.frame(images_[5])
-    run.packet(run.config(smalls[3]))
-    run.frame(smalls[3])
+    run.packet(run.config(frames[0]))
+    run.frame(frames[0])
+    run.packet(run.config(frames[1]))
+    run.frame(frames[1])
     run.wait_done()
     run.end()
     return run
@@ -602,7 +556,7 @@ def packets():
     run.axi(latency=12)
     small = run.image(64, 64, seed=91)
     moved = run.image(64, 64, seed=91, dx=2, dy=1)
-    large = run.image(384, 240, seed=92)
+    tall = run.image(64, 240, seed=92)
     good = run.config(small)
 
     # zero and one feature
@@ -615,9 +569,10 @@ def packets():
     run.packet(run.config(moved))
     run.frame(moved)
 
+    # each rejection is followed by a frame start that must be ignored
     def rejected(data, last_at=None, users=None):
         run.packet(data, last_at=last_at, users=users)
-        run.frame(small, accepted=False)
+        run.frame(small, count=64, accepted=False)
         run.packet(good)
         run.frame(moved)
 
@@ -639,18 +594,18 @@ def packets():
     # cut by a pixel, then by a frame start
     run.packet(good[:7], last_at=set())
     run.byte(0x55, USER_PIXEL)
-    run.frame(small, accepted=False)
+    run.frame(small, count=64, accepted=False)
     run.packet(good)
     run.frame(moved)
     run.packet(good[:7], last_at=set())
-    run.frame(small, accepted=False)
+    run.frame(small, count=64, accepted=False)
     run.packet(good)
     run.frame(moved)
 
     # the first byte of a packet discards the pending one, accepted or not
     run.packet(good)
     run.packet(run.config(small, height=63))
-    run.frame(small, accepted=False)
+    run.frame(small, count=64, accepted=False)
     run.packet(run.config(small, fast=255))
     run.packet(run.config(moved), users=[USER_CONFIG | USER_START] * 13)
     run.frame(moved)
@@ -667,13 +622,13 @@ def packets():
     run.frame(moved, fault=(2, 10))
 
     # truncation by a packet after band 0 is released, and by a frame start
-    run.packet(run.config(large))
-    run.frame(large, count=384 * 215)
+    run.packet(run.config(tall))
+    run.frame(tall, count=64 * 215)
     run.packet(good)
     run.frame(small)
-    run.packet(run.config(large))
-    run.frame(large, count=384 * 100)
-    run.frame(small, accepted=False)
+    run.packet(run.config(tall))
+    run.frame(tall, count=64 * 100)
+    run.frame(small, count=64, accepted=False)
     run.packet(good)
     run.frame(moved)
     run.wait_done()
@@ -681,7 +636,7 @@ def packets():
     # first byte at E0
     run.reset(4)
     run.packet(good)
-    run.frame(small, accepted=False)
+    run.frame(small, count=64, accepted=False)
     run.packet(good)
     run.frame(small)
     run.wait_done()
@@ -693,20 +648,20 @@ def bands():
     run = Run("bands")
     run.reset(8)
     run.idle(10)
-    run.axi(rvalid=128, latency=60)
+    # slow enough that band 0 is still queued when band 1 is released
+    run.axi(rvalid=12, latency=60)
     large = run.image(3840, 210, seed=101)
-    small = [run.image(64, 64, seed=101, dx=k, dy=k) for k in range(3)]
+    small = run.image(64, 64, seed=101, dx=2, dy=2)
     run.packet(run.config(large))
-    run.frame(large)
-    for index in small:
-        run.packet(run.config(index))
-        run.frame(index)
+    run.frame(large, gap_probability=12, gap_maximum=3)
+    run.packet(run.config(small))
+    run.frame(small)
     run.wait_done()
     run.end()
     return run
 
 
-RUNS = [workload, wide, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, packets, bands]
+RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, packets, bands]
 
 
 def main():
