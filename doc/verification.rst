@@ -15,7 +15,65 @@ Testbench
 The design stands once as ``dut`` with its default parameters. The testbench
 has four parts, each a clocked process.
 
-==================  =============================================================  ============================================
+==================  ===========================================================================
+Part                Function
+==================  ===========================================================================
+sequencer           runs the stimulus program: packets, frames with ``tvalid`` gaps and ``tlast``
+                    faults, resets, waits on port events, and the settings of the other parts
+read slave          AXI4 read slave of 256 bits serving the frame store, with ``arready`` and
+                    ``rvalid`` stalls, a read latency and an error response on a chosen beat
+fetch checker       compares every read burst with the patch rows of the expected keypoints
+match checker       compares every match-stream word with the model, drives ``tready``
+==================  ===========================================================================
+
+The frame store and the streamed images are computed on the fly from the
+image function of ``model/images.py`` (the same 32-bit hash in SystemVerilog),
+so no image is stored. A byte that no stored frame holds reads as the
+background value.
+
+Checks
+~~~~~~
+
+=================================  ===========================================================
+Check                              Rule
+=================================  ===========================================================
+match words                        every word and its ``tlast`` equal the model's, frame by frame
+match stream hold                  ``tvalid``, ``tdata`` and ``tlast`` stay unchanged while
+                                   ``tvalid`` is high and ``tready`` low
+read bursts                        ``arsize`` 5, ``arburst`` INCR, ``arlen`` 0 or 1, address
+                                   aligned to 32 bytes, no burst across a 4 KB boundary
+read order                         each burst is the next patch row of the next expected keypoint,
+                                   split in two single beats exactly when A0 mod 4096 = 4064
+read address hold                  ``arvalid`` stays high with ``araddr`` and ``arlen`` unchanged
+                                   until accepted
+reset                              ``arvalid``, ``rready`` and ``m_axis_match_tvalid`` are low from
+                                   the second edge of a reset and at E0 and E0 + 1, and ``rready``
+                                   is high from E0 + 3 on
+unknown values                     the valid and ready outputs are never X or Z out of reset
+completion                         every expected frame and patch has arrived at the end of a run,
+                                   and nothing more arrives in the 500 cycles that follow
+progress                           a run fails when no port moves for its stall limit, or when it
+                                   passes its cycle limit
+=================================  ===========================================================
+
+The read slave and the match checker hold ``arready``, ``rvalid`` and every
+transfer off while ``rst_n`` is low, as a fabric that shares the reset does. A
+reset ends every frame in flight: the words of frames that were cut must be a
+prefix of the model's, and the expectations then restart with the next
+segment, the traffic up to the next reset, with n_prev 0 and frame number 0.
+The model is run once a segment, with any transfer sampled at E0 left out.
+
+Flags that rest on timing are set by the scenario and not by the model. An
+error response on beat k after a reset belongs to patch k div 64 in description
+order, so the generator sets flag 3 of that patch's frame. A frame that arrives
+while four frames hold the slots is passed to the model as dropped. No run
+holds the description back long enough to overflow the keypoint queue, so flag
+2 must never appear.
+
+Runs
+----
+
+=============  =============================================================  ============================================
 Run            Stimulus                                                       Rule or review finding
 =============  =============================================================  ============================================
 workload       three 1920x64 frames with global motion, packets and frames    throughput (Sizes and margins), power
