@@ -1,4 +1,4 @@
-lassign $argv out_dir file_list
+lassign $argv out_dir file_list by_module
 set platform $env(FLOW_HOME)/platforms/asap7
 set threads [expr {[info exists env(NUM_CORES)] ? $env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -34,6 +34,11 @@ foreach line [split [read $handle] \n] {
 close $handle
 read_rtl -top gme {*}$files
 
+# a count by module keeps the hierarchy and writes no netlist
+if {$by_module eq "by_module"} {
+    set_keep_hierarchy -all
+}
+
 read_sdc -read_dir /opt/signoff constraints/gme_func.sdc
 
 # slvt counts 20% larger than its twins, which holds it near a fifth of the cells
@@ -42,6 +47,9 @@ set_layout_estimate -figures {leak_price 0.2}
 synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.rpt
+if {$by_module eq "by_module"} {
+    exit 0
+}
 report_checks -path_count 10 > $out_dir/timing.rpt
 write_netlist $out_dir/gme.v
 

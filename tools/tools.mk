@@ -26,3 +26,8 @@ define prove_equal
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 		tail -5 eqcheck.log; exit $$status
 endef
+
+# cell counts by module: $(1) output folder, $(2) file list
+define count_cells
+	gatesyn tools/synth.tcl $(1) $(2) by_module > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+endef
