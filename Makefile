@@ -14,7 +14,7 @@ FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture stage-report clean
+.PHONY: synth floorplan place eqcheck early check-floorplan picture stage-report cell-counts clean
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each key file is
@@ -104,3 +104,12 @@ $(BUILD)/gme_place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# cells by module, from a synthesis that keeps the hierarchy
+cell-counts: $(BUILD)/counts/cells.rpt
+
+$(BUILD)/counts/cells.rpt: $(BUILD)/synth.key
+	rm -rf $(BUILD)/counts && mkdir -p $(BUILD)/counts
+	printf '%s\n' $(RTL_FILES) > $(BUILD)/counts/files.txt
+	$(call count_cells,$(BUILD)/counts,$(BUILD)/counts/files.txt)
+	grep -E '^=== |cells$$' $@

@@ -12,8 +12,8 @@ set period [get_property [get_clocks clk] period]
 set floor [expr {0.55 * $period}]
 
 set stages [dict create]
-foreach cell [get_cells -quiet *u_score_pipe.stage*] {
-    if {[regexp {u_score_pipe\.stage([0-9]+)_} [get_full_name $cell] -> stage]} {
+foreach cell [get_cells -quiet u_score_pipe.*] {
+    if {[regexp {^u_score_pipe\.(?:[^.]*\.)*stage([0-9]+)_} [get_full_name $cell] -> stage]} {
         dict lappend stages [scan $stage %d] $cell
     }
 }
