@@ -259,6 +259,11 @@ module gme_tb;
         $readmemh($sformatf("tests/cases/%0s.fetch", test_name), fetch_memory);
         $readmemh($sformatf("tests/cases/%0s.store", test_name), store_memory);
 
+        if (program_memory[0][127:120] != OP_LIMIT) begin
+            $display("BENCH FAIL: tests/cases/%0s.program is missing or does not start with a limit", test_name);
+            $fatal(1, "no program");
+        end
+
         store_count = 0;
         for (int i = 0; i < STORE_SIZE; i++) begin
             store_base[i] = store_memory[i][31:0];
