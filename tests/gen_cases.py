@@ -653,7 +653,7 @@ def bands():
     large = run.image(3840, 210, seed=101)
     small = run.image(64, 64, seed=101, dx=2, dy=2)
     run.packet(run.config(large))
-    run.frame(large, gap_probability=12, gap_maximum=3)
+    run.frame(large, gap_probability=4, gap_maximum=3)
     run.packet(run.config(small))
     run.frame(small)
     run.wait_done()
