@@ -10,7 +10,8 @@ read_def $::env(DEF)
 
 # cells, rams, pins and blockages, without the supply grid
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 900.0}] \
+save_image -resolution [expr {$height / 600.0}] \
     -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     -display_option {{Misc/Instances/Blockages} true} -display_option {{Misc/Scale bar} true} \
+    -display_option {{Misc/Detailed view} true} \
     $::env(IMAGE)
