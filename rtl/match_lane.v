@@ -51,6 +51,8 @@ module match_lane (
     reg  [5:0]   group_count [0:7];
     integer      group;
     integer      bit_index;
+    integer      load_group;
+    integer      term;
 
     // both registers hold complements, which leave their XOR unchanged
     assign difference = active_complement ^ broadcast_complement;
@@ -72,8 +74,8 @@ module match_lane (
     );
 
     always @(posedge count_clock) begin
-        for (group = 0; group < 8; group = group + 1) begin
-            group_count[group] <= group_sum[group];
+        for (load_group = 0; load_group < 8; load_group = load_group + 1) begin
+            group_count[load_group] <= group_sum[load_group];
         end
     end
 
@@ -83,8 +85,8 @@ module match_lane (
 
     always @(*) begin
         distance_sum = 9'd0;
-        for (group = 0; group < 8; group = group + 1) begin
-            distance_sum = distance_sum + {3'd0, group_count[group]};
+        for (term = 0; term < 8; term = term + 1) begin
+            distance_sum = distance_sum + {3'd0, group_count[term]};
         end
     end
 

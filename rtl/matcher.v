@@ -425,6 +425,7 @@ module matcher #(
     reg  [8:0] slot_second [0:LANES-1];
     reg  [7:0] slot_index [0:LANES-1];
     integer    slot;
+    integer    entry;
 
     clock_gate u_buffer_gate (
         .clk         (clk),
@@ -485,11 +486,11 @@ module matcher #(
         slot_best_at = 9'd0;
         slot_second_at = 9'd0;
         slot_index_at = 8'd0;
-        for (slot = 0; slot < LANES; slot = slot + 1) begin
-            if (pointer == slot[4:0]) begin
-                slot_best_at = slot_best[slot];
-                slot_second_at = slot_second[slot];
-                slot_index_at = slot_index[slot];
+        for (entry = 0; entry < LANES; entry = entry + 1) begin
+            if (pointer == entry[4:0]) begin
+                slot_best_at = slot_best[entry];
+                slot_second_at = slot_second[entry];
+                slot_index_at = slot_index[entry];
             end
         end
     end
