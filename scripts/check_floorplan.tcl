@@ -177,9 +177,18 @@ result [expr {[llength $layers] == 0}] pin_layers \
 
 # scan chains, traced from scan_in through buffers and scan flops to scan_out
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
+# buffers and inverters of any kind: one signal input, one output, no state
 proc is_repeater {inst} {
     set master [$inst getMaster]
-    expr {[regexp {^(BUF|INV|HB)} [$master getName]] && ![$master isBlock]}
+    if {[$master isBlock] || [$master isSequential]} { return 0 }
+    set inputs 0
+    set outputs 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        if {[$term getIoType] eq "INPUT"} { incr inputs }
+        if {[$term getIoType] eq "OUTPUT"} { incr outputs }
+    }
+    expr {$inputs == 1 && $outputs == 1}
 }
 proc scan_loads {net} {
     set found {}
