@@ -122,9 +122,12 @@ module match_out (
 
     assign sent = port_valid & m_axis_match_tready;
     assign port_load = sent | (~port_valid & entry_valid);
-    assign port_from_skid = sent & skid_valid;
-    assign skid_from_hold = sent & hold_valid;
-    assign skid_load = skid_from_hold | (entry_valid & ((sent & skid_valid) | (~sent & port_valid & ~skid_valid)));
+    // The data selects do not depend on tready, since an entry behind the
+    // head is only loaded when the head moves on. This keeps tready off the
+    // wide multiplexers.
+    assign port_from_skid = skid_valid;
+    assign skid_from_hold = hold_valid;
+    assign skid_load = (sent & hold_valid) | (entry_valid & ((sent & skid_valid) | (~sent & port_valid & ~skid_valid)));
     assign hold_load = entry_valid & ~sent & skid_valid;
 
     always @(posedge clk) begin
