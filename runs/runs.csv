@@ -1,0 +1,2 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cell_area_um2,placed_cells
+first_place,07a5221,detailed placement,-37.5,-406.4,21.3,,,48374,8458,42151
