@@ -2,9 +2,38 @@ include = "signoff/gme.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/gme/base/1_synth.v"
+synth = "build/flow/synth/gme.v"
 def = "build/flow/results/asap7/gme/base/6_final.def"
 gds = "build/flow/results/asap7/gme/base/6_final.gds"
+
+# drivers and loads as the integration notes state
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# the reset and scan pins sit beside the pixel stream on the west edge
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+# the tester's budget in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [[mode]]
 name = "func"
