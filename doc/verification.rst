@@ -29,7 +29,11 @@ match checker       compares every match-stream word with the model, drives ``tr
 The frame store and the streamed images are computed on the fly from the
 image function of ``model/images.py`` (the same 32-bit hash in SystemVerilog),
 so no image is stored. A byte that no stored frame holds reads as the
-background value.
+background value. Some runs stream background frames, whose pixels are the
+background bytes of their own addresses. Their texture changes at every pixel,
+which gives the scoring datapath more varied values than the 16x16 blocks of
+the test images, and their descriptors lie close together, so the best and
+second-best distances show in the result words.
 
 Checks
 ~~~~~~
@@ -79,30 +83,31 @@ Run            Stimulus                                                       Ru
 workload       three 1920x64 frames with global motion, packets and frames    throughput (Sizes and margins), power
                back to back at the least blanking, ``tready`` high, read      activity
                latency 24
-stalls         three frames with ``tready`` low for 2,000 of every 3,000      Match stream, Read port, flag 3
-               cycles and random otherwise, random ``arready`` and
-               ``rvalid`` stalls, latency 40, an error response
-backtoback     four 384x64 frames at the least blanking with different base,  R2, flags 0 and 3
-               stride and ratio, a missing ``tlast`` in the second, an error
-               response on the last beat of the first
+stalls         three background frames with ``tvalid`` gaps, ``tready`` low   Match stream, Read port, flag 3
+               for 2,000 of every 3,000 cycles and random otherwise,
+               random ``arready`` and ``rvalid`` stalls, latency 40, an
+               error response
+backtoback     five 384x64 background frames at the least blanking with       R2, flags 0 and 3
+               different base, stride and ratio, a missing ``tlast`` in the
+               second, an error response on the last beat of the first
 wake           a packet in the first cycle after 700 idle cycles, a packet    R3, Reset
                whose first byte is at E0 + 1, and one at E0
 idlereset      a reset of 100 edges while idle after two populated lists, a   R4
                frame with no packet, then configured frames
 resetaxi       resets of 4 edges with a read address held off and between     R5
                the two beats of a burst, then normal frames
-lists          n_prev of 0, 1, 2 and 9, a frame of nine keypoints against     R6, Matching
-               two, a frame with no keypoint, ``tready`` low for 4,000 of
-               every 5,000 cycles and for 20,000 at once
+lists          n_prev of 0, 1, 2 and 10, a 64x1760 frame (ten bands, ten       R6, Matching, Grid selection
+               keypoints) against two, a frame with no keypoint, ``tready``
+               low for 4,000 of every 5,000 cycles and for 20,000 at once
 slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots
                frames while ``tready`` is low, the fifth dropped (flag 5)
 resets         resets in mid-frame, between the beats of a burst and in the   Reset
                middle of a result packet, each followed by a packet at
                E0 + 1
-packets        zero and one feature, every packet rejection, packets cut by   Configuration packet, Frame start, flags 0,
-               a pixel and by a frame start, pixels outside frames, a         1 and 4
-               ``tlast`` in mid-line, truncation by a packet after band 0 is
-               released and by a frame start
+packets        zero and one feature, every packet rejection (one of 29        Configuration packet, Frame start, flags 0,
+               bytes), packets cut by a pixel and by a frame start, pixels    1 and 4
+               outside frames, a ``tlast`` in mid-line, truncation by a
+               packet after band 0 is released and by a frame start
 bands          a 3840x210 frame with ``tvalid`` gaps (two bands released two  Grid selection, Keypoint queue, R7
                rows apart, 40 keypoints), read latency 60 and ``rvalid``
                high one cycle in twenty, followed at once by a 64x64 frame

@@ -105,6 +105,7 @@ module gme_tb;
     logic [31:0]  store_seed [0:STORE_SIZE-1];
     logic [31:0]  store_dx [0:STORE_SIZE-1];
     logic [31:0]  store_dy [0:STORE_SIZE-1];
+    logic         store_noise [0:STORE_SIZE-1];
     int           store_count;
 
     string        test_name;
@@ -162,16 +163,22 @@ module gme_tb;
         return block[31:24] ^ pattern[7:0];
     endfunction
 
+    function automatic logic [7:0] background(input logic [31:0] address);
+        logic [31:0] fill;
+        fill = address * 32'h9E3779B1;
+        return fill[31:24];
+    endfunction
+
+    // a noise frame is not stored: it streams the background of its addresses
     function automatic logic [7:0] store_byte(input logic [31:0] address);
         logic [31:0] offset;
         logic [63:0] size;
         logic [31:0] column;
         logic [31:0] row;
-        logic [31:0] fill;
         for (int i = 0; i < store_count; i++) begin
             offset = address - store_base[i];
             size = 64'(store_height[i]) * 64'(store_stride[i]);
-            if (address >= store_base[i] && 64'(offset) < size) begin
+            if (!store_noise[i] && address >= store_base[i] && 64'(offset) < size) begin
                 column = offset % store_stride[i];
                 row = offset / store_stride[i];
                 if (column < store_width[i]) begin
@@ -179,8 +186,7 @@ module gme_tb;
                 end
             end
         end
-        fill = address * 32'h9E3779B1;
-        return fill[31:24];
+        return background(address);
     endfunction
 
     // errors
@@ -273,6 +279,7 @@ module gme_tb;
             store_seed[i] = store_memory[i][111:80];
             store_dx[i] = {{16{store_memory[i][127]}}, store_memory[i][127:112]};
             store_dy[i] = {{16{store_memory[i][143]}}, store_memory[i][143:128]};
+            store_noise[i] = store_memory[i][153];
             if (store_memory[i][159:152] != 8'd0) store_count = i + 1;
         end
         $display("test %s, seed %0d, clock period %0.3f ns, %0d stored frames",
@@ -303,7 +310,7 @@ module gme_tb;
         return value;
     endfunction
 
-    // reset monitor: the checks on the three pin-reset outputs
+    // reset checks
     always @(posedge clk) begin
         if (!rst_n) begin
             if (low_edges >= 1) begin
@@ -821,8 +828,13 @@ module gme_tb;
                         if (gap_left != 0) begin
                             gap_left = gap_left - 1;
                         end else begin
-                            data = pixel(store_seed[frame_image], store_dx[frame_image], store_dy[frame_image],
-                                         32'(frame_x), 32'(frame_y));
+                            if (store_noise[frame_image]) begin
+                                data = background(store_base[frame_image] + 32'(frame_y) * store_stride[frame_image]
+                                                  + 32'(frame_x));
+                            end else begin
+                                data = pixel(store_seed[frame_image], store_dx[frame_image], store_dy[frame_image],
+                                             32'(frame_x), 32'(frame_y));
+                            end
                             user = (frame_sent == 0) ? 2'b01 : 2'b00;
                             last = frame_x == frame_width - 1;
                             if (fault_kind == 1 && frame_y == fault_line) last = 1'b0;

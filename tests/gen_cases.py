@@ -82,12 +82,19 @@ class Run:
         self.pixels = 0
 
     # frame store
-    def image(self, width, height, seed, dx=0, dy=0, stride=None, base=None):
+    def image(self, width, height, seed, dx=0, dy=0, stride=None, base=None, noise=False):
         stride = stride if stride is not None else (width + 63) // 64 * 64
         base = base if base is not None else BASE0 + REGION * len(self.store)
         self.store.append(dict(base=base, stride=stride, width=width, height=height,
-                               seed=seed, dx=dx, dy=dy))
+                               seed=seed, dx=dx, dy=dy, noise=noise))
         return len(self.store) - 1
+
+    def noise(self, width, height, stride=None, region=None, rows=0):
+        """A frame of background bytes, which no stored frame covers, moved down by rows."""
+        stride = stride if stride is not None else (width + 63) // 64 * 64
+        region = region if region is not None else len(self.store)
+        return self.image(width, height, 0, stride=stride, base=BASE0 + REGION * region + rows * stride,
+                          noise=True)
 
     def config(self, index, **fields):
         entry = self.store[index]
@@ -136,8 +143,7 @@ class Run:
         fault_kind, fault_line = fault or (0, 0)
         self.program.append(command(OP_FRAME, a=index | (fault_line << 8), b=width | (height << 16),
                                     c=count, d=gap_probability | (gap_maximum << 8) | (fault_kind << 16)))
-        self.segment.chunks.append(("frame", entry["seed"], entry["dx"], entry["dy"], width, height,
-                                    count, fault_kind, fault_line, dropped))
+        self.segment.chunks.append(("frame", entry, width, height, count, fault_kind, fault_line, dropped))
         self.segment.declared += int(accepted)
         self.pixels += count or width * height
 
@@ -187,8 +193,12 @@ def segment_transfers(segment):
         if chunk[0] == "byte":
             transfers.append(chunk[1:])
             continue
-        _, seed, dx, dy, width, height, count, fault_kind, fault_line, drop = chunk
-        pixels = images.image(seed, dx, dy, width, height).ravel().tolist()
+        _, entry, width, height, count, fault_kind, fault_line, drop = chunk
+        if entry["noise"]:
+            pixels = [images.background(entry["base"] + y * entry["stride"] + x)
+                      for y in range(height) for x in range(width)]
+        else:
+            pixels = images.image(entry["seed"], entry["dx"], entry["dy"], width, height).ravel().tolist()
         count = count or width * height
         if drop:
             dropped.append(len(transfers))
@@ -205,7 +215,7 @@ def segment_transfers(segment):
 
 def predict(run):
     store = images.FrameStore([images.Frame(s["base"], s["stride"], s["width"], s["height"],
-                                            s["seed"], s["dx"], s["dy"]) for s in run.store])
+                                            s["seed"], s["dx"], s["dy"]) for s in run.store if not s["noise"]])
     for position, (kind, segment_number, detail) in run.deferred.items():
         if kind == "error":
             flags = run.segments[segment_number].flags
@@ -245,7 +255,7 @@ def write(run):
     with open(os.path.join(CASES, run.name + ".store"), "w") as out:
         out.write(HEADER)
         for s in run.store:
-            value = ((1 << 152) | ((s["dy"] & 0xFFFF) << 128) | ((s["dx"] & 0xFFFF) << 112)
+            value = ((1 << 152) | (int(s["noise"]) << 153) | ((s["dy"] & 0xFFFF) << 128) | ((s["dx"] & 0xFFFF) << 112)
                      | ((s["seed"] & 0xFFFFFFFF) << 80) | (s["height"] << 64) | (s["width"] << 48)
                      | (s["stride"] << 32) | s["base"])
             out.write(f"{value:040x}\n")
@@ -311,12 +321,11 @@ def stalls():
     run.idle(10)
     run.axi(arready=128, rvalid=150, latency=40, error=(1, 3, 17))
     run.tready(180, period=3000, length=2000)
-    first = run.image(384, 64, seed=21)
-    second = run.image(1152, 64, seed=21, dx=-5, dy=3)
-    third = run.image(384, 64, seed=21, dx=-9, dy=5)
-    for index in (first, second, third):
+    # background bytes give a corner at almost every pixel and close distances
+    for width, rows in ((384, 0), (1152, 3), (384, 5)):
+        index = run.noise(width, 64, stride=1152, region=0, rows=rows)
         run.packet(run.config(index))
-        run.frame(index)
+        run.frame(index, gap_probability=32, gap_maximum=3)
     run.wait_done()
     run.end()
     return run
@@ -328,13 +337,13 @@ def back_to_back():
     run.idle(10)
     # the last beat of frame 0 arrives while frame 1 streams
     run.axi(latency=20, error=(0, -1, 63))
-    # unrelated content with a lax ratio passes many matches, so a ratio taken
-    # from the wrong frame shows
+    # background frames match closely, so a ratio taken from the wrong frame shows
     frames = [
-        (run.image(384, 64, seed=41, stride=448), 7, None),
-        (run.image(384, 64, seed=42, stride=4096), 15, (1, 30)),
-        (run.image(384, 64, seed=42, dx=4, dy=2, stride=2048), 3, None),
-        (run.image(384, 64, seed=43, stride=384), 0, None),
+        (run.noise(384, 64, stride=448, region=0), 7, None),
+        (run.noise(384, 64, stride=4096, region=1), 15, (1, 30)),
+        (run.noise(384, 64, stride=4096, region=1, rows=2), 3, None),
+        (run.noise(384, 64, stride=2048, region=2), 0, None),
+        (run.noise(384, 64, stride=2048, region=2, rows=1), 5, None),
     ]
     for index, ratio, fault in frames:
         run.packet(run.config(index, ratio=ratio))
@@ -451,13 +460,14 @@ def lists():
     run.idle(10)
     run.axi(latency=16)
     run.tready(255, period=5000, length=4000)
-    # n_prev 0, 2, 9, 2, 1, 2 and 0
-    shapes = [(384, 60), (1728, 60), (384, 60), (64, 60), (384, 60), (64, 255), (384, 60)]
-    for number, (width, score) in enumerate(shapes):
-        index = run.image(width, 64, seed=61, dx=number, dy=-number)
+    # n_prev 0, 2, 10, 2, 1, 2 and 0; the tall frame has ten bands
+    shapes = [(384, 64, 60), (64, 1760, 60), (384, 64, 60), (64, 64, 60), (384, 64, 60),
+              (64, 64, 255), (384, 64, 60)]
+    for number, (width, height, score) in enumerate(shapes):
+        index = run.noise(width, height, region=number % 2, rows=number)
         if number == 3:
             run.tready(0)
-        run.packet(run.config(index, score=score))
+        run.packet(run.config(index, score=score, ratio=15))
         run.frame(index)
         if number == 4:
             # frames 1 to 4 hold their slots until tready returns
@@ -579,6 +589,7 @@ def packets():
     rejected(good[:12])
     rejected(good + [0])
     rejected(good + [0, 0], last_at={14})
+    rejected(good + [0] * 16, last_at={28})
     rejected(good[:6])
     rejected(good, last_at={3, 12})
     rejected(run.config(small, width=100))
