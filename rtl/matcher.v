@@ -393,6 +393,9 @@ module matcher #(
     wire         update;
     wire         active_load;
 
+    // The shadows load from the current list's ram through the list
+    // multiplexer alone, without a read register, because that path has more
+    // than half a period to spare.
     assign shadow_data = list_current ? desc_ram1_read_data : desc_ram0_read_data;
     assign update = distance_valid & ~squash;
     assign active_load = read_valid & read_first & read_load;
