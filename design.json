@@ -50,7 +50,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=wide",
+   "+test=stalls",
    "+test=backtoback",
    "+test=wake",
    "+test=idlereset",

@@ -1,5 +1,5 @@
 module gme #(
-    parameter LANES = 8
+    parameter LANES = 13
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -50,6 +50,7 @@ module gme #(
     reg reset_describe_gate;
     reg reset_match_gate;
     reg reset_output_gate;
+    reg reset_settle;
 
     always @(posedge clk) begin
         reset_port <= rst_n;
@@ -70,6 +71,11 @@ module gme #(
         reset_describe_gate <= reset_port;
         reset_match_gate <= reset_port;
         reset_output_gate <= reset_port;
+    end
+
+    // the gates stay open for the units' first edge out of reset
+    always @(posedge clk) begin
+        reset_settle <= reset_front_gate;
     end
 
     // pixel port registers
@@ -126,10 +132,10 @@ module gme #(
     wire match_clk;
     wire output_clk;
 
-    wire front_enable = pixel_busy | nms_busy | grid_busy | (front_drain != 4'd0) | pix_valid_q | ~reset_front_gate;
-    wire describe_enable = queue_busy | fetch_busy | descriptor_busy | push_valid | ~reset_describe_gate | ~rst_n;
-    wire match_enable = matcher_busy | write_valid | list_release | ~reset_match_gate | ~rst_n;
-    wire output_enable = output_busy | result_valid | done_valid | ~reset_output_gate | ~rst_n;
+    wire front_enable = pixel_busy | nms_busy | grid_busy | (front_drain != 4'd0) | pix_valid_q | ~reset_front_gate | ~reset_settle;
+    wire describe_enable = queue_busy | fetch_busy | descriptor_busy | push_valid | ~reset_describe_gate | ~reset_settle | ~rst_n;
+    wire match_enable = matcher_busy | write_valid | list_release | ~reset_match_gate | ~reset_settle | ~rst_n;
+    wire output_enable = output_busy | result_valid | done_valid | ~reset_output_gate | ~reset_settle | ~rst_n;
 
     clock_gate u_front_gate (
         .clk         (clk),
