@@ -14,7 +14,7 @@ FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture stage-report cell-counts clean
+.PHONY: synth floorplan place eqcheck early check-floorplan picture stage-report cell-counts clean formal ci
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each key file is
@@ -113,3 +113,11 @@ $(BUILD)/counts/cells.rpt: $(BUILD)/synth.key
 	printf '%s\n' $(RTL_FILES) > $(BUILD)/counts/files.txt
 	$(call count_cells,$(BUILD)/counts,$(BUILD)/counts/files.txt)
 	grep -E '^=== |cells$$' $@
+
+# line buffer access rules, proved by induction
+formal:
+	sh tests/formal/prove.sh $(ROOT)/build/formal
+
+# the checks of every landing
+ci:
+	bash scripts/ci.sh

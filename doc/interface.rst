@@ -147,8 +147,9 @@ Quantity                                               Value
 =====================================================  ==============================
 scoring latency L (window column to score)             4 cycles
 wake-up latency after idle                             0 cycles (no transfer is lost)
-match time with ``tready`` high, n_prev >= 2           ceil(n_cur/N)*max(n_prev, N) + D_match cycles
-match time with ``tready`` high, n_prev < 2            D_match cycles
+match time with ``tready`` high, n_prev >= 2           ceil(n_cur/N)*max(n_prev, N) + 2N + 11 cycles
+match time with ``tready`` high, n_prev < 2            2N + 11 cycles
+lanes N                                                13
 =====================================================  ==============================
 
 Integration

@@ -228,7 +228,9 @@ four neighbours that come before it in raster order, (cx-1, cy-1), (cx, cy-1),
 (cx+1, cy-1) and (cx-1, cy), and is at least the scores of the four that follow,
 (cx+1, cy), (cx-1, cy+1), (cx, cy+1) and (cx+1, cy+1). Positions outside the
 border score 0. The two previous score lines are held in ``u_score_ram``, 32
-scores a word, 120 words a line.
+scores a word: score (x, y) is byte x mod 32 of the word at address
+128*(y mod 2) + x div 32. Centres in the first input row of a frame and at
+x = 0 score 0, since the rows above them belong to the previous frame.
 
 Grid selection
 ~~~~~~~~~~~~~~
@@ -247,7 +249,10 @@ increasing cell column, skipping cells without a survivor. The order in which
 keypoints enter the queue is their index in the frame's list.
 
 Grid selection holds two bands, the band being selected and the previous one.
-A released band moves into the queue as the queue has room. If a band must start
+A band takes a band register at its first survivor, so a band without survivors
+takes none.
+A released band moves into the queue as the queue has room, the older band
+first. If a band must start
 its selection while the other band register still holds keypoints that have not
 moved, those keypoints are dropped and the overflow flag of their frame is set.
 After the last band of a frame has moved or been dropped, a frame-end entry
@@ -283,7 +288,11 @@ beats, where byte k of a beat is ``rdata[8k+7:8k]``.
 
 The patch RAM ``u_patch_ram`` holds two patches of 32 words, one row a word, at
 offsets 0 and 32. One half is filled while the other is described. Fetching for
-a keypoint starts once a half is free.
+a keypoint starts once a half is free, and at most 32 rows (64 beats) are
+outstanding. A patch takes about 68 cycles at zero memory latency and 88 cycles
+at 40 cycles of latency, because the single-port RAM takes 32 writes and 32
+reads a patch. A frame-end entry takes a half with no beats, so it reaches the
+descriptor in order.
 
 Descriptor
 ~~~~~~~~~~
@@ -316,7 +325,7 @@ Matching
 
 Once the frame-end entry of frame f has passed description, frame f is matched.
 n_cur is the number of its descriptors and n_prev the number of the frame before
-it (0 for the first frame after reset). With N lanes (parameter ``LANES``):
+it (0 for the first frame after reset). With N lanes (parameter ``LANES``, 13 in this design):
 
 * When n_prev < 2 there is no second-best distance, and no match passes. No pass
   is run and only the trailer is sent.
@@ -335,11 +344,19 @@ reads each take N cycles. Results of a pass go into an N-entry result buffer,
 and the next broadcast does not start until that buffer has been emptied, so a
 stalled match stream loses nothing.
 
-With ``tready`` held high, the trailer of frame f leaves
-ceil(n_cur/N) * max(n_prev, N) + D_match cycles after the frame-end entry has
-been taken by the matcher, for n_prev >= 2, and D_match cycles after it
-otherwise. D_match is a constant of the RTL and is stated in the interface
-specification.
+With ``tready`` held high, the trailer of frame f is first valid on the port
+ceil(n_cur/N) * max(n_prev, N) + D_match cycles after the edge at which the
+matcher takes the frame's end entry, for n_prev >= 2, and D_match cycles after it
+otherwise, with D_match = 2N + 11 (37 at N = 13). D_match is made of one cycle to
+latch the ratio, N cycles to load the first pass's shadow registers, six cycles
+for the end marker to pass the RAM, broadcast, count and distance stages, N + 2
+cycles to drain the result buffer, and two for the handshake and the port
+register. Every frame takes this path, including one with no pass, so D_match
+does not depend on the data.
+
+When the result buffer has no room as a pass's first distance reaches the lanes,
+the pass is abandoned and issued again from its first broadcast, so a stall of
+the match stream costs time but never a result. This needs N >= 4.
 
 Match output
 ------------
