@@ -28,7 +28,9 @@ Signal                     Width  Dir  Meaning
 ``alloc_base``             32     out  base of the new frame
 ``alloc_stride``           16     out  stride of the new frame
 ``alloc_ratio``            4      out  ratio of the new frame
-``alloc_flags``            8      out  bits 4 and 5 collected since the last accepted frame
+``alloc_tag``              2      out  the slot taken, echoed to the frame table
+``alloc_flags``            8      out  bits 4 and 5 collected since the last accepted frame,
+                                       and bit 0 for ``tlast`` on the first pixel
 ``flag_set``               1      out  set ``flag_bits`` in slot ``flag_tag``
 ``flag_tag``, ``flag_bits`` 2, 8  out  line and truncated flags of the current frame
 ``pix_valid``              1      out  an accepted pixel of the current frame
@@ -41,7 +43,8 @@ Signal                     Width  Dir  Meaning
 ``score_threshold``        8      out  of the current frame
 ``frame_start``            1      out  pulse with the first pixel of an accepted frame
 ``frame_tag``              2      out  tag of the current frame
-``band_release``           1      out  pulse: band ``release_band`` of ``frame_tag`` is released
+``band_release``           1      out  pulse: bands up to ``release_band`` of ``frame_tag``
+                                       are released
 ``release_band``           4      out  band index
 ``frame_end``              1      out  pulse: the current frame ended
 ``frame_truncated``        1      out  with ``frame_end``: it ended early
@@ -65,7 +68,8 @@ Signal                             Width  Dir  Meaning
 ``match_tag``                      2      in   slot read by ``matcher`` and ``match_out``
 ``match_ratio``                    4      out  combinational from ``match_tag``
 ``match_flags``, ``match_number``  8, 8   out  combinational from ``match_tag``
-``release``, ``release_tag``       1, 2   in   from ``match_out``: the trailer was accepted
+``release_slot``,                  1, 2   in   from ``match_out``: the trailer was accepted
+``release_tag``
 ``busy``                           1      out  any slot in use
 =================================  =====  ===  =============================================
 
@@ -97,13 +101,17 @@ nms
 ---
 
 Inputs are the score signals, ``line_words`` and the RAM port group
-``score_ram_*``. Outputs are ``centre_valid``, ``centre_x``, ``centre_y`` and
-``centre_score`` (the score if the centre survives, else 0), in raster order.
+``score_ram_*``. The score stream carries ``score_x`` = x-3 and ``score_y`` = y-3 modulo 4096 of
+the input pixel that completed the window, one score for every accepted pixel.
+Outputs are ``centre_valid``, ``centre_first`` (the first centre of a frame),
+``centre_x``, ``centre_y`` and ``centre_score`` (the score if the centre
+survives, else 0), in raster order, four cycles after the score that completes
+the neighbourhood.
 
 grid_select
 -----------
 
-Inputs are the centre signals, ``frame_start``, ``frame_tag``,
+Inputs are the centre signals (with ``centre_first``), ``frame_start``, ``frame_tag``,
 ``band_release``, ``release_band``, ``frame_end`` and ``frame_truncated``.
 Outputs are the queue push (``push_valid``, ``push_ready`` in, ``push_end``,
 ``push_x``, ``push_y``, ``push_score``, ``push_tag``), the overflow flag set
@@ -119,7 +127,8 @@ empty.
 patch_fetch
 -----------
 
-Pops the queue, reads base and stride through ``fetch_tag``, drives the AXI
+Has ``port_rst_n``, the reset pin itself, for the ``arvalid`` and ``rready``
+flops. Pops the queue, reads base and stride through ``fetch_tag``, drives the AXI
 read port (the AR outputs from flops, the R inputs captured unconditionally),
 and owns the RAM port group ``patch_ram_*``. It offers the descriptor a patch
 interface: ``patch_ready`` (a half holds a complete patch of keypoint
@@ -147,8 +156,11 @@ Takes the list stream, owns the RAM port groups ``desc_ram0_*``,
 ``result_index[7:0]``, ``result_best_index[7:0]``, ``result_best[8:0]``,
 ``result_second[8:0]``, ``result_pass``) and the frame end
 (``done_valid``, ``done_ready`` in, ``done_n_cur``, ``done_n_prev``,
-``done_tag``), and serves position reads (``pos_read``, ``pos_read_list``,
-``pos_read_address[7:0]``, then ``pos_read_data[31:0]`` on the next cycle). It
+``done_tag``), and serves two position reads a cycle (``pos_read``,
+``pos_read_current_address[7:0]`` in the current list and
+``pos_read_previous_address[7:0]`` in the previous one, then
+``pos_read_current_data[31:0]`` and ``pos_read_previous_data[31:0]`` on the
+next cycle). It
 learns from ``list_release`` (in, a pulse from ``match_out``) that the trailer
 of the last matched frame was accepted.
 
@@ -156,5 +168,7 @@ match_out
 ---------
 
 Looks up the positions of each passing result, forms result words and the
-trailer, drives ``m_axis_match_*`` through a two-entry register slice, pulses
-``list_release`` and the frame table's ``release`` when a trailer is accepted.
+trailer, drives ``m_axis_match_*`` through a two-entry register slice at the
+port and a hold register, and pulses ``list_release`` and ``slot_release`` (with
+``release_tag``) on the cycle after a trailer is accepted. Its ``port_rst_n``,
+the reset pin, clears the ``tvalid`` flop.
