@@ -87,9 +87,9 @@ stalls         three background frames with ``tvalid`` gaps, ``tready`` low   Ma
                for 2,000 of every 3,000 cycles and random otherwise,
                random ``arready`` and ``rvalid`` stalls, latency 40, an
                error response
-backtoback     five 384x64 background frames at the least blanking with       R2, flags 0 and 3
-               different base, stride and ratio, a missing ``tlast`` in the
-               second, an error response on the last beat of the first
+backtoback     five background frames at the least blanking with different    R2, flags 0 and 3
+               base, stride, ratio and FAST threshold, a missing ``tlast`` in
+               the second, an error response on the last beat of the first
 wake           a packet in the first cycle after 700 idle cycles, a packet    R3, Reset
                whose first byte is at E0 + 1, and one at E0
 idlereset      a reset of 100 edges while idle after two populated lists, a   R4
@@ -105,9 +105,10 @@ resets         resets in mid-frame, between the beats of a burst and in the   Re
                middle of a result packet, each followed by a packet at
                E0 + 1
 packets        zero and one feature, every packet rejection (one of 29        Configuration packet, Frame start, flags 0,
-               bytes), packets cut by a pixel and by a frame start, pixels    1 and 4
-               outside frames, a ``tlast`` in mid-line, truncation by a
-               packet after band 0 is released and by a frame start
+               bytes) alone and then before a frame start, packets cut by a   1 and 4
+               pixel and by a frame start, pixels outside frames, a
+               ``tlast`` in mid-line, truncation by a packet after band 0 is
+               released and by a frame start
 bands          a 3840x210 frame with ``tvalid`` gaps (two bands released two  Grid selection, Keypoint queue, R7
                rows apart, 40 keypoints), read latency 60 and ``rvalid``
                high one cycle in twenty, followed at once by a 64x64 frame

@@ -322,9 +322,9 @@ def stalls():
     run.axi(arready=128, rvalid=150, latency=40, error=(1, 3, 17))
     run.tready(180, period=3000, length=2000)
     # background bytes give a corner at almost every pixel and close distances
-    for width, rows in ((384, 0), (1152, 3), (384, 5)):
+    for width, rows, fast, score in ((384, 0, 10, 30), (1152, 3, 20, 60), (384, 5, 30, 0)):
         index = run.noise(width, 64, stride=1152, region=0, rows=rows)
-        run.packet(run.config(index))
+        run.packet(run.config(index, fast=fast, score=score))
         run.frame(index, gap_probability=32, gap_maximum=3)
     run.wait_done()
     run.end()
@@ -339,14 +339,14 @@ def back_to_back():
     run.axi(latency=20, error=(0, -1, 63))
     # background frames match closely, so a ratio taken from the wrong frame shows
     frames = [
-        (run.noise(384, 64, stride=448, region=0), 7, None),
-        (run.noise(384, 64, stride=4096, region=1), 15, (1, 30)),
-        (run.noise(384, 64, stride=4096, region=1, rows=2), 3, None),
-        (run.noise(384, 64, stride=2048, region=2), 0, None),
-        (run.noise(384, 64, stride=2048, region=2, rows=1), 5, None),
+        (run.noise(576, 64, stride=640, region=0), 7, None, 20),
+        (run.noise(384, 64, stride=4096, region=1), 15, (1, 30), 12),
+        (run.noise(384, 64, stride=4096, region=1, rows=2), 3, None, 25),
+        (run.noise(384, 64, stride=2048, region=2), 0, None, 8),
+        (run.noise(384, 64, stride=2048, region=2, rows=1), 5, None, 16),
     ]
-    for index, ratio, fault in frames:
-        run.packet(run.config(index, ratio=ratio))
+    for index, ratio, fault, fast in frames:
+        run.packet(run.config(index, ratio=ratio, fast=fast))
         run.frame(index, fault=fault)
     run.wait_done()
     run.end()
@@ -579,8 +579,12 @@ def packets():
     run.packet(run.config(moved))
     run.frame(moved)
 
-    # each rejection is followed by a frame start that must be ignored
+    # A rejection alone must set flag 4 of the next frame. Then the same packet
+    # is followed by a frame start, which must be ignored.
     def rejected(data, last_at=None, users=None):
+        run.packet(data, last_at=last_at, users=users)
+        run.packet(good)
+        run.frame(moved)
         run.packet(data, last_at=last_at, users=users)
         run.frame(small, count=64, accepted=False)
         run.packet(good)
@@ -605,7 +609,6 @@ def packets():
     # cut by a pixel, then by a frame start
     run.packet(good[:7], last_at=set())
     run.byte(0x55, USER_PIXEL)
-    run.frame(small, count=64, accepted=False)
     run.packet(good)
     run.frame(moved)
     run.packet(good[:7], last_at=set())
