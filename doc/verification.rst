@@ -96,7 +96,7 @@ idlereset      a reset of 100 edges while idle after two populated lists, a   R4
                frame with no packet, then configured frames
 resetaxi       resets of 4 edges with a read address held off and between     R5
                the two beats of a burst, then normal frames
-lists          n_prev of 0, 1, 2 and 10, a 64x1760 frame (ten bands, ten       R6, Matching, Grid selection
+lists          n_prev of 0, 1, 2, 4 and 10, a 64x1760 frame (ten bands, ten    R6, Matching, Grid selection
                keypoints) against two, a frame with no keypoint, ``tready``
                low for 4,000 of every 5,000 cycles and for 20,000 at once
 slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots

@@ -460,8 +460,8 @@ def lists():
     run.idle(10)
     run.axi(latency=16)
     run.tready(255, period=5000, length=4000)
-    # n_prev 0, 2, 10, 2, 1, 2 and 0; the tall frame has ten bands
-    shapes = [(384, 64, 60), (64, 1760, 60), (384, 64, 60), (64, 64, 60), (384, 64, 60),
+    # n_prev 0, 2, 10, 4, 1, 2 and 0; the tall frame has ten bands
+    shapes = [(384, 64, 60), (64, 1760, 60), (768, 64, 60), (64, 64, 60), (384, 64, 60),
               (64, 64, 255), (384, 64, 60)]
     for number, (width, height, score) in enumerate(shapes):
         index = run.noise(width, height, region=number % 2, rows=number)
