@@ -460,17 +460,18 @@ def lists():
     run.idle(10)
     run.axi(latency=16)
     run.tready(255, period=5000, length=4000)
-    # n_prev 0, 2, 10, 4, 1, 2 and 0; the tall frame has ten bands
-    shapes = [(384, 64, 60), (64, 1760, 60), (768, 64, 60), (64, 64, 60), (384, 64, 60),
-              (64, 64, 255), (384, 64, 60)]
+    # n_prev 0, 2, 14, 6, 2, 1, 2 and 0: fourteen keypoints take two passes
+    # against two, and the tall frame has six bands
+    shapes = [(384, 64, 60), (2688, 64, 60), (64, 1000, 60), (384, 64, 60), (64, 64, 60),
+              (384, 64, 60), (64, 64, 255), (384, 64, 60)]
     for number, (width, height, score) in enumerate(shapes):
         index = run.noise(width, height, region=number % 2, rows=number)
-        if number == 3:
+        if number == 4:
             run.tready(0)
         run.packet(run.config(index, score=score, ratio=15))
         run.frame(index)
-        if number == 4:
-            # frames 1 to 4 hold their slots until tready returns
+        if number == 5:
+            # frames 2 to 5 hold their slots until tready returns
             run.idle(20000)
             run.tready(255, period=5000, length=4000)
             run.wait_done()
