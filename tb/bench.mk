@@ -45,4 +45,5 @@ sim: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 
 # the four-state simulator's command line is simulate_four_state in tools/tools.mk
 sim-poppy: $(BENCH_DIR)/files.f $(BENCH_CASES)
+	@test -n '$(call simulate_four_state,files,top)' || { echo 'simulate_four_state is not defined'; exit 1; }
 	$(call bench_runs,four-state,$(call simulate_four_state,$(BENCH_DIR)/files.f,gme_tb))
