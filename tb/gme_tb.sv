@@ -27,7 +27,6 @@ module gme_tb;
     localparam int EVENT_AR_STALLED = 1;
     localparam int EVENT_MID_BURST = 2;
     localparam int EVENT_WORDS = 3;
-    localparam int EVENT_BEATS = 4;
 
     // record kinds in the word and fetch files
     localparam logic [7:0] KIND_RESULT = 8'h00;
@@ -126,7 +125,6 @@ module gme_tb;
     int           segment;
     int           segment_frames_done;
     int           segment_words;
-    int           segment_beats;
     int           frame_words;
     longint       last_trailer_cycle;
     int           ar_stalled_run;
@@ -233,7 +231,6 @@ module gme_tb;
         segment = 0;
         segment_frames_done = 0;
         segment_words = 0;
-        segment_beats = 0;
         frame_words = 0;
         last_trailer_cycle = 0;
         ar_stalled_run = 0;
@@ -535,7 +532,6 @@ module gme_tb;
             read_stopped <= 1'b0;
             ar_hold_pending <= 1'b0;
             ar_stalled_run <= 0;
-            segment_beats <= 0;
         end else if (armed) begin
             // address channel
             if (ar_hold_pending) begin
@@ -605,7 +601,6 @@ module gme_tb;
                 presented = 1'b0;
                 progress_read <= cycle;
                 beats_checked <= beats_checked + 1;
-                segment_beats <= segment_beats + 1;
                 mid_burst_seen <= !rlast;
                 // a reset is to follow, so the rest of the burst is held back
                 if (!rlast && stop_mid_burst) read_stopped <= 1'b1;
@@ -725,7 +720,6 @@ module gme_tb;
             EVENT_AR_STALLED: return longint'(ar_stalled_run) >= count;
             EVENT_MID_BURST: return mid_burst_seen;
             EVENT_WORDS: return longint'(segment_words) >= count;
-            EVENT_BEATS: return longint'(segment_beats) >= count;
             default: return 1'b1;
         endcase
     endfunction

@@ -30,7 +30,6 @@ OP_FIGURE_END = 0x0B
 EVENT_AR_STALLED = 1
 EVENT_MID_BURST = 2
 EVENT_WORDS = 3
-EVENT_BEATS = 4
 
 KIND_RESULT = 0
 KIND_TRAILER = 1
@@ -127,11 +126,11 @@ class Run:
         self.at_e0 = False
 
     def packet(self, data, last_at=None, users=None, gap=0):
-        """Send configuration bytes, tlast on the byte numbers in last_at."""
+        """Send configuration bytes, tlast on the byte numbers in last_at, gap idle cycles before each."""
         last_at = {len(data) - 1} if last_at is None else set(last_at)
         for number, value in enumerate(data):
             user = USER_CONFIG if users is None else users[number]
-            self.byte(value, user, number in last_at, gap if number == 0 else 0)
+            self.byte(value, user, number in last_at, gap)
 
     def frame(self, index, width=None, height=None, count=0, gap_probability=0, gap_maximum=1,
               fault=None, accepted=True, dropped=False):
@@ -570,8 +569,8 @@ def packets():
     tall = run.image(64, 240, seed=92)
     good = run.config(small)
 
-    # zero and one feature
-    run.packet(run.config(small, score=255))
+    # zero and one feature, the first packet with tvalid gaps
+    run.packet(run.config(small, score=255), gap=2)
     run.frame(small)
     run.packet(run.config(small, fast=255))
     run.frame(small)
