@@ -98,8 +98,9 @@ resetaxi       resets of 4 edges with a read address held off and between     R5
                the two beats of a burst, then normal frames
 lists          n_prev of 0, 1, 2, 6 and 14, fourteen keypoints against two   R6, Matching, Grid selection
                (two passes shorter than N), a 64x1000 frame (six bands), a
-               frame with no keypoint, ``tready`` low for 4,000 of every
-               5,000 cycles and for 20,000 at once
+               frame with no keypoint reaching the matcher while the results
+               before it are held, ``tready`` low for 4,000 of every 5,000
+               cycles and for 20,000 at once
 slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots
                frames while ``tready`` is low, the fifth dropped (flag 5)
 resets         resets in mid-frame, between the beats of a burst and in the   Reset

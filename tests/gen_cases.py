@@ -321,7 +321,7 @@ def stalls():
     run.axi(arready=128, rvalid=150, latency=40, error=(1, 3, 17))
     run.tready(180, period=3000, length=2000)
     # background bytes give a corner at almost every pixel and close distances
-    for width, rows, fast, score in ((384, 0, 10, 30), (1152, 3, 20, 60), (384, 5, 30, 0)):
+    for width, rows, fast, score in ((384, 0, 10, 30), (1152, 3, 20, 60), (384, 5, 30, 31)):
         index = run.noise(width, 64, stride=1152, region=0, rows=rows)
         run.packet(run.config(index, fast=fast, score=score))
         run.frame(index, gap_probability=32, gap_maximum=3)
@@ -338,14 +338,14 @@ def back_to_back():
     run.axi(latency=20, error=(0, -1, 63))
     # background frames match closely, so a ratio taken from the wrong frame shows
     frames = [
-        (run.noise(576, 64, stride=640, region=0), 7, None, 20),
-        (run.noise(384, 64, stride=4096, region=1), 15, (1, 30), 12),
-        (run.noise(384, 64, stride=4096, region=1, rows=2), 3, None, 25),
-        (run.noise(384, 64, stride=2048, region=2), 0, None, 8),
-        (run.noise(384, 64, stride=2048, region=2, rows=1), 5, None, 16),
+        (run.noise(576, 64, stride=640, region=0), 7, None, 20, 14),
+        (run.noise(384, 64, stride=4096, region=1), 15, (1, 30), 12, 18),
+        (run.noise(384, 64, stride=4096, region=1, rows=2), 3, None, 25, 22),
+        (run.noise(384, 64, stride=2048, region=2), 0, None, 8, 25),
+        (run.noise(384, 64, stride=2048, region=2, rows=1), 5, None, 16, 27),
     ]
-    for index, ratio, fault, fast in frames:
-        run.packet(run.config(index, ratio=ratio, fast=fast))
+    for index, ratio, fault, fast, score in frames:
+        run.packet(run.config(index, ratio=ratio, fast=fast, score=score))
         run.frame(index, fault=fault)
     run.wait_done()
     run.end()
@@ -394,8 +394,9 @@ def idle_reset():
     run.reset(8)
     run.idle(10)
     run.axi(latency=16)
+    # the second-best distances of this pair exceed the best by more than 127
     for k in range(2):
-        index = run.image(576, 64, seed=55, dx=k, dy=2 * k)
+        index = run.image(384, 64, seed=216, dx=2 * k)
         run.packet(run.config(index))
         run.frame(index)
     run.wait_done()
@@ -459,18 +460,20 @@ def lists():
     run.idle(10)
     run.axi(latency=16)
     run.tready(255, period=5000, length=4000)
-    # n_prev 0, 2, 14, 6, 2, 1, 2 and 0: fourteen keypoints take two passes
-    # against two, and the tall frame has six bands
-    shapes = [(384, 64, 60), (2688, 64, 60), (64, 1000, 60), (384, 64, 60), (64, 64, 60),
-              (384, 64, 60), (64, 64, 255), (384, 64, 60)]
+    # n_prev 0, 2, 14, 6, 2, 0, 1 and 2: fourteen keypoints take two passes
+    # against two, and the tall frame has six bands. The frame without
+    # keypoints needs no list, so it reaches the matcher while the results of
+    # the frame before it are held.
+    shapes = [(384, 64, 60), (2688, 64, 60), (64, 1000, 60), (384, 64, 60), (64, 64, 255),
+              (64, 64, 60), (384, 64, 60), (384, 64, 60)]
     for number, (width, height, score) in enumerate(shapes):
         index = run.noise(width, height, region=number % 2, rows=number)
         if number == 4:
             run.tready(0)
         run.packet(run.config(index, score=score, ratio=15))
         run.frame(index)
-        if number == 5:
-            # frames 2 to 5 hold their slots until tready returns
+        if number == 6:
+            # frames 3 to 6 hold their slots until tready returns
             run.idle(20000)
             run.tready(255, period=5000, length=4000)
             run.wait_done()
