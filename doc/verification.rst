@@ -131,7 +131,7 @@ first line of each says that the generator wrote it.
 File            Entries
 ==============  ================================================================================
 NAME.program    128-bit commands: opcode in bits 127:120, then fields of 24, 32, 32 and 32 bits
-NAME.store      160-bit frames: valid, dy, dx, seed, height, width, stride and base
+NAME.store      160-bit frames: valid, background, dy, dx, seed, height, width, stride and base
 NAME.words      72-bit words: kind (result, trailer, segment end, run end) and the 64-bit word
 NAME.fetch      80-bit keypoints: kind, y, x, stride and base of the frame
 ==============  ================================================================================
