@@ -47,7 +47,7 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 60,
   "plusargs": [
    "+test=workload",
    "+test=stalls",
