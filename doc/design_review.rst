@@ -33,7 +33,7 @@ round and C1 to C6 from the second.
      - high
      - Every frame has its own slot (base, stride, ratio, flags, number), and
        every keypoint and fetch carries the slot's tag.
-     - bench run ``test=switch``
+     - bench run ``backtoback``
    * - R3
      - After idle the front-end clock gate is closed, and a configuration byte
        sampled at the first edge reached a parser that was still gated, so byte
@@ -42,21 +42,21 @@ round and C1 to C6 from the second.
      - The pixel port registers, reset registers and busy flags are on the
        ungated trunk. The front-end gate opens on the registered ``tvalid``. The
        wake-up latency at the ports is zero.
-     - bench run ``test=wake``
+     - bench run ``wake``
    * - R4
      - Reset held while every gate was closed: no edge reached the gated flops,
        so the list role, n_prev and the configured state survived the reset.
      - high
      - Every gate's enable includes the internal reset, and the minimum reset
        width is 4 edges.
-     - bench run ``test=reset_idle``
+     - bench run ``idlereset``
    * - R5
      - The reset clone tree delayed the reset of ``arvalid`` by two cycles, so a
        fabric that shares ``rst_n`` accepted a stale AR after its own reset.
      - medium
      - The ``arvalid``, ``rready`` and ``tvalid`` flops take ``rst_n`` from the
        pin.
-     - bench run ``test=reset_fetch``
+     - bench run ``resetaxi``
    * - R6
      - With n_prev below N, a pass of n_prev cycles was shorter than the N cycles
        needed to load the shadow registers and drain the results, so results
@@ -64,14 +64,14 @@ round and C1 to C6 from the second.
      - medium
      - A pass lasts max(n_prev, N) cycles, results go into an N-entry buffer, and
        the broadcast waits until it has drained.
-     - bench run ``test=few_prev``; RTL assertion on the pass length
+     - bench run ``lists``; RTL assertion on the pass length
    * - R7
      - A 64x64 frame right after a 4K frame wrote its list while the 4K frame's
        match still read the list being overwritten.
      - medium
      - A frame's first list write waits until the previous frame's trailer has
        been accepted. The queue holds its keypoints meanwhile.
-     - bench run ``test=large_small``
+     - bench run ``slots``
    * - R8
      - The 775 ps logic budget left out OCV and the scan flop, so stages cut to
        it missed by 25 to 80 ps at SS.
@@ -94,7 +94,7 @@ round and C1 to C6 from the second.
      - Four slots, each freed only when its frame's trailer is accepted. A frame
        that finds no free slot is dropped whole and reported as flag 5 of the
        next accepted frame.
-     - bench run ``test=large_small``
+     - bench run ``slots``
    * - C2
      - Nothing said how long the frame store must keep a frame, while patches are
        read after the frame ends, so a user that freed a buffer at the last pixel
@@ -102,29 +102,30 @@ round and C1 to C6 from the second.
      - medium
      - The interface specification requires the stored rows of a frame to stay
        unchanged until that frame's trailer is accepted.
-     - the bench's frame store fails any read of a frame whose trailer was
-       already accepted, in every run
+     - every run: the testbench's fetch checker fails any read burst that is
+       not the next patch row of an expected keypoint, so a read of a frame
+       after its trailer fails
    * - C3
      - A configuration byte sampled while the parser was still in reset was lost,
        and the next byte was taken as byte 0.
      - high
      - A packet is accepted only with exactly 13 bytes and ``tlast`` on the last.
        The first accepted transfer after reset is stated (E0 + 1).
-     - bench runs ``test=wake`` and ``test=edge_cases``
+     - bench runs ``wake`` and ``packets``
    * - C4
      - A frame that stopped early had no defined end, so its trailer and the
        following packet were in doubt.
      - medium
      - A configuration byte or frame start inside a frame ends it with flag 1,
        its trailer is still sent, and the packet is parsed normally.
-     - bench run ``test=edge_cases``
+     - bench run ``packets``
    * - C5
      - The ratio test was undefined for n_prev = 1, since second-best kept its
        start value, and with all ones every current keypoint matched the one
        previous point.
      - medium
      - No match passes when n_prev < 2, and no pass is run.
-     - bench run ``test=few_prev``; reference model self-test
+     - bench run ``lists``; reference model self-test
    * - C6
      - A 3840x1746 frame released bands 8 and 9 two rows apart, 40 keypoints
        into a 32-entry queue, and slow memory overflowed it in legal traffic.
@@ -132,4 +133,4 @@ round and C1 to C6 from the second.
      - Grid selection holds two released bands and moves them into the queue as
        it has room. Only a band register needed again while still full drops
        keypoints.
-     - bench run ``test=band_release``
+     - bench run ``bands``
