@@ -13,8 +13,9 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
 
-.PHONY: synth floorplan place eqcheck early check-floorplan picture stage-report cell-counts clean formal ci
+.PHONY: synth floorplan place cts grt route finish gds signoff eqcheck early check-floorplan picture picture-routed stage-report cell-counts clean formal ci
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each key file is
@@ -66,6 +67,70 @@ $(REPORTS)/3_place_timing.rpt: $(RESULTS)/3_place.def flow/report_place.tcl
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report
 	tail -4 $@
 
+# clock tree, with timing repair at both corners once the port budgets follow it
+cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_cts_timing.rpt
+
+$(BUILD)/cts.key: $(RESULTS)/3_place.def FORCE
+	$(call content_key,,$(BUILD)/place.key $(CTS_SCRIPTS))
+
+$(RESULTS)/4_cts.odb: $(BUILD)/cts.key
+	$(FLOW) do-cts
+
+$(REPORTS)/4_cts_timing.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl STAGE=4_cts RUN_LOG_NAME_STEM=4_report
+	tail -6 $@
+
+# global route and its repair
+grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_grt_timing.rpt
+
+$(BUILD)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	$(call content_key,,$(BUILD)/cts.key)
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/grt.key
+	$(FLOW) do-5_1_grt
+
+$(REPORTS)/5_1_grt_timing.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl STAGE=5_1_grt RUN_LOG_NAME_STEM=5_report
+	tail -6 $@
+
+# detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(BUILD)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	$(call content_key,,$(BUILD)/grt.key)
+
+$(RESULTS)/5_route.odb: $(BUILD)/route.key
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final netlist, def and parasitics, then the merged gds
+finish: $(RESULTS)/6_final.def $(REPORTS)/6_final_timing.rpt
+gds: $(RESULTS)/6_final.gds
+
+$(BUILD)/finish.key: $(RESULTS)/5_route.odb FORCE
+	$(call content_key,,$(BUILD)/route.key)
+
+$(RESULTS)/6_final.def: $(BUILD)/finish.key
+	$(FLOW) do-finish
+
+$(REPORTS)/6_final_timing.rpt: $(RESULTS)/6_final.def flow/report_stage.tcl
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/report_stage.tcl STAGE=6_final RUN_LOG_NAME_STEM=6_report_stage
+	tail -6 $@
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	rm -f $(RESULTS)/6_1_merged.gds
+	$(FLOW) -o $(ROOT)/$(RESULTS)/6_final.def $(ROOT)/$(RESULTS)/6_final.gds
+
+# the whole level from a clean build to gds, the sign-off run, then the project's own checks
+SIGNOFF_CHECKS = check-floorplan stage-report
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	signoff run signoff/gme.toml -j 8 --out build/signoff/gme.full; \
+		status=$$?; \
+		for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+		exit $$status
+
 # equivalence of the placed netlist with the rtl, in the functional mode
 eqcheck: $(BUILD)/equivalence/passed
 
@@ -95,8 +160,13 @@ stage-report: $(RESULTS)/3_place.def scripts/stage_report.tcl
 	cat $(REPORTS)/stage_report.txt
 	tail -1 $(REPORTS)/stage_report.txt | grep -q ' 0 of '
 
-# layout picture of the placed design
+# layout pictures of the placed and the routed design
 picture: $(BUILD)/gme_place.png
+picture-routed: $(BUILD)/gme_final.png
+
+$(BUILD)/gme_final.png: $(RESULTS)/6_final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ \
+		openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/picture_final.log 2>&1 || { tail -5 $(BUILD)/picture_final.log; exit 1; }
 
 $(BUILD)/gme_place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ \

@@ -19,6 +19,11 @@ export ASAP7_USE_VT = RVT LVT SLVT
 RAM_MASTERS = fakeram7_256x256 fakeram7_64x256 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lef/$(ram).lef)
 export ADDITIONAL_LIBS = $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+# repair at ss and ff; the rams have their typical view at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
@@ -29,6 +34,7 @@ export FLOORPLAN_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
 
 # macros, taps and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
@@ -44,3 +50,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export CTS_ARGS = -repair_clock_nets -max_skew 30 -no_inverters
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export FUNC_SDC_FILE = $(ROOT_DIR)/constraints/gme_func.sdc
+
+# timing repair; the ram inputs ask 50 ps of hold at both corners
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export SKIP_REPORT_METRICS = 1

@@ -63,3 +63,6 @@ reason = "scan flops are swapped and eight chains stitched after the first place
 
 [power]
 workload = "test=workload"
+# bumps 50 um apart on each rail, fed at the nearest m9 strap of their rail
+sources.VDD = [["M9", 52.56, 16.665], ["M9", 95.76, 16.665], ["M9", 138.96, 16.665], ["M9", 203.76, 16.665], ["M9", 246.96, 16.665], ["M9", 268.56, 16.665], ["M9", 52.56, 66.665], ["M9", 95.76, 66.665], ["M9", 138.96, 66.665], ["M9", 203.76, 66.665], ["M9", 246.96, 66.665], ["M9", 268.56, 66.665], ["M9", 52.56, 116.665], ["M9", 95.76, 116.665], ["M9", 138.96, 116.665], ["M9", 203.76, 116.665], ["M9", 246.96, 116.665], ["M9", 268.56, 116.665], ["M9", 52.56, 166.665], ["M9", 95.76, 166.665], ["M9", 138.96, 166.665], ["M9", 203.76, 166.665], ["M9", 246.96, 166.665], ["M9", 268.56, 166.665]]
+sources.VSS = [["M9", 27.76, 41.665], ["M9", 70.96, 41.665], ["M9", 114.16, 41.665], ["M9", 178.96, 41.665], ["M9", 222.16, 41.665], ["M9", 265.36, 41.665], ["M9", 27.76, 91.665], ["M9", 70.96, 91.665], ["M9", 114.16, 91.665], ["M9", 178.96, 91.665], ["M9", 222.16, 91.665], ["M9", 265.36, 91.665], ["M9", 27.76, 141.665], ["M9", 70.96, 141.665], ["M9", 114.16, 141.665], ["M9", 178.96, 141.665], ["M9", 222.16, 141.665], ["M9", 265.36, 141.665]]
