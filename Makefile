@@ -12,7 +12,7 @@ FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl
+PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
 
 .PHONY: synth floorplan place cts grt route finish gds signoff eqcheck early check-floorplan picture picture-routed stage-report cell-counts clean formal ci

@@ -51,6 +51,12 @@ export SCAN_CHAINS = 8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 
+# registers with loads too many or too far apart for their slack get copies
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clone.tcl
+export CLONE_LOADS = 12
+export CLONE_SPAN = 60
+export CLONE_SLACK = 25
+
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS = -repair_clock_nets -max_skew 30 -no_inverters
