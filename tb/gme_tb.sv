@@ -105,6 +105,7 @@ module gme_tb;
     logic [31:0]  store_dx [0:STORE_SIZE-1];
     logic [31:0]  store_dy [0:STORE_SIZE-1];
     logic         store_noise [0:STORE_SIZE-1];
+    logic         store_texture [0:STORE_SIZE-1];
     int           store_count;
 
     string        test_name;
@@ -161,6 +162,25 @@ module gme_tb;
         return block[31:24] ^ pattern[7:0];
     endfunction
 
+    // per-pixel noise, its amplitude in bits set for each of eight cell columns
+    function automatic logic [7:0] texel(input logic [31:0] image_seed, input logic [31:0] amplitudes,
+                                         input logic [31:0] x, input logic [31:0] y);
+        logic [31:0] hash;
+        logic [3:0]  bits;
+        logic [8:0]  mask;
+        logic [8:0]  level;
+        bits = amplitudes[4 * ((x / 32'd192) % 32'd8) +: 4];
+        if (bits > 4'd8) bits = 4'd8;
+        mask = (9'd1 << bits) - 9'd1;
+        level = 9'd128 - ((mask + 9'd1) >> 1);
+        hash = mix(x * 32'h9E3779B1 + y * 32'h85EBCA77 + image_seed * 32'hC2B2AE3D);
+        return 8'(level + ({1'b0, hash[31:24]} & mask));
+    endfunction
+
+    function automatic logic [31:0] amplitudes_of(input int index);
+        return {store_dy[index][15:0], store_dx[index][15:0]};
+    endfunction
+
     function automatic logic [7:0] background(input logic [31:0] address);
         logic [31:0] fill;
         fill = address * 32'h9E3779B1;
@@ -179,7 +199,9 @@ module gme_tb;
             if (!store_noise[i] && address >= store_base[i] && 64'(offset) < size) begin
                 column = offset % store_stride[i];
                 row = offset / store_stride[i];
-                if (column < store_width[i]) begin
+                if (column < store_width[i] && store_texture[i]) begin
+                    return texel(store_seed[i], amplitudes_of(i), column, row);
+                end else if (column < store_width[i]) begin
                     return pixel(store_seed[i], store_dx[i], store_dy[i], column, row);
                 end
             end
@@ -277,6 +299,7 @@ module gme_tb;
             store_dx[i] = {{16{store_memory[i][127]}}, store_memory[i][127:112]};
             store_dy[i] = {{16{store_memory[i][143]}}, store_memory[i][143:128]};
             store_noise[i] = store_memory[i][153];
+            store_texture[i] = store_memory[i][154];
             if (store_memory[i][159:152] != 8'd0) store_count = i + 1;
         end
         $display("test %s, seed %0d, clock period %0.3f ns, %0d stored frames",
@@ -825,6 +848,9 @@ module gme_tb;
                             if (store_noise[frame_image]) begin
                                 data = background(store_base[frame_image] + 32'(frame_y) * store_stride[frame_image]
                                                   + 32'(frame_x));
+                            end else if (store_texture[frame_image]) begin
+                                data = texel(store_seed[frame_image], amplitudes_of(frame_image), 32'(frame_x),
+                                             32'(frame_y));
                             end else begin
                                 data = pixel(store_seed[frame_image], store_dx[frame_image], store_dy[frame_image],
                                              32'(frame_x), 32'(frame_y));

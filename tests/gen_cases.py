@@ -4,6 +4,8 @@
 import os
 import sys
 
+import numpy as np
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 sys.path.insert(0, os.path.join(ROOT, "model"))
@@ -45,6 +47,40 @@ REGION = 0x0100_0000
 BASE0 = 0x1000_0000
 
 BEATS_PER_PATCH = 64
+CELL = 192
+
+
+def texture(seed, amplitudes, width, height):
+    """Per-pixel noise of a texture frame as a (height, width) array, as texel() in the testbench."""
+    x = np.arange(width, dtype=np.uint64)
+    y = np.arange(height, dtype=np.uint64)
+    bits = np.minimum((amplitudes >> (4 * ((x // CELL) % 8))) & 15, 8)
+    mask = (np.uint64(1) << bits) - np.uint64(1)
+    level = np.uint64(128) - ((mask + np.uint64(1)) >> np.uint64(1))
+    hash_value = images._mix_array((x[None, :] * 0x9E3779B1 + y[:, None] * 0x85EBCA77
+                                    + ((seed * 0xC2B2AE3D) & images.MASK)) & images.MASK)
+    return (level[None, :] + ((hash_value >> np.uint64(24)) & mask[None, :])).astype(np.uint8)
+
+
+class Store(images.FrameStore):
+    """The frame store of a run, with its texture frames."""
+
+    def __init__(self, entries):
+        super().__init__([images.Frame(s["base"], s["stride"], s["width"], s["height"], s["seed"], s["dx"], s["dy"])
+                          for s in entries if not s["noise"] and not s["texture"]])
+        self.textures = [(s, texture(s["seed"], s["amplitudes"], s["width"], s["height"]))
+                         for s in entries if s["texture"]]
+
+    def read(self, address):
+        address &= images.MASK
+        for entry, pixels in self.textures:
+            offset = address - entry["base"]
+            if 0 <= offset < entry["height"] * entry["stride"] and offset % entry["stride"] < entry["width"]:
+                row, column = divmod(offset, entry["stride"])
+                return int(pixels[row, column])
+        return super().read(address)
+
+    __call__ = read
 
 
 def command(opcode, a=0, b=0, c=0, d=0):
@@ -81,12 +117,18 @@ class Run:
         self.pixels = 0
 
     # frame store
-    def image(self, width, height, seed, dx=0, dy=0, stride=None, base=None, noise=False):
+    def image(self, width, height, seed, dx=0, dy=0, stride=None, base=None, noise=False, amplitudes=None):
         stride = stride if stride is not None else (width + 63) // 64 * 64
         base = base if base is not None else BASE0 + REGION * len(self.store)
         self.store.append(dict(base=base, stride=stride, width=width, height=height,
-                               seed=seed, dx=dx, dy=dy, noise=noise))
+                               seed=seed, dx=dx, dy=dy, noise=noise, texture=amplitudes is not None,
+                               amplitudes=amplitudes or 0))
         return len(self.store) - 1
+
+    def texture(self, width, height, seed, amplitudes, **placement):
+        """A frame of per-pixel noise. Nibble c of amplitudes is its amplitude in bits in cell columns c, c + 8 and c + 16."""
+        return self.image(width, height, seed, dx=amplitudes & 0xFFFF, dy=amplitudes >> 16,
+                          amplitudes=amplitudes, **placement)
 
     def noise(self, width, height, stride=None, region=None, rows=0):
         """A frame of background bytes, which no stored frame covers, moved down by rows."""
@@ -196,6 +238,8 @@ def segment_transfers(segment):
         if entry["noise"]:
             pixels = [images.background(entry["base"] + y * entry["stride"] + x)
                       for y in range(height) for x in range(width)]
+        elif entry["texture"]:
+            pixels = texture(entry["seed"], entry["amplitudes"], width, height).ravel().tolist()
         else:
             pixels = images.image(entry["seed"], entry["dx"], entry["dy"], width, height).ravel().tolist()
         count = count or width * height
@@ -213,8 +257,7 @@ def segment_transfers(segment):
 
 
 def predict(run):
-    store = images.FrameStore([images.Frame(s["base"], s["stride"], s["width"], s["height"],
-                                            s["seed"], s["dx"], s["dy"]) for s in run.store if not s["noise"]])
+    store = Store(run.store)
     for position, (kind, segment_number, detail) in run.deferred.items():
         if kind == "error":
             flags = run.segments[segment_number].flags
@@ -254,7 +297,8 @@ def write(run):
     with open(os.path.join(CASES, run.name + ".store"), "w") as out:
         out.write(HEADER)
         for s in run.store:
-            value = ((1 << 152) | (int(s["noise"]) << 153) | ((s["dy"] & 0xFFFF) << 128) | ((s["dx"] & 0xFFFF) << 112)
+            value = ((1 << 152) | (int(s["noise"]) << 153) | (int(s["texture"]) << 154)
+                     | ((s["dy"] & 0xFFFF) << 128) | ((s["dx"] & 0xFFFF) << 112)
                      | ((s["seed"] & 0xFFFFFFFF) << 80) | (s["height"] << 64) | (s["width"] << 48)
                      | (s["stride"] << 32) | s["base"])
             out.write(f"{value:040x}\n")
@@ -667,9 +711,11 @@ def bands():
     run.idle(10)
     # slow enough that band 0 is still queued when band 1 is released
     run.axi(rvalid=12, latency=60)
-    large = run.image(3840, 210, seed=101)
+    # Cell columns of 2 to 8 bits of noise put the cell winners at responses
+    # from 1 to 2^27, and the weakest cells hold ties at the lowest code.
+    large = run.texture(3840, 210, seed=101, amplitudes=0x84653542)
     small = run.image(64, 64, seed=101, dx=2, dy=2)
-    run.packet(run.config(large))
+    run.packet(run.config(large, fast=0, score=0))
     run.frame(large, gap_probability=4, gap_maximum=3)
     run.packet(run.config(small))
     run.frame(small)
