@@ -504,23 +504,34 @@ def lists():
     run.idle(10)
     run.axi(latency=16)
     run.tready(255, period=5000, length=4000)
-    # n_prev 0, 2, 14, 6, 2, 0, 1 and 2: fourteen keypoints take two passes
-    # against two, and the tall frame has six bands. The frame without
-    # keypoints needs no list, so it reaches the matcher while the results of
-    # the frame before it are held.
-    shapes = [(384, 64, 60), (2688, 64, 60), (64, 1000, 60), (384, 64, 60), (64, 64, 255),
-              (64, 64, 60), (384, 64, 60), (384, 64, 60)]
-    for number, (width, height, score) in enumerate(shapes):
-        index = run.noise(width, height, region=number % 2, rows=number)
+    # n_prev 0, 2, 14, 13, 2, 0, 1 and 2: fourteen keypoints take two passes
+    # against two, and thirteen fill every lane against fourteen, so each
+    # lane's best index and second-best distance reach the result words. The
+    # frame without keypoints arrives while the results of the frame before
+    # it are held.
+    shapes = [(224, 0, 60, 0, 4096), (2688, 1, 60, 1, None), (2496, 0, 60, 9, None), (224, 1, 60, 3, 4096),
+              (64, 0, 255, 4, None), (64, 1, 60, 5, None), (224, 0, 60, 6, 4096), (224, 1, 60, 7, 4096)]
+    for number, (width, region, score, rows, stride) in enumerate(shapes):
+        index = run.noise(width, 64, stride=stride, region=region, rows=rows)
         if number == 4:
             run.tready(0)
         run.packet(run.config(index, score=score, ratio=15))
         run.frame(index)
         if number == 6:
             # frames 3 to 6 hold their slots until tready returns
-            run.idle(20000)
+            run.idle(6000)
             run.tready(255, period=5000, length=4000)
             run.wait_done()
+    run.wait_done()
+
+    # every slot must have come back, so four frames fit in flight again
+    run.tready(0)
+    for number in range(4):
+        index = run.noise(64, 64, stride=2688, region=number % 2, rows=8 + number)
+        run.packet(run.config(index, ratio=15))
+        run.frame(index)
+    run.idle(2000)
+    run.tready(255)
     run.wait_done()
     run.end()
     return run
