@@ -624,7 +624,7 @@ def packets():
     run.axi(latency=12)
     small = run.image(64, 64, seed=91)
     moved = run.image(64, 64, seed=91, dx=2, dy=1)
-    tall = run.image(64, 240, seed=92)
+    tall = run.image(64, 1760, seed=92)
     good = run.config(small)
 
     # zero and one feature, the first packet with tvalid gaps
@@ -638,15 +638,17 @@ def packets():
     run.frame(moved)
 
     # A rejection alone must set flag 4 of the next frame. Then the same packet
-    # is followed by a frame start, which must be ignored.
+    # is followed by a frame start, which must be ignored. Only the flags of
+    # the accepted frames matter here, so each is cut after one row by the
+    # packet that follows it.
     def rejected(data, last_at=None, users=None):
         run.packet(data, last_at=last_at, users=users)
         run.packet(good)
-        run.frame(moved)
+        run.frame(moved, count=64)
         run.packet(data, last_at=last_at, users=users)
         run.frame(small, count=64, accepted=False)
         run.packet(good)
-        run.frame(moved)
+        run.frame(moved, count=64)
 
     rejected(good[:12])
     rejected(good + [0])
@@ -693,9 +695,10 @@ def packets():
     run.packet(good)
     run.frame(moved, fault=(2, 10))
 
-    # truncation by a packet after band 0 is released, and by a frame start
+    # truncation by a packet two rows after band 8 is released, and by a
+    # frame start
     run.packet(run.config(tall))
-    run.frame(tall, count=64 * 215)
+    run.frame(tall, count=64 * 1746)
     run.packet(good)
     run.frame(small)
     run.packet(run.config(tall))
