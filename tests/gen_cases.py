@@ -466,7 +466,7 @@ def reset_axi():
     run.reset(8)
     run.idle(10)
     run.axi(latency=12)
-    frames = [run.image(384, 64, seed=58, dx=k, dy=k) for k in range(5)]
+    frames = [run.image(224, 64, seed=58, dx=k, dy=k) for k in range(5)]
     run.packet(run.config(frames[0]))
     run.frame(frames[0])
     run.wait_done()
