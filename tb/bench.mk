@@ -20,7 +20,7 @@ $(BENCH_DIR)/files.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BENCH_DIR)/verilator/Vgme_tb: $(BENCH_DIR)/files.f $(BENCH_FILES)
-	verilator --binary --timing -O3 -j 8 -Wno-fatal -Wno-lint -Wno-style --top-module gme_tb \
+	verilator --binary --timing -O3 -j 6 -Wno-fatal -Wno-lint -Wno-style --top-module gme_tb \
 		-Mdir $(BENCH_DIR)/verilator -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/verilator.log 2>&1 \
 		|| { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
 
