@@ -35,6 +35,13 @@ which gives the scoring datapath more varied values than the 16x16 blocks of
 the test images, and their descriptors lie close together, so the best and
 second-best distances show in the result words.
 
+Texture frames hold per-pixel noise from the same hash, centred on 128, whose
+amplitude in bits (0 to 8) is set for each cell column. The Harris response
+grows with the fourth power of the contrast, so the cell winners of a texture
+frame lie between 1 and about 2^27, across the code boundaries and the bits of
+the carry-save trees. In the low-contrast cells many centres share the winning
+code, and a change of one code in any of them moves the winner.
+
 Checks
 ~~~~~~
 
@@ -84,36 +91,41 @@ workload       three 1920x64 frames with global motion, packets and frames    th
                back to back at the least blanking, ``tready`` high, read      activity
                latency 24
 stalls         three background frames with ``tvalid`` gaps, ``tready`` low   Match stream, Read port, flag 3
-               for 2,000 of every 3,000 cycles and random otherwise,
-               random ``arready`` and ``rvalid`` stalls, latency 40, an
-               error response
+               for 2,000 of every 3,000 cycles and random otherwise, random
+               ``arready`` and ``rvalid`` stalls, latency 40, an error
+               response
 backtoback     five background frames at the least blanking with different    R2, flags 0 and 3
-               base, stride, ratio and FAST threshold, a missing ``tlast`` in
-               the second, an error response on the last beat of the first
+               base, stride, ratio and FAST threshold, a missing ``tlast``
+               in the second, an error response on the last beat of the
+               first
 wake           a packet in the first cycle after 700 idle cycles, a packet    R3, Reset
                whose first byte is at E0 + 1, and one at E0
 idlereset      a reset of 100 edges while idle after two populated lists, a   R4
                frame with no packet, then configured frames
 resetaxi       resets of 4 edges with a read address held off and between     R5
                the two beats of a burst, then normal frames
-lists          n_prev of 0, 1, 2, 6 and 14, fourteen keypoints against two   R6, Matching, Grid selection
-               (two passes shorter than N), a 64x1000 frame (six bands), a
-               frame with no keypoint reaching the matcher while the results
-               before it are held, ``tready`` low for 4,000 of every 5,000
-               cycles and for 20,000 at once
+lists          n_prev of 0, 1, 2, 13 and 14, fourteen keypoints against two   R6, Matching, Frame slots
+               (two passes shorter than N), thirteen against fourteen (every
+               lane's best index and second-best distance reach the result
+               words), a frame with no keypoint behind held results,
+               ``tready`` low for 4,000 of every 5,000 cycles and for 6,000
+               at once, then four frames in flight while ``tready`` is low,
+               which needs every slot to have been freed
 slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots
                frames while ``tready`` is low, the fifth dropped (flag 5)
 resets         resets in mid-frame, between the beats of a burst and in the   Reset
                middle of a result packet, each followed by a packet at
                E0 + 1
-packets        zero and one feature, every packet rejection (one of 29        Configuration packet, Frame start, flags 0,
-               bytes) alone and then before a frame start, packets cut by a   1 and 4
-               pixel and by a frame start, pixels outside frames, a
-               ``tlast`` in mid-line, truncation by a packet after band 0 is
-               released and by a frame start
-bands          a 3840x210 frame with ``tvalid`` gaps (two bands released two  Grid selection, Keypoint queue, R7
-               rows apart, 40 keypoints), read latency 60 and ``rvalid``
-               high one cycle in twenty, followed at once by a 64x64 frame
+packets        zero and one feature, every packet rejection (one of 29        Configuration packet, Frame start, Grid
+               bytes) alone and then before a frame start, each followed by   selection, flags 0, 1 and 4
+               a frame cut after one row, packets cut by a pixel and by a
+               frame start, pixels outside frames, a ``tlast`` in mid-line,
+               a 64x1760 frame cut by a packet two rows after band 8 is
+               released, and a frame cut by a frame start
+bands          a 3840x210 texture frame with ``tvalid`` gaps (two bands       Grid selection, Keypoint queue, R7, Harris
+               released two rows apart, 40 keypoints), FAST and score         response, FAST test
+               thresholds of 0, read latency 60 and ``rvalid`` high one
+               cycle in twenty, followed at once by a 64x64 frame
 =============  =============================================================  ============================================
 
 The workload prints three figures. ``stream_pixels`` counts its pixels and
@@ -131,7 +143,8 @@ first line of each says that the generator wrote it.
 File            Entries
 ==============  ================================================================================
 NAME.program    128-bit commands: opcode in bits 127:120, then fields of 24, 32, 32 and 32 bits
-NAME.store      160-bit frames: valid, background, dy, dx, seed, height, width, stride and base
+NAME.store      160-bit frames: texture, background, valid, dy, dx, seed, height, width, stride and
+                base (the amplitudes of a texture frame in dy and dx)
 NAME.words      72-bit words: kind (result, trailer, segment end, run end) and the 64-bit word
 NAME.fetch      80-bit keypoints: kind, y, x, stride and base of the frame
 ==============  ================================================================================
