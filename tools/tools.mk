@@ -31,3 +31,9 @@ endef
 define count_cells
 	gatesyn tools/synth.tcl $(1) $(2) by_module > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 endef
+
+# four-state simulation: $(1) file list, $(2) top; plusargs follow the call
+simulate_four_state = poppy sim -f $(1) --top $(2) --threads 4 --build-threads 4
+
+# a netlist, with the cells' timing left out
+simulate_netlist = $(call simulate_four_state,$(1),$(2)) -nospecify
