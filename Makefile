@@ -191,3 +191,39 @@ formal:
 # the checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# checks of the newest netlist that sign-off does not make
+NETLIST ?= $(RESULTS)/6_final.v
+SPEF ?= $(RESULTS)/6_final.spef
+SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
+RESET_RTL ?= $(RTL_FILES)
+SLVT_LIMIT_PCT ?= 32
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+NETLIST_MODELS = $(CELL_MODELS) tests/cells/asap7_icg.v $(wildcard tb/macros/*.v)
+
+.PHONY: scan-shift reset-check vt-mix idle-power
+
+define need_file
+	@test -s $(1) || { echo "$(2): $(1) is missing"; exit 1; }
+endef
+
+# cell models from the Liberty; the clock gates come from tests/cells, since read_liberty skips them
+$(CELL_MODELS): Makefile
+	@test -n "$(CELL_LIBERTY)" || { echo "no Liberty files under $(PLATFORM_DIR)/lib/NLDM"; exit 1; }
+	mkdir -p $(@D)
+	yosys -q -p '$(foreach lib,$(CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' \
+		> $(@D)/yosys.log 2>&1 || { rm -f $@; tail -5 $(@D)/yosys.log; exit 1; }
+
+# every chain shifts a random sequence from scan_in to scan_out in exactly its length
+scan-shift: $(CELL_MODELS)
+	$(call need_file,$(NETLIST),scan-shift)
+	$(call need_file,$(SCAN_CHAIN_LIST),scan-shift)
+	mkdir -p $(CHECKS)/scan
+	tclsh scripts/scan_lengths.tcl $(NETLIST) $(SCAN_CHAIN_LIST) > $(CHECKS)/scan/lengths.txt
+	printf '%s\n' $(NETLIST) $(NETLIST_MODELS) tb/scan_shift_tb.sv > $(CHECKS)/scan/files.f
+	$(call simulate_netlist,$(CHECKS)/scan/files.f,scan_shift_tb) $$(cat $(CHECKS)/scan/lengths.txt) \
+		> $(CHECKS)/scan/sim.log 2>&1; \
+		grep -E '^(chain|SCAN SHIFT)' $(CHECKS)/scan/sim.log || tail -5 $(CHECKS)/scan/sim.log; \
+		grep -q '^SCAN SHIFT PASS' $(CHECKS)/scan/sim.log

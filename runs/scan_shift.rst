@@ -1,0 +1,52 @@
+Scan shift on the routed netlist
+================================
+
+``make scan-shift`` simulates the routed netlist with ``scan_en`` held at 1 and
+shifts a different pseudo-random sequence into each ``scan_in`` pin. Each
+``scan_out`` must give its chain's sequence back exactly as many cycles later
+as the chain has flops, as sent or inverted throughout. The lengths come from
+the chain list that the stitching writes, after every scan flop of the netlist
+has been found on exactly one chain. The cells are Yosys models of the kit's
+Liberty, in four states, so a chain that is cut or fed from a flop outside it
+gives unknown or wrong bits.
+
+The routed netlist of RTL commit a495bab (written at 07:40) passed in 8 s, of
+which about 3 s is the simulation of 2,746 cycles:
+
+.. code-block:: text
+
+   chain 0: 2233 flops, 513 bits out inverted
+   chain 2: 2234 flops, 512 bits out as sent
+   SCAN SHIFT PASS: 8 chains, 2746 cycles
+
+Chains of an odd length invert, because every ``SDFH`` passes its ``QN`` on.
+
+Bad input
+---------
+
+A copy of the netlist had the ``SI`` nets of two flops exchanged, flop 1000 of
+chain 3 (``u_matcher.lanes[11].u_lane.active_complement[134]``) and flop 500
+of chain 6 (``u_descriptor.block_sum[27]``):
+
+.. code-block:: text
+
+   <     .SI(_017252_));
+   >     .SI(_010312_));
+
+The check failed with exit status 2 from make:
+
+.. code-block:: text
+
+   chain 3: scan_out does not follow scan_in (263 of 513 bits as sent, 250 inverted)
+   chain 6: scan_out does not follow scan_in (9 of 513 bits as sent, 5 inverted)
+   SCAN SHIFT FAIL: 2 of 8 chains
+
+================  ============  ======
+Netlist           Chains whole  Result
+================  ============  ======
+routed            8 of 8        pass
+two SI swapped    6 of 8        fail
+================  ============  ======
+
+A missing netlist or chain list stops the check with a message naming the
+file. Capture and the scan outputs' timing are not simulated.
