@@ -227,3 +227,18 @@ scan-shift: $(CELL_MODELS)
 		> $(CHECKS)/scan/sim.log 2>&1; \
 		grep -E '^(chain|SCAN SHIFT)' $(CHECKS)/scan/sim.log || tail -5 $(CHECKS)/scan/sim.log; \
 		grep -q '^SCAN SHIFT PASS' $(CHECKS)/scan/sim.log
+
+# control outputs known from the first reset edge and low during reset, on the rtl and the netlist
+reset-check: $(CELL_MODELS)
+	$(call need_file,$(NETLIST),reset-check)
+	mkdir -p $(CHECKS)/reset
+	printf '%s\n' $(RESET_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS) tb/reset_check_tb.sv > $(CHECKS)/reset/rtl.f
+	printf '%s\n' $(NETLIST) $(NETLIST_MODELS) tb/reset_check_tb.sv > $(CHECKS)/reset/netlist.f
+	@status=0; \
+	$(call simulate_four_state,$(CHECKS)/reset/rtl.f,reset_check_tb) > $(CHECKS)/reset/rtl.log 2>&1; \
+	$(call simulate_netlist,$(CHECKS)/reset/netlist.f,reset_check_tb) > $(CHECKS)/reset/netlist.log 2>&1; \
+	for view in rtl netlist; do \
+		log=$(CHECKS)/reset/$$view.log; \
+		if grep -q '^RESET CHECK PASS' $$log; then echo "$$view: $$(grep '^RESET CHECK' $$log)"; \
+		else status=1; echo "$$view:"; grep -m5 -E '^(unknown|control|RESET CHECK)' $$log || tail -5 $$log; fi; \
+	done; exit $$status
