@@ -242,3 +242,8 @@ reset-check: $(CELL_MODELS)
 		if grep -q '^RESET CHECK PASS' $$log; then echo "$$view: $$(grep '^RESET CHECK' $$log)"; \
 		else status=1; echo "$$view:"; grep -m5 -E '^(unknown|control|RESET CHECK)' $$log || tail -5 $$log; fi; \
 	done; exit $$status
+
+# slvt share of the standard cells
+vt-mix:
+	$(call need_file,$(NETLIST),vt-mix)
+	tclsh scripts/vt_mix.tcl $(NETLIST) $(SLVT_LIMIT_PCT)
