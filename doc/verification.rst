@@ -35,12 +35,13 @@ which gives the scoring datapath more varied values than the 16x16 blocks of
 the test images, and their descriptors lie close together, so the best and
 second-best distances show in the result words.
 
-Texture frames hold per-pixel noise from the same hash, centred on 128, whose
-amplitude in bits (0 to 8) is set for each cell column. The Harris response
-grows with the fourth power of the contrast, so the cell winners of a texture
-frame lie between 1 and about 2^27, across the code boundaries and the bits of
-the carry-save trees. In the low-contrast cells many centres share the winning
-code, and a change of one code in any of them moves the winner.
+Texture frames hold per-pixel noise from the same hash (``texture`` in the
+generator, ``texel`` in the testbench), centred on 128, whose amplitude in bits
+(0 to 8) is set for each cell column. The Harris response grows with the fourth
+power of the contrast, so the cell winners of a texture frame lie between 1 and
+about 2^27, across the code boundaries and the bits of the carry-save trees. In
+the cells of lowest contrast many centres share the winning code, so a change of
+one code in any of them moves the winner.
 
 Checks
 ~~~~~~
