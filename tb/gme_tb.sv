@@ -33,6 +33,7 @@ module gme_tb;
     localparam logic [7:0] KIND_TRAILER = 8'h01;
     localparam logic [7:0] KIND_SEGMENT_END = 8'h02;
     localparam logic [7:0] KIND_RUN_END = 8'h03;
+    localparam logic [7:0] KIND_LOOSE = 8'h04;
 
     // ports
     logic         clk;
@@ -425,6 +426,17 @@ module gme_tb;
                 if (kind == KIND_SEGMENT_END || kind == KIND_RUN_END) begin
                     fail($sformatf("segment %0d: word %016h last %0d after the last expected frame",
                                    segment, match_tdata, match_tlast));
+                end else if (kind == KIND_LOOSE) begin
+                    // the frame's results rest on which keypoints were dropped, so they
+                    // pass unchecked and its trailer is compared under the mask
+                    if (match_tlast === 1'b1) begin
+                        if ((match_tdata & expected) !== (word_memory[word_pointer + 1][63:0] & expected)) begin
+                            fail($sformatf("segment %0d frame %0d trailer: expected %016h under mask %016h, got %016h",
+                                           segment, segment_frames_done, word_memory[word_pointer + 1][63:0],
+                                           expected, match_tdata));
+                        end
+                        word_pointer <= word_pointer + 2;
+                    end
                 end else begin
                     if (match_tdata !== expected || match_tlast !== (kind == KIND_TRAILER)) begin
                         fail($sformatf("segment %0d frame %0d word %0d: expected %016h last %0d, got %016h last %0d",
@@ -505,6 +517,16 @@ module gme_tb;
         read_stopped = 1'b0;
     end
 
+    // a keypoint that may have been dropped is passed over when the read is not its first row
+    function automatic int skip_dropped(input int pointer, input logic [31:0] address);
+        int next;
+        next = pointer;
+        while (fetch_memory[next][79:72] == KIND_LOOSE && address !== patch_row_address(fetch_memory[next], 0)) begin
+            next = next + 1;
+        end
+        return next;
+    endfunction
+
     function automatic int skip_fetch_segment(input int pointer);
         int next;
         next = pointer;
@@ -540,6 +562,7 @@ module gme_tb;
         logic [255:0] beat_data;
         logic         presented;
         logic [11:0]  page_offset;
+        int           entry;
 
         if (!rst_n) begin
             if (armed && low_edges == 0) begin
@@ -582,28 +605,31 @@ module gme_tb;
             if (arvalid === 1'b1 && arready === 1'b1) begin
                 progress_read <= cycle;
                 bursts_checked <= bursts_checked + 1;
-                kind = fetch_memory[fetch_pointer][79:72];
+                entry = fetch_pointer;
+                if (fetch_row == 0 && fetch_part == 0) entry = skip_dropped(fetch_pointer, araddr);
+                kind = fetch_memory[entry][79:72];
                 if (kind == KIND_SEGMENT_END || kind == KIND_RUN_END) begin
                     fail($sformatf("segment %0d: read %08h len %0d after the last expected patch",
                                    segment, araddr, arlen));
                 end else begin
-                    row_address = patch_row_address(fetch_memory[fetch_pointer], fetch_row);
+                    row_address = patch_row_address(fetch_memory[entry], fetch_row);
                     split = row_address[11:0] == 12'd4064;
                     expected_address = (fetch_part == 1) ? row_address + 32'd32 : row_address;
                     expected_length = split ? 8'd0 : 8'd1;
                     if (araddr !== expected_address || arlen !== expected_length) begin
                         fail($sformatf("segment %0d patch %0d (x %0d y %0d) row %0d: expected read %08h len %0d, got %08h len %0d",
-                                       segment, fetch_pointer, fetch_memory[fetch_pointer][59:48],
-                                       fetch_memory[fetch_pointer][71:60], fetch_row,
+                                       segment, entry, fetch_memory[entry][59:48],
+                                       fetch_memory[entry][71:60], fetch_row,
                                        expected_address, expected_length, araddr, arlen));
                     end
+                    fetch_pointer <= entry;
                     if (split && fetch_part == 0) begin
                         fetch_part <= 1;
                     end else begin
                         fetch_part <= 0;
                         if (fetch_row == 31) begin
                             fetch_row <= 0;
-                            fetch_pointer <= fetch_pointer + 1;
+                            fetch_pointer <= entry + 1;
                         end else begin
                             fetch_row <= fetch_row + 1;
                         end
@@ -955,7 +981,7 @@ module gme_tb;
 
                     OP_END: begin
                         if (word_memory[word_pointer][71:64] == KIND_RUN_END
-                            && fetch_memory[fetch_pointer][79:72] == KIND_RUN_END
+                            && fetch_memory[skip_dropped(fetch_pointer, 32'hFFFFFFFF)][79:72] == KIND_RUN_END
                             && queue_head == queue_tail && !rvalid_q) begin
                             finishing = 1'b1;
                             drain_left = 500;

@@ -37,6 +37,11 @@ KIND_RESULT = 0
 KIND_TRAILER = 1
 KIND_SEGMENT_END = 2
 KIND_RUN_END = 3
+KIND_LOOSE = 4
+
+# trailer fields compared for frames whose counts rest on timing
+CHECK_ALL_BUT_CURRENT = 0xFFFF_FFFF_FF00_FF00
+CHECK_ALL_BUT_PREVIOUS = 0xFFFF_FFFF_FF00_00FF
 
 USER_PIXEL = 0
 USER_START = 1
@@ -101,6 +106,7 @@ class Segment:
         self.chunks = []
         self.declared = 0
         self.flags = {}
+        self.loose = {}
         self.frames = None
 
 
@@ -175,8 +181,18 @@ class Run:
             self.byte(value, user, number in last_at, gap)
 
     def frame(self, index, width=None, height=None, count=0, gap_probability=0, gap_maximum=1,
-              fault=None, accepted=True, dropped=False):
-        """Stream a frame of stored image index (its pixels at the stream's own width)."""
+              fault=None, accepted=True, dropped=False, loose=None, flags=0):
+        """Stream a frame of stored image index (its pixels at the stream's own width).
+
+        loose is the mask of the trailer fields to compare for a frame whose
+        counts the model can't know, and flags are those that the scenario sets
+        (overflow). The keypoints of a frame with the overflow flag may be
+        missing from the reads.
+        """
+        if loose is not None:
+            self.segment.loose[self.segment.declared] = loose
+        if flags:
+            self.segment.flags[self.segment.declared] = flags
         assert not self.at_e0, "a frame start at E0 is not modelled"
         entry = self.store[index]
         width = width or entry["width"]
@@ -271,8 +287,10 @@ def predict(run):
                              f"the scenario declares {segment.declared}")
         segment.frames = [dict(words=frame.words,
                                keypoints=[(k.x, k.y) for k in frame.keypoints],
-                               base=frame.config.base, stride=frame.config.stride)
-                          for frame in frames]
+                               base=frame.config.base, stride=frame.config.stride,
+                               loose=segment.loose.get(position),
+                               dropping=bool(frame.flags & gme_model.OVERFLOW))
+                          for position, frame in enumerate(frames)]
 
     for position, (kind, segment_number, detail) in run.deferred.items():
         frames = run.segments[segment_number].frames
@@ -307,9 +325,13 @@ def write(run):
     for number, segment in enumerate(run.segments):
         end = KIND_RUN_END if number == len(run.segments) - 1 else KIND_SEGMENT_END
         for frame in segment.frames:
-            words += [(KIND_RESULT, word) for word in frame["words"][:-1]]
+            if frame["loose"] is None:
+                words += [(KIND_RESULT, word) for word in frame["words"][:-1]]
+            else:
+                words.append((KIND_LOOSE, frame["loose"]))
             words += [(KIND_TRAILER, word) for word in frame["words"][-1:]]
-            fetches += [(KIND_RESULT, frame["base"], frame["stride"], x, y) for x, y in frame["keypoints"]]
+            kind = KIND_LOOSE if frame["dropping"] else KIND_RESULT
+            fetches += [(kind, frame["base"], frame["stride"], x, y) for x, y in frame["keypoints"]]
         words.append((end, 0))
         fetches.append((end, 0, 0, 0, 0))
     with open(os.path.join(CASES, run.name + ".words"), "w") as out:
