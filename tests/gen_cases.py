@@ -525,35 +525,43 @@ def lists():
     run.reset(8)
     run.idle(10)
     run.axi(latency=16)
-    run.tready(255, period=5000, length=4000)
-    # n_prev 0, 2, 14, 13, 2, 0, 1 and 2: fourteen keypoints take two passes
-    # against two, and thirteen fill every lane against fourteen, so each
-    # lane's best index and second-best distance reach the result words. The
-    # frame without keypoints arrives while the results of the frame before
-    # it are held.
-    shapes = [(224, 0, 60, 0, 4096), (2688, 1, 60, 1, None), (2496, 0, 60, 9, None), (224, 1, 60, 3, 4096),
-              (64, 0, 255, 4, None), (64, 1, 60, 5, None), (224, 0, 60, 6, 4096), (224, 1, 60, 7, 4096)]
-    for number, (width, region, score, rows, stride) in enumerate(shapes):
+
+    # While the trailer of frame 0 is held, the keypoints of frames 1 and 2
+    # fill the queue and the bands of frame 3 need more than the two band
+    # registers, so frame 3 drops keypoints. How many it keeps rests on how far
+    # description got, so its count and its results go unchecked, and so do
+    # those of the frame matched against it.
+    run.tready(0)
+    shapes = [(224, 0, 60, 0, 4096), (2688, 1, 60, 1, None), (2496, 0, 60, 9, None)]
+    for width, region, score, rows, stride in shapes:
         index = run.noise(width, 64, stride=stride, region=region, rows=rows)
-        if number == 4:
-            run.tready(0)
         run.packet(run.config(index, score=score, ratio=15))
         run.frame(index)
-        if number == 6:
-            # frames 3 to 6 hold their slots until tready returns
+    index = run.noise(64, 2160, region=1, rows=20)
+    run.packet(run.config(index, ratio=15))
+    run.frame(index, loose=CHECK_ALL_BUT_CURRENT, flags=gme_model.OVERFLOW)
+    run.idle(200)
+    run.tready(255, period=5000, length=4000)
+    run.wait_done()
+
+    # n_prev 0, 2, 14, 13, then 2, 0, 1 and 2: fourteen keypoints take two
+    # passes against two, and thirteen fill every lane against fourteen, so
+    # each lane's best index and second-best distance reach the result words.
+    # The frame without keypoints arrives while the results of the frame
+    # before it are held.
+    shapes = [(224, 1, 60, 3, 4096), (64, 0, 255, 4, None), (64, 1, 60, 5, None), (224, 0, 60, 6, 4096),
+              (224, 1, 60, 7, 4096)]
+    for number, (width, region, score, rows, stride) in enumerate(shapes):
+        index = run.noise(width, 64, stride=stride, region=region, rows=rows)
+        if number == 1:
+            run.tready(0)
+        run.packet(run.config(index, score=score, ratio=15))
+        run.frame(index, loose=CHECK_ALL_BUT_PREVIOUS if number == 0 else None)
+        if number == 3:
+            # the four frames hold their slots until tready returns
             run.idle(6000)
             run.tready(255, period=5000, length=4000)
             run.wait_done()
-    run.wait_done()
-
-    # every slot must have come back, so four frames fit in flight again
-    run.tready(0)
-    for number in range(4):
-        index = run.noise(64, 64, stride=2688, region=number % 2, rows=8 + number)
-        run.packet(run.config(index, ratio=15))
-        run.frame(index)
-    run.idle(2000)
-    run.tready(255)
     run.wait_done()
     run.end()
     return run
