@@ -387,7 +387,7 @@ def stalls():
     run.axi(arready=128, rvalid=150, latency=40, error=(1, 3, 17))
     run.tready(180, period=3000, length=2000)
     # background bytes give a corner at almost every pixel and close distances
-    for width, rows, fast, score in ((384, 0, 10, 30), (1152, 3, 20, 60), (384, 5, 30, 31)):
+    for width, rows, fast, score in ((384, 0, 10, 30), (768, 3, 20, 60), (384, 5, 30, 31)):
         index = run.noise(width, 64, stride=1152, region=0, rows=rows)
         run.packet(run.config(index, fast=fast, score=score))
         run.frame(index, gap_probability=32, gap_maximum=3)
@@ -422,8 +422,8 @@ def wake():
     run = Run("wake")
     run.reset(6)
     run.axi(latency=16)
-    first = run.image(384, 64, seed=51)
-    second = run.image(384, 64, seed=51, dx=3, dy=-2)
+    first = run.image(224, 64, seed=51)
+    second = run.image(224, 64, seed=51, dx=3, dy=-2)
     single = run.image(192, 64, seed=52)
     run.idle(700)
     run.packet(run.config(first))
@@ -601,7 +601,7 @@ def resets():
     run.reset(8)
     run.idle(10)
     run.axi(latency=16)
-    frames = [run.image(384, 64, seed=81, dx=k) for k in range(5)]
+    frames = [run.image(224, 64, seed=81, dx=k) for k in range(5)]
     small = run.image(192, 64, seed=82)
 
     # mid-frame
@@ -609,7 +609,7 @@ def resets():
     run.frame(frames[0])
     run.wait_done()
     run.packet(run.config(frames[1]))
-    run.frame(frames[1], count=384 * 30)
+    run.frame(frames[1], count=224 * 30)
     run.reset(5)
     run.idle(1)
     run.packet(run.config(small))
