@@ -49,13 +49,15 @@ Checks
 =================================  ===========================================================
 Check                              Rule
 =================================  ===========================================================
-match words                        every word and its ``tlast`` equal the model's, frame by frame
+match words                        every word and its ``tlast`` equal the model's, frame by frame,
+                                   under a mask where counts rest on timing (see below)
 match stream hold                  ``tvalid``, ``tdata`` and ``tlast`` stay unchanged while
                                    ``tvalid`` is high and ``tready`` low
 read bursts                        ``arsize`` 5, ``arburst`` INCR, ``arlen`` 0 or 1, address
                                    aligned to 32 bytes, no burst across a 4 KB boundary
 read order                         each burst is the next patch row of the next expected keypoint,
-                                   split in two single beats exactly when A0 mod 4096 = 4064
+                                   split in two single beats exactly when A0 mod 4096 = 4064, and
+                                   a keypoint that overflow may have dropped can be passed over
 read address hold                  ``arvalid`` stays high with ``araddr`` and ``arlen`` unchanged
                                    until accepted
 reset                              ``arvalid``, ``rready`` and ``m_axis_match_tvalid`` are low from
@@ -78,9 +80,15 @@ The model is run once a segment, with any transfer sampled at E0 left out.
 Flags that rest on timing are set by the scenario and not by the model. An
 error response on beat k after a reset belongs to patch k div 64 in description
 order, so the generator sets flag 3 of that patch's frame. A frame that arrives
-while four frames hold the slots is passed to the model as dropped. No run
-holds the description back long enough to overflow the keypoint queue, so flag
-2 must never appear.
+while four frames hold the slots is passed to the model as dropped.
+
+The model keeps every keypoint, so a frame that overflows the keypoint queue is
+given flag 2 by the scenario, and which of its keypoints are kept rests on how
+far description got. Its trailer is compared under a mask that leaves out n_cur
+and the result count, so flag 2 is required, and its result words pass
+unchecked. The frame matched against it has n_prev and the result count left
+out in the same way. The reads may skip any keypoint of the overflowing frame
+but must keep the order of the others. Flag 2 must appear nowhere else.
 
 Runs
 ----
@@ -105,13 +113,15 @@ idlereset      a reset of 100 edges while idle after two populated lists, a   R4
                frame with no packet, then configured frames
 resetaxi       resets of 4 edges with a read address held off and between     R5
                the two beats of a burst, then normal frames
-lists          n_prev of 0, 1, 2, 13 and 14, fourteen keypoints against two   R6, Matching, Frame slots
+lists          four frames in flight while ``tready`` is low (frame 0's       R6, Matching, Keypoint queue, flag 2
+               trailer held, fourteen and thirteen keypoints waiting, then a
+               64x2160 frame whose twelve bands overflow the queue, flag 2),
+               n_prev of 0, 1, 2, 13 and 14, fourteen keypoints against two
                (two passes shorter than N), thirteen against fourteen (every
                lane's best index and second-best distance reach the result
                words), a frame with no keypoint behind held results,
                ``tready`` low for 4,000 of every 5,000 cycles and for 6,000
-               at once, then four frames in flight while ``tready`` is low,
-               which needs every slot to have been freed
+               at once
 slots          a 960x64 frame followed at once by 64x64 frames, then five     R7, Frame slots
                frames while ``tready`` is low, the fifth dropped (flag 5)
 resets         resets in mid-frame, between the beats of a burst and in the   Reset
@@ -146,8 +156,10 @@ File            Entries
 NAME.program    128-bit commands: opcode in bits 127:120, then fields of 24, 32, 32 and 32 bits
 NAME.store      160-bit frames: texture, background, valid, dy, dx, seed, height, width, stride and
                 base (the amplitudes of a texture frame in dy and dx)
-NAME.words      72-bit words: kind (result, trailer, segment end, run end) and the 64-bit word
-NAME.fetch      80-bit keypoints: kind, y, x, stride and base of the frame
+NAME.words      72-bit words: kind (result, trailer, segment end, run end, or the mask of the
+                trailer that follows) and the 64-bit word
+NAME.fetch      80-bit keypoints: kind (checked or possibly dropped), y, x, stride and base of the
+                frame
 ==============  ================================================================================
 
 The opcodes are listed at the top of the generator and of the testbench.
