@@ -14,6 +14,7 @@ FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
+ROUTE_SCRIPTS = flow/route_eco.tcl
 
 .PHONY: synth floorplan place cts grt route finish gds signoff eqcheck early check-floorplan picture picture-routed stage-report cell-counts clean formal ci
 .DELETE_ON_ERROR:
@@ -97,7 +98,7 @@ $(REPORTS)/5_1_grt_timing.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
 route: $(RESULTS)/5_route.odb
 
 $(BUILD)/route.key: $(RESULTS)/5_1_grt.odb FORCE
-	$(call content_key,,$(BUILD)/grt.key)
+	$(call content_key,,$(BUILD)/grt.key $(ROUTE_SCRIPTS))
 
 $(RESULTS)/5_route.odb: $(BUILD)/route.key
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

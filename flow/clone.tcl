@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::load_limit $::env(CLONE_LOADS)
 set ::span_limit [expr {$::env(CLONE_SPAN) * $dbu}]
 set slack_limit $::env(CLONE_SLACK)
-set copy_limit 8
+set copy_limit [expr {$::env(CLONE_COPIES) + 1}]
 
 proc is_repeater {inst} {
     regexp {^(BUF|INV|HB)x} [[$inst getMaster] getName]
@@ -138,9 +138,10 @@ foreach inst [$block getInsts] {
 }
 
 # copies
-set report [open $::env(REPORTS_DIR)/clones.txt w]
+set report [open $::env(REPORTS_DIR)/clone_candidates.txt w]
 puts $report [format "%-60s %6s %8s %6s %10s" register loads span_um copies slack_ps]
 set made 0
+set cloned {}
 foreach candidate $candidates {
     lassign $candidate inst leaf_count leaf_span slack
     set name [$inst getName]
@@ -193,10 +194,69 @@ foreach candidate $candidates {
         $clone setPlacementStatus PLACED
     }
     incr made $copies
+    lappend cloned [list $name $leaf_count $copies $slack]
+}
+close $report
+
+proc group_slack {name copies} {
+    set block [ord::get_db_block]
+    set worst {}
+    for {set copy 0} {$copy <= $copies} {incr copy} {
+        set inst [$block findInst [expr {$copy ? "${name}_copy$copy" : $name}]]
+        set slack [worst_slack $inst]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc group_loads {name copies} {
+    set block [ord::get_db_block]
+    set most 0
+    for {set copy 0} {$copy <= $copies} {incr copy} {
+        set inst [$block findInst [expr {$copy ? "${name}_copy$copy" : $name}]]
+        set count 0
+        foreach pin [leaf_pins [[$inst findITerm QN] getNet]] {
+            if {[[$pin getMTerm] getName] ne "SI"} {
+                incr count
+            }
+        }
+        set most [expr {max($most, $count)}]
+    }
+    return $most
+}
+
+# copies that lose slack on the same estimate are taken back
+estimate_parasitics -placement
+set report [open $::env(REPORTS_DIR)/clones.txt w]
+puts $report [format "%-60s %6s %6s %9s %10s %10s" register loads copies most_after slack_ps after_ps]
+set kept 0
+foreach entry $cloned {
+    lassign $entry name leaf_count copies slack
+    set after [group_slack $name $copies]
+    if {$after > $slack} {
+        puts $report [format "%-60s %6d %6d %9d %10.1f %10.1f" $name $leaf_count $copies [group_loads $name $copies] $slack $after]
+        incr kept $copies
+        continue
+    }
+    set net [[[$block findInst $name] findITerm QN] getNet]
+    for {set copy 1} {$copy <= $copies} {incr copy} {
+        set clone [$block findInst "${name}_copy$copy"]
+        set clone_net [[$clone findITerm QN] getNet]
+        foreach pin [$clone_net getITerms] {
+            if {[$pin getInst] ne $clone} {
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        odb::dbInst_destroy $clone
+        odb::dbNet_destroy $clone_net
+    }
 }
 close $report
 global_connect
-puts "clone: $made copies of [llength $candidates] registers"
+puts "clone: $kept of $made copies kept, of [llength $candidates] registers"
 
 # the copies join the chains
 source $::env(POST_GLOBAL_PLACE_SKIP_IO_TCL)

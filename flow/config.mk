@@ -51,11 +51,14 @@ export SCAN_CHAINS = 8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 
-# registers with loads too many or too far apart for their slack get copies
+# registers with loads too many or too far apart for their slack are listed,
+# and get up to CLONE_COPIES copies. The equivalence check finds no proof for
+# copies within its budget, so none are made.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clone.tcl
 export CLONE_LOADS = 12
 export CLONE_SPAN = 60
 export CLONE_SLACK = 25
+export CLONE_COPIES = 0
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
@@ -66,8 +69,12 @@ export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export FUNC_SDC_FILE = $(ROOT_DIR)/constraints/gme_func.sdc
 
 # timing repair; the ram inputs ask 50 ps of hold at both corners
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# routing
+# routing, and a last hold repair on the routed wires
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
+export ROUTED_HOLD_MARGIN = 4
+
+# reports
 export SKIP_REPORT_METRICS = 1

@@ -81,8 +81,10 @@ global_connect
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
+# every ram input needs 50 ps of hold, a few buffers each, which is more than
+# the repair's default share of the design
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
