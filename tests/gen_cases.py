@@ -544,11 +544,11 @@ def lists():
     run.tready(255, period=5000, length=4000)
     run.wait_done()
 
-    # n_prev 0, 2, 14, 13, then 2, 0, 1 and 2: fourteen keypoints take two
-    # passes against two, and thirteen fill every lane against fourteen, so
-    # each lane's best index and second-best distance reach the result words.
-    # The frame without keypoints arrives while the results of the frame
-    # before it are held.
+    # n_prev 0, 2, 14 and 13 above, then the count that frame 3 kept, 2, 0, 1
+    # and 2: fourteen keypoints take two passes against two, and thirteen fill
+    # every lane against fourteen, so each lane's best index and second-best
+    # distance reach the result words. The frame without keypoints arrives
+    # while the results of the frame before it are held.
     shapes = [(224, 1, 60, 3, 4096), (64, 0, 255, 4, None), (64, 1, 60, 5, None), (224, 0, 60, 6, 4096),
               (224, 1, 60, 7, 4096)]
     for number, (width, region, score, rows, stride) in enumerate(shapes):
