@@ -1,2 +1,3 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cell_area_um2,placed_cells
 first_place,07a5221,detailed placement,-37.5,-406.4,21.3,,,48374,8458,42151
+first_route,3a1f42e,sign-off,9.8,0.0,-3.4,26,0,51271,11796,68281

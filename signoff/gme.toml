@@ -66,3 +66,18 @@ workload = "test=workload"
 # bumps 50 um apart on each rail, fed at the nearest m9 strap of their rail
 sources.VDD = [["M9", 52.56, 16.665], ["M9", 95.76, 16.665], ["M9", 138.96, 16.665], ["M9", 203.76, 16.665], ["M9", 246.96, 16.665], ["M9", 268.56, 16.665], ["M9", 52.56, 66.665], ["M9", 95.76, 66.665], ["M9", 138.96, 66.665], ["M9", 203.76, 66.665], ["M9", 246.96, 66.665], ["M9", 268.56, 66.665], ["M9", 52.56, 116.665], ["M9", 95.76, 116.665], ["M9", 138.96, 116.665], ["M9", 203.76, 116.665], ["M9", 246.96, 116.665], ["M9", 268.56, 116.665], ["M9", 52.56, 166.665], ["M9", 95.76, 166.665], ["M9", 138.96, 166.665], ["M9", 203.76, 166.665], ["M9", 246.96, 166.665], ["M9", 268.56, 166.665]]
 sources.VSS = [["M9", 27.76, 41.665], ["M9", 70.96, 41.665], ["M9", 114.16, 41.665], ["M9", 178.96, 41.665], ["M9", 222.16, 41.665], ["M9", 265.36, 41.665], ["M9", 27.76, 91.665], ["M9", 70.96, 91.665], ["M9", 114.16, 91.665], ["M9", 178.96, 91.665], ["M9", 222.16, 91.665], ["M9", 265.36, 91.665], ["M9", 27.76, 141.665], ["M9", 70.96, 141.665], ["M9", 114.16, 141.665], ["M9", 178.96, 141.665], ["M9", 222.16, 141.665], ["M9", 265.36, 141.665]]
+
+# read requests are whole 32-byte beats of one or two beats, so the low address
+# bits, the size, the burst type and the upper length bits are fixed
+[[allow]]
+what = "constant_output"
+names = ["m_axi_fs_araddr[0]", "m_axi_fs_araddr[1]", "m_axi_fs_araddr[2]", "m_axi_fs_araddr[3]", "m_axi_fs_araddr[4]",
+         "m_axi_fs_arlen[1]", "m_axi_fs_arlen[2]", "m_axi_fs_arlen[3]", "m_axi_fs_arlen[4]", "m_axi_fs_arlen[5]", "m_axi_fs_arlen[6]", "m_axi_fs_arlen[7]",
+         "m_axi_fs_arsize[0]", "m_axi_fs_arsize[1]", "m_axi_fs_arsize[2]", "m_axi_fs_arburst[0]", "m_axi_fs_arburst[1]"]
+reason = "the read port issues INCR bursts of one or two 32-byte beats at 32-byte aligned addresses (interface description, frame-store read port)"
+
+# the patch fetch counts its beats, so the last-beat flag is not needed
+[[allow]]
+what = "unread_input"
+names = ["m_axi_fs_rlast"]
+reason = "the patch fetch counts the beats of each burst itself; rlast is not needed (interface description, frame-store read port)"
