@@ -122,7 +122,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) -o $(ROOT)/$(RESULTS)/6_final.def $(ROOT)/$(RESULTS)/6_final.gds
 
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
-SIGNOFF_CHECKS = check-floorplan stage-report
+SIGNOFF_CHECKS = scan-shift reset-check vt-mix idle-power check-floorplan stage-report
 
 signoff:
 	$(MAKE) clean
