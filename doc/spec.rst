@@ -472,6 +472,20 @@ With N lanes a frame of n_cur keypoints against n_prev takes
 ceil(n_cur/N)*max(n_prev, N) cycles of matching, 7,200 cycles for 240 against 240
 at N = 8, far below the 8.3 million cycles of a 4K frame.
 
+Outline and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core is the standard-cell area at the floorplan plus the 19,016 um2 of the
+nine RAMs (six 256x256 of 2,793 um2, one 64x256 of 1,556 um2 and two 256x32 of
+351 um2), divided by the starting utilization of 54%, in a rectangle of 1.6:1.
+The RTL was frozen at commit a495bab, with 13 lanes. Its floorplan has
+8,642.5 um2 of cells, which gives a core of 286.416 x 179.010 um
+(51,271.3 um2) and, with 2.16 um on every side, a die of 290.736 x 183.330 um
+(53,300.6 um2). The core is taller
+than the 168 um of two stacked RAMs, so each RAM column stands flush with the
+north and south core edges. Later RTL changes need a reason from a report, a
+review or a failing test.
+
 Timing budget at SS
 ~~~~~~~~~~~~~~~~~~~
 

@@ -25,7 +25,7 @@ step() {
 mkdir -p build
 
 step model python3 model/test_model.py
-step function signoff run signoff/gme.toml -j 8 --only lock,design,bench,mutants --out build/signoff/gme.function
+step function signoff run signoff/gme.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
 step synthesis make synth
 step placement make place
 step equivalence make eqcheck
