@@ -10,8 +10,9 @@ It fails when ``m_axi_fs_arvalid``, ``m_axi_fs_rready`` or
 edge on, or is not low while ``rst_n`` is low. The bench first skipped the
 falling edge right after the first reset edge, and now checks it too.
 
-Both views of RTL commit a495bab passed, the netlist being the one routed at
-07:40, in 2 s together:
+The RTL of commit a495bab and the routed netlist of run ``first_route``
+(commit 3a1f42e) passed in 2 s together, and so did the routed netlist of the
+hold margin run (commit e7627ab):
 
 .. code-block:: text
 

@@ -10,7 +10,7 @@ has been found on exactly one chain. The cells are Yosys models of the kit's
 Liberty, in four states, so a chain that is cut or fed from a flop outside it
 gives unknown or wrong bits.
 
-The routed netlist of RTL commit a495bab (written at 07:40) passed in 8 s, of
+The routed netlist of run ``first_route`` (commit 3a1f42e) passed in 8 s, of
 which about 3 s is the simulation of 2,746 cycles:
 
 .. code-block:: text
@@ -20,6 +20,8 @@ which about 3 s is the simulation of 2,746 cycles:
    SCAN SHIFT PASS: 8 chains, 2746 cycles
 
 Chains of an odd length invert, because every ``SDFH`` passes its ``QN`` on.
+The routed netlist of the hold margin run (commit e7627ab) has eight chains of
+2,232 flops, and passed in 7 s with every chain as sent.
 
 Bad input
 ---------
