@@ -248,3 +248,35 @@ reset-check: $(CELL_MODELS)
 vt-mix:
 	$(call need_file,$(NETLIST),vt-mix)
 	tclsh scripts/vt_mix.tcl $(NETLIST) $(SLVT_LIMIT_PCT)
+
+# standard-cell power at TT with the block configured and idle, against a
+# window of steady streaming in the workload run; both from the netlist in simulation
+IDLE_BENCH ?= tests/power/idle_activity_tb.sv
+IDLE_LIMIT_PCT ?= 15
+WORKLOAD_FROM_CYCLE ?= 40000
+WORKLOAD_CYCLES ?= 5000
+IDLE_FROM_CYCLE ?= 200
+IDLE_CYCLES ?= 5000
+POWER := $(CHECKS)/power
+POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=constraints/gme_func.sdc SPEF=$(SPEF)
+
+idle-power: $(CELL_MODELS)
+	$(call need_file,$(NETLIST),idle-power)
+	$(call need_file,$(SPEF),idle-power)
+	rm -rf $(POWER) && mkdir -p $(POWER)
+	printf '%s\n' $(NETLIST) $(NETLIST_MODELS) tb/gme_tb.sv tests/power/workload_activity_tb.sv > $(POWER)/workload.f
+	printf '%s\n' $(NETLIST) $(NETLIST_MODELS) $(IDLE_BENCH) > $(POWER)/idle.f
+	@$(call simulate_netlist,$(POWER)/workload.f,workload_activity_tb) +test=workload +activity=$(POWER)/workload.vcd \
+		+from_cycle=$(WORKLOAD_FROM_CYCLE) +cycles=$(WORKLOAD_CYCLES) > $(POWER)/workload_sim.log 2>&1 & workload=$$!; \
+	$(call simulate_netlist,$(POWER)/idle.f,idle_activity_tb) +activity=$(POWER)/idle.vcd \
+		+from_cycle=$(IDLE_FROM_CYCLE) +cycles=$(IDLE_CYCLES) > $(POWER)/idle_sim.log 2>&1; \
+	wait $$workload; \
+	for run in workload idle; do \
+		grep -q '^ACTIVITY DONE' $(POWER)/$${run}_sim.log || { echo "$$run run:"; tail -5 $(POWER)/$${run}_sim.log; exit 1; }; \
+	done
+	@$(POWER_ENV) ACTIVITY=$(POWER)/workload.vcd SCOPE=workload_activity_tb/bench/dut \
+		sta -exit -no_splash -threads 2 scripts/cell_power.tcl > $(POWER)/workload.power 2>&1 & workload=$$!; \
+	$(POWER_ENV) ACTIVITY=$(POWER)/idle.vcd SCOPE=idle_activity_tb/dut \
+		sta -exit -no_splash -threads 2 scripts/cell_power.tcl > $(POWER)/idle.power 2>&1; \
+	wait $$workload; \
+	tclsh scripts/idle_power.tcl $(POWER)/workload.power $(POWER)/idle.power $(IDLE_LIMIT_PCT)
