@@ -72,5 +72,8 @@ Not covered
 -----------
 
 The window leaves out the frame ends of the workload (description, patch reads
-and matching), which take about 1% of its cycles. Glitches are not counted, as
-the simulation has no delays.
+and matching), which take about 1% of its cycles. A scratch run with the window
+at cycles 122,000 to 127,000, across the end of the first frame and its
+description, gave 6.359 mW of standard-cell power, so the ratio there is 5.8%.
+The steady window is therefore the stricter of the two. Glitches are not
+counted, as the simulation has no delays.
