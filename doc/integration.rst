@@ -121,22 +121,24 @@ Register                            Loads  Spread (um)  Slack (ps)
 Results
 -------
 
-The figures come from the sign-off run of run ``first_route`` (routed at
-commit 3a1f42e). Paths through the RAMs, power and IR drop rest on the
-fakeram models, whose Liberty is typical only, so those figures are estimates.
+The figures come from the whole sign-off run of run ``hold_margin`` (layout of
+commit e7627ab), which ended open on the testbench's mutants item alone. Paths
+through the RAMs, power and IR drop rest on the fakeram models, whose Liberty
+is typical only, so those figures are estimates.
 
 ===============================  ======================
 Figure                           Value
 ===============================  ======================
-setup slack, func at SS          9.8 ps
-hold slack, func at FF           -3.4 ps (3 RAM inputs)
-hold slack, func at SS           21.5 ps
-clock latency at SS              453 ps
-clock skew                       62.8 ps
-placed cells                     68,281
-cell area                        11,796 um2
-utilization (cells and RAMs)     60.4%
+setup slack, func at SS          12.1 ps
+hold slack, func at FF           4.9 ps
+hold slack, func at SS           13.7 ps
+setup slack, shift at SS         2,479 ps
+clock latency at SS              436 ps
+clock skew                       146.6 ps
+placed cells                     74,842
+cell area                        12,380 um2
+utilization (cells and RAMs)     61.6%
 router violations and DRC        0 and 0
-power on the workload at TT      28.9 mW (RAMs 23.4 mW)
-static IR drop                   2.07% (14.5 mV)
+power on the workload at TT      29.0 mW (RAMs 23.4 mW)
+static IR drop                   2.08% (14.5 mV)
 ===============================  ======================
