@@ -67,8 +67,8 @@ static IR drop                         2.07%           2.08%
 =====================================  ==============  ==============
 
 The extra 6,500 hold buffers cost 583 um2 of cells and 0.1 mW. The clock skew
-figure rose from 63 to 147 ps, within the clocks check, because the RAM clock
-buffers and the register leaves of the gated branches now differ more at FF.
+figure rose from 63 to 147 ps and still passed the clocks check. Its cause was
+not examined.
 
 Not done
 --------
