@@ -1,0 +1,32 @@
+Lane count
+==========
+
+The lane count N is the design's sizing parameter, accepted from 4 to 16. It
+was set from the first synthesis and placement (run ``first_place``, eight
+lanes), where the placed design held 42,151 cells beside its taps and a lane
+took about 1,490 placed cells (1,370 at synthesis, by ``make cell-counts``).
+
+=====  ==========================  ==========================
+Lanes  Placed cells, estimated     Match cycles, 240 x 240
+=====  ==========================  ==========================
+8      42,151 (placed)             7,200
+12     48,100                      4,800
+13     49,600                      4,560
+14     51,100                      4,320
+=====  ==========================  ==========================
+
+Thirteen lanes come nearest 50,000 placed cells, so ``LANES`` is 13 from commit
+a495bab on. The testbench passes at 13 lanes, and its ``lists`` run fills every
+lane (thirteen keypoints against fourteen) and runs two passes shorter than N.
+
+What followed
+-------------
+
+The routed designs hold far more cells than this estimate, because hold repair
+comes after placement. Run ``first_route`` added 13,311 hold buffers (68,281
+cells), and run ``hold_margin``, with a 10 ps hold margin at FF, added about
+20,000 (74,842 cells). Most of them pad the scan paths and the RAM inputs at
+the fast corner. So the size of the delivered layout is set by hold repair
+more than by the lanes, and the next step is to cut the hold buffers (the RAMs'
+clock arrival and the scan stitching order) before the lane count is judged
+again at the routed stage.
