@@ -25,8 +25,8 @@ What followed
 The routed designs hold far more cells than this estimate, because hold repair
 comes after placement. Run ``first_route`` added 13,311 hold buffers (68,281
 cells), and run ``hold_margin``, with a 10 ps hold margin at FF, added about
-20,000 (74,842 cells). Most of them pad the scan paths and the RAM inputs at
-the fast corner. So the size of the delivered layout is set by hold repair
-more than by the lanes, and the next step is to cut the hold buffers (the RAMs'
-clock arrival and the scan stitching order) before the lane count is judged
-again at the routed stage.
+20,000 (74,842 cells). Where those buffers sit was not broken down; the 1,944
+RAM input pins and the scan paths between neighbouring flops are the likely
+places at the fast corner. So the size of the delivered layout is set by hold
+repair more than by the lanes, and the next step is to find and cut the hold
+buffers before the lane count is judged again at the routed stage.
