@@ -106,7 +106,8 @@ cross a 4 KB boundary. Bursts are issued in patch and row order, and beats are
 expected in issue order. ``m_axi_fs_rready`` is high from E0 + 2 on (see Reset) until the
 next reset, since room for every beat is reserved before its burst is issued. A beat
 whose ``rresp`` is not OKAY is used as delivered and sets flag 3 of the frame
-that read it. ``rlast`` is not needed by the block and is only checked.
+that read it. ``rlast`` is not needed by the block, since every row's beats are counted, and
+is not read.
 
 Match stream
 ------------
