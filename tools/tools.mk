@@ -16,6 +16,9 @@ export PNR_SEED = 1
 SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
 	$(foreach ram,fakeram7_256x256 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
+# job template of the equivalence check
+EQUIVALENCE_JOB := tools/eqcheck.yaml.in
+
 define prove_equal
 	rm -rf $(1)/golden $(1)/revised $(1)/hints && mkdir -p $(1)/golden $(1)/revised
 	gatesyn ref --top gme $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out \
