@@ -16,7 +16,7 @@ PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
 ROUTE_SCRIPTS = flow/route_eco.tcl
 
-.PHONY: synth floorplan place cts grt route finish gds signoff eqcheck early check-floorplan picture picture-routed stage-report cell-counts clean formal ci
+.PHONY: synth floorplan place cts grt route finish gds signoff equivalence early check-floorplan picture picture-routed stage-report cell-counts clean formal ci
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each key file is
@@ -133,9 +133,9 @@ signoff:
 		exit $$status
 
 # equivalence of the placed netlist with the rtl, in the functional mode
-eqcheck: $(BUILD)/equivalence/passed
+equivalence: $(BUILD)/equivalence/passed
 
-$(BUILD)/equivalence/passed: $(RESULTS)/3_place.def flow/export_netlist.tcl tools/eqcheck.yaml.in
+$(BUILD)/equivalence/passed: $(RESULTS)/3_place.def flow/export_netlist.tcl $(EQUIVALENCE_JOB)
 	rm -f $@
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/export_netlist.tcl RUN_LOG_NAME_STEM=3_export
 	mkdir -p $(BUILD)/equivalence

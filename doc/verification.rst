@@ -168,7 +168,7 @@ Running
 -------
 
 ``make cases`` runs the generator, ``make sim`` builds the testbench with
-Verilator in ``build/sim/`` and runs every run, and ``make sim-poppy`` runs
+Verilator in ``build/sim/`` and runs every run, and ``make sim-four-state`` runs
 them in the four-state simulator. Each prints a line a run with its result and
 wall time. A run takes ``+test=NAME``, and optionally ``+seed=N``, which moves
 the random stalls and gaps but not the expected words, and ``+period_ns=X``

@@ -3,7 +3,7 @@ First placement of the full design
 
 The full RTL (eight match lanes, scoring latency of four stages) was
 synthesized and placed at commit 07a5221 with ``make synth place``, then
-checked with ``make eqcheck check-floorplan stage-report``. Scan flops were
+checked with ``make equivalence check-floorplan stage-report``. Scan flops were
 swapped before placement and eight chains stitched after the first global
 placement. Timing is at SS with 5% OCV, 25 ps setup uncertainty and ideal
 clocks, on placement parasitics. The RAMs have a typical view only, so every
@@ -105,7 +105,7 @@ Step                  Time (s)  Memory (MB)
 ====================  ========  ===========
 make synth            25        650
 make place            72        760
-make eqcheck          44        1,600
+make equivalence      44        1,600
 make check-floorplan  24        260
 make stage-report     4         390
 early run             169       940

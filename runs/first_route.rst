@@ -76,14 +76,14 @@ unread input is ``rlast``, which the patch fetch does not need.
 Register copies
 ---------------
 
-The repository's equivalence check (``make eqcheck``) could not prove the
+The repository's equivalence check (``make equivalence``) could not prove the
 placed netlist with the copies. Without copies the same netlist is proved in
 41 s. With copies every job ended without an answer:
 
 ===========================================================  ===========  ==============
 Job                                                          Time         Verdict
 ===========================================================  ===========  ==============
-RTL against placed netlist, one-way, as in ``make eqcheck``  13 min       no answer
+RTL against placed netlist, one-way, as in ``make equivalence``  13 min       no answer
 the same, one settle tick                                    13 min       no answer
 RTL against placed netlist, settled                          14 min       no answer
 the same, with the netlist without copies as a middle step   14 min       no answer

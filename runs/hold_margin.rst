@@ -11,7 +11,7 @@ Commit e7627ab raised the hold margin to 10 ps, let hold repair after the tree
 use up to 40% of the instances, and added a last hold repair on extracted wires
 after detailed routing, whose new buffers are routed incrementally. The same
 commit stopped making register copies (see ``first_route``), so this layout is
-the first without them. ``make eqcheck`` proves its placed netlist equal to the
+the first without them. ``make equivalence`` proves its placed netlist equal to the
 RTL in 59 s.
 
 Flow

@@ -28,7 +28,7 @@ step model python3 model/test_model.py
 step function signoff run signoff/gme.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
 step synthesis make synth
 step placement make place
-step equivalence make eqcheck
+step equivalence make equivalence
 step floorplan make check-floorplan
 step stages make stage-report
 step early make early

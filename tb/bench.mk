@@ -7,7 +7,7 @@ BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_FILES = tb/gme_tb.sv $(BENCH_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS)
 BENCH_CASES = $(wildcard tests/cases/*)
 
-.PHONY: sim sim-poppy cases FORCE
+.PHONY: sim sim-four-state cases FORCE
 
 FORCE:
 
@@ -44,6 +44,6 @@ sim: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
 
 # the four-state simulator's command line is simulate_four_state in tools/tools.mk
-sim-poppy: $(BENCH_DIR)/files.f $(BENCH_CASES)
+sim-four-state: $(BENCH_DIR)/files.f $(BENCH_CASES)
 	@test -n '$(call simulate_four_state,files,top)' || { echo 'simulate_four_state is not defined'; exit 1; }
 	$(call bench_runs,four-state,$(call simulate_four_state,$(BENCH_DIR)/files.f,gme_tb))
