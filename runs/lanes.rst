@@ -30,3 +30,10 @@ RAM input pins and the scan paths between neighbouring flops are the likely
 places at the fast corner. So the size of the delivered layout is set by hold
 repair more than by the lanes, and the next step is to find and cut the hold
 buffers before the lane count is judged again at the routed stage.
+
+At thirteen lanes the placement estimate (``make place`` at commit bc842d0)
+reads a setup WNS of -69.6 ps and a TNS of -1,276.8 ps at SS, worst on the
+lanes' distance adders (``group_count`` to ``distance``) and then the Harris R
+sum, against -37.5 ps at eight lanes. The flow's repair after the clock tree
+takes this back: the routed design of run ``hold_margin`` meets setup at SS by
+12.1 ps.
