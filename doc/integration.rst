@@ -4,7 +4,7 @@ GME block integration notes
 The GME block is delivered as one flat ASAP7 macro, ``gme``, with nine
 fakeram macros inside it. The die is 290.736 x 183.330 um, and the core sits
 2.16 um inside it on every side. The ports and their behaviour are given in the
-interface specification (doc/interface.rst). This document gives what the chip
+interface specification. This document gives what the chip
 needs to place, supply, clock and time the macro, and the figures that the
 layout reached.
 

@@ -4,7 +4,7 @@ GME block interface
 The block has one clock, one reset and three data interfaces: the pixel stream
 in, the frame-store read port and the match stream out. This document gives
 everything that can be seen at them. The function behind them is in the
-specification (doc/spec.rst).
+specification.
 
 Ports
 -----

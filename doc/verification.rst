@@ -2,8 +2,8 @@ GME block verification
 ======================
 
 The block is verified at its ports by one self-checking testbench,
-``tb/gme_tb.sv``, written from the specification (doc/spec.rst) and the
-interface specification (doc/interface.rst) without reference to the RTL. The
+``tb/gme_tb.sv``, written from the specification and the
+interface specification without reference to the RTL. The
 expected words come from the reference model in ``model/``. The generator
 ``tests/gen_cases.py`` builds every run's stimulus, runs the model on it and
 writes both to ``tests/cases/``, so the stimulus and its expected results have
