@@ -14,9 +14,9 @@ The FAST segment test follows its section III.A (Keypoint Detector), the queue
 between detection and description follows the keypoint FIFO of the same section,
 and the ping-pong patch buffer follows section III.B (Image Preload).
 
-The ports and everything that can be seen at them are given in the interface specification. This document gives the function, the
-structure and the sizes. The reference model in model/ implements the function
-bit for bit.
+The ports and everything that can be seen at them are given in the interface
+specification. This document gives the function, the structure and the sizes.
+The reference model in model/ implements the function bit for bit.
 
 Data flow
 ---------
