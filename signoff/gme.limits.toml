@@ -57,3 +57,9 @@ output_ns = [0.0, 0.41]
 figure = "pixel_rate"
 value = "bench_stream_pixels / bench_stream_cycles"
 min = 0.905
+
+# outline at RTL freeze: 54% starting utilization at 1.6:1 gives a die of
+# 290.736 x 183.330 um
+[[goal]]
+figure = "die_area_um2"
+max = 53301
