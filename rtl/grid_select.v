@@ -32,6 +32,7 @@ module grid_select (
 );
 
     localparam CELLS = 20;
+    localparam CELL_INDEXES = 32;
 
     // frame at the pixel input, and whether the centre stream belongs to it
     reg          pixel_active;
@@ -54,8 +55,8 @@ module grid_select (
     reg  [1:0]   bank_tag  [0:1];
     reg  [3:0]   bank_band [0:1];
     reg  [CELLS-1:0] cell_valid [0:1];
-    wire [23:0]  data0 [0:CELLS-1];
-    wire [23:0]  data1 [0:CELLS-1];
+    wire [23:0]  data0 [0:CELL_INDEXES-1];
+    wire [23:0]  data1 [0:CELL_INDEXES-1];
 
     // frame ends waiting for their frame's bands
     reg  [1:0]   end_tag [0:3];
@@ -176,7 +177,7 @@ module grid_select (
     assign allocate = survive & ~hit;
 
     assign stored_score = newest ? data1[survivor_cell][23:16] : data0[survivor_cell][23:16];
-    assign stored_valid = cell_valid[newest][survivor_cell];
+    assign stored_valid = |(cell_valid[newest] & survivor_mask);
     assign better       = ~stored_valid | (survivor_score > stored_score);
     assign write_cell   = survive & (allocate | better);
 
@@ -290,6 +291,13 @@ module grid_select (
 
             end
 
+        end
+
+        // cell indexes past the last read as empty registers, so that the
+        // five-bit survivor cell never selects an unknown value
+        for (c = CELLS; c < CELL_INDEXES; c = c + 1) begin : cell_absent
+            assign data0[c] = 24'd0;
+            assign data1[c] = 24'd0;
         end
     endgenerate
 

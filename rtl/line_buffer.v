@@ -190,7 +190,10 @@ module line_buffer (
     wire [255:0] slot_view4 = {slot_tail4, slot_word4[223:0]};
     wire [255:0] slot_view5 = {slot_tail5, slot_word5[223:0]};
 
-    wire [47:0] slot_pixels = {slot_view5[8*pixel_n +: 8], slot_view4[8*pixel_n +: 8],
+    // slots 6 and 7 do not exist and read as zero, so that a slot index out
+    // of range gives a known value
+    wire [63:0] slot_pixels = {16'd0,
+                               slot_view5[8*pixel_n +: 8], slot_view4[8*pixel_n +: 8],
                                slot_view3[8*pixel_n +: 8], slot_view2[8*pixel_n +: 8],
                                slot_view1[8*pixel_n +: 8], slot_view0[8*pixel_n +: 8]};
 
@@ -203,7 +206,7 @@ module line_buffer (
         for (r = 0; r < 6; r = r + 1) begin
             slot_of_row = {1'b0, pix_slot} + r[3:0];
             if (slot_of_row >= 4'd6) slot_of_row = slot_of_row - 4'd6;
-            rows_above[8*r +: 8] = slot_pixels[8*slot_of_row +: 8];
+            rows_above[8*r +: 8] = slot_pixels[8*slot_of_row[2:0] +: 8];
         end
     end
 
