@@ -31,10 +31,27 @@ east to west at the same pitch. The chip's grid lands on the M9 straps.
 
 The static drop is analysed with each rail fed by the chip's bumps, 50 um apart
 on each rail, with the ``VSS`` bumps half a pitch (25 um) off the ``VDD`` bumps
-in both directions. Each bump feeds its rail at the nearest M9 strap of that
-rail, at the bump's height. That gives 24 feed points on ``VDD`` and 18 on
-``VSS``, listed under [power] in signoff/gme.toml and written by
-``scripts/power_sources.py`` from the floorplan's DEF. The limit of 3% of the
+in both directions. Both rails together therefore form a checkerboard at 25 um.
+The analysis assumes that checkerboard centred on the die with a ``VDD`` bump at
+its lower left, so the first column and the first row stand at half the
+remainder of the die's width and height over 25 um (7.868 um and 4.165 um). A
+bump lands on the die when its centre lies inside the outline. Each bump that
+lands feeds its rail at one point, on the nearest M9 strap of its rail at the
+bump's height, and no point is added at the die's edge.
+
+=======  ======================  ======================  ======================  ======
+Rail     Bump columns x (um)     Straps fed x (um)       Bump rows y (um)        Points
+=======  ======================  ======================  ======================  ======
+``VDD``  7.868 + 50i, i = 0..5   9.36, 52.56, 117.36,    4.165 + 50j, j = 0..3   24
+                                 160.56, 203.76, 268.56
+``VSS``  32.868 + 50i, i = 0..5  27.76, 92.56, 135.76,   29.165 + 50j, j = 0..3  24
+                                 178.96, 222.16, 286.96
+=======  ======================  ======================  ======================  ======
+
+The points stand under [power] in signoff/gme.toml and are written by
+``scripts/power_sources.py`` from the floorplan's DEF, which stops with an error
+when a rail has no M9 strap, or when a bump finds no strap of its rail within
+half the strap pitch or two bumps fall on one point. The limit of 3% of the
 supply belongs to this level alone, since the chip's own drop is not shared out
 to it. The RAMs are modelled at 1.5 mW for each 256x256, 0.8 mW for the 64x256
 and 0.3 mW for each 256x32.
