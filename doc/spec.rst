@@ -261,11 +261,12 @@ room.
 Keypoint queue
 ~~~~~~~~~~~~~~
 
-The queue holds 32 entries. An entry is a keypoint (x, y, score, tag) or a frame
-end (tag). Its order is the order of description. Keypoints are dropped only as
+The queue holds 32 entries. An entry is a keypoint (x, y, tag) or a frame end
+(tag). Its order is the order of description. Keypoints are dropped only as
 described above, which needs the description to be blocked for a long time
 (see Lists), since a band register empties into a queue with room at one
-keypoint a cycle.
+keypoint a cycle. The score of a keypoint is not carried past grid selection,
+because no result or trailer word holds it.
 
 Description
 -----------
@@ -310,9 +311,10 @@ Lists
 Each described frame has a list of its descriptors and positions. List 0 is
 ``u_desc_ram0`` with ``u_pos_ram0`` and list 1 is ``u_desc_ram1`` with
 ``u_pos_ram1``. Descriptor i of a frame goes to word i of its descriptor RAM and
-its position {score, y, x} to word i of its position RAM (bits 31:24 score, 23:12
-y, 11:0 x). The first frame after reset uses list 0, and each following frame
-uses the other list than the frame before it, including frames with no keypoint.
+its position to word i of its position RAM (bits 23:12 y and 11:0 x, with bits
+31:24 written as zero). The first frame after reset uses list 0, and each
+following frame uses the other list than the frame before it, including frames
+with no keypoint.
 
 A frame's first list write waits until the trailer of the frame before it has
 been accepted on the match stream, because that frame's matching reads the list

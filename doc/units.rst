@@ -114,15 +114,15 @@ grid_select
 Inputs are the centre signals (with ``centre_first``), ``frame_start``, ``frame_tag``,
 ``band_release``, ``release_band``, ``frame_end`` and ``frame_truncated``.
 Outputs are the queue push (``push_valid``, ``push_ready`` in, ``push_end``,
-``push_x``, ``push_y``, ``push_score``, ``push_tag``), the overflow flag set
+``push_x``, ``push_y``, ``push_tag``), the overflow flag set
 (``flag_set_b`` group) and ``busy``.
 
 keypoint_queue
 --------------
 
-A 32-entry FIFO: push as above, pop as ``kp_valid``, ``kp_ready`` (in),
-``kp_end``, ``kp_x``, ``kp_y``, ``kp_score``, ``kp_tag``; ``busy`` when not
-empty.
+A 32-entry FIFO of 27-bit entries: push as above, pop as ``kp_valid``,
+``kp_ready`` (in), ``kp_end``, ``kp_x``, ``kp_y``, ``kp_tag``; ``busy`` when
+not empty.
 
 patch_fetch
 -----------
@@ -132,7 +132,7 @@ flops. Pops the queue, reads base and stride through ``fetch_tag``, drives the A
 read port (the AR outputs from flops, the R inputs captured unconditionally),
 and owns the RAM port group ``patch_ram_*``. It offers the descriptor a patch
 interface: ``patch_ready`` (a half holds a complete patch of keypoint
-``patch_x``, ``patch_y``, ``patch_score``, ``patch_tag``, or a frame end with
+``patch_x``, ``patch_y``, ``patch_tag``, or a frame end with
 ``patch_end``), ``patch_read``, ``patch_row[4:0]`` (request a row),
 ``patch_row_valid`` and ``patch_row_data[255:0]`` (returned in request order),
 and ``patch_done`` (the half is free). It sets the read flag (``flag_set_c``
@@ -143,7 +143,7 @@ descriptor
 
 Takes patches from ``patch_fetch`` and writes the list stream to the matcher:
 ``write_valid``, ``write_ready`` (in), ``write_end`` (frame end),
-``write_descriptor[255:0]``, ``write_position[31:0]`` ({score, y, x}) and
+``write_descriptor[255:0]``, ``write_position[23:0]`` ({y, x}) and
 ``write_tag``.
 
 matcher
@@ -151,9 +151,9 @@ matcher
 
 Takes the list stream, owns the RAM port groups ``desc_ram0_*``,
 ``desc_ram1_*``, ``pos_ram0_*`` and ``pos_ram1_*``, and instantiates LANES
-``match_lane`` units. It reads the ratio through ``match_tag``. To
-``match_out`` it gives the results (``result_valid``, ``result_ready`` in,
-``result_index[7:0]``, ``result_best_index[7:0]``, ``result_best[8:0]``,
+``match_lane`` units. Position RAM words are written as ``{8'd0, y, x}``. It
+reads the ratio through ``match_tag``. To ``match_out`` it gives the results
+(``result_valid``, ``result_ready`` in, ``result_index[7:0]``, ``result_best_index[7:0]``, ``result_best[8:0]``,
 ``result_second[8:0]``, ``result_pass``) and the frame end
 (``done_valid``, ``done_ready`` in, ``done_n_cur``, ``done_n_prev``,
 ``done_tag``), and serves two position reads a cycle (``pos_read``,

@@ -7,7 +7,6 @@ module descriptor (
     input  wire         patch_end,
     input  wire [11:0]  patch_x,
     input  wire [11:0]  patch_y,
-    input  wire [7:0]   patch_score,
     input  wire [1:0]   patch_tag,
     output wire         patch_read,
     output wire [4:0]   patch_row,
@@ -19,7 +18,7 @@ module descriptor (
     input  wire         write_ready,
     output reg          write_end,
     output wire [255:0] write_descriptor,
-    output reg  [31:0]  write_position,
+    output reg  [23:0]  write_position,
     output reg  [1:0]   write_tag,
 
     output wire         busy
@@ -56,7 +55,7 @@ module descriptor (
     reg  [5:0]  request_row;
     reg  [5:0]  return_count;
     reg  [2:0]  outstanding;
-    reg  [31:0] current_position;
+    reg  [23:0] current_position;
     reg  [1:0]  current_tag;
 
     wire start = ~reading & patch_ready & ~patch_end;
@@ -94,7 +93,7 @@ module descriptor (
         if (start) begin
             request_row <= 6'd0;
             return_count <= 6'd0;
-            current_position <= {patch_score, patch_y, patch_x};
+            current_position <= {patch_y, patch_x};
             current_tag <= patch_tag;
         end else begin
             if (patch_read) begin

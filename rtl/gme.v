@@ -454,7 +454,6 @@ module gme #(
     wire        push_end;
     wire [11:0] push_x;
     wire [11:0] push_y;
-    wire [7:0]  push_score;
     wire [1:0]  push_tag;
 
     grid_select u_grid_select (
@@ -477,7 +476,6 @@ module gme #(
         .push_end        (push_end),
         .push_x          (push_x),
         .push_y          (push_y),
-        .push_score      (push_score),
         .push_tag        (push_tag),
         .flag_set_b      (flag_set_b),
         .flag_tag_b      (flag_tag_b),
@@ -491,7 +489,6 @@ module gme #(
     wire        kp_end;
     wire [11:0] kp_x;
     wire [11:0] kp_y;
-    wire [7:0]  kp_score;
     wire [1:0]  kp_tag;
 
     keypoint_queue u_keypoint_queue (
@@ -503,14 +500,12 @@ module gme #(
         .push_end    (push_end),
         .push_x      (push_x),
         .push_y      (push_y),
-        .push_score  (push_score),
         .push_tag    (push_tag),
         .kp_valid    (kp_valid),
         .kp_ready    (kp_ready),
         .kp_end      (kp_end),
         .kp_x        (kp_x),
         .kp_y        (kp_y),
-        .kp_score    (kp_score),
         .kp_tag      (kp_tag),
         .busy        (queue_busy)
     );
@@ -525,7 +520,6 @@ module gme #(
     wire         patch_end;
     wire [11:0]  patch_x;
     wire [11:0]  patch_y;
-    wire [7:0]   patch_score;
     wire [1:0]   patch_tag;
     wire         patch_read;
     wire [4:0]   patch_row;
@@ -543,7 +537,6 @@ module gme #(
         .kp_end               (kp_end),
         .kp_x                 (kp_x),
         .kp_y                 (kp_y),
-        .kp_score             (kp_score),
         .kp_tag               (kp_tag),
         .fetch_tag            (fetch_tag),
         .fetch_base           (fetch_base),
@@ -571,7 +564,6 @@ module gme #(
         .patch_end            (patch_end),
         .patch_x              (patch_x),
         .patch_y              (patch_y),
-        .patch_score          (patch_score),
         .patch_tag            (patch_tag),
         .patch_read           (patch_read),
         .patch_row            (patch_row),
@@ -594,7 +586,7 @@ module gme #(
     wire         write_ready;
     wire         write_end;
     wire [255:0] write_descriptor;
-    wire [31:0]  write_position;
+    wire [23:0]  write_position;
     wire [1:0]   write_tag;
 
     descriptor u_descriptor (
@@ -605,7 +597,6 @@ module gme #(
         .patch_end        (patch_end),
         .patch_x          (patch_x),
         .patch_y          (patch_y),
-        .patch_score      (patch_score),
         .patch_tag        (patch_tag),
         .patch_read       (patch_read),
         .patch_row        (patch_row),

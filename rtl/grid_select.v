@@ -21,7 +21,6 @@ module grid_select (
     output reg         push_end,
     output reg  [11:0] push_x,
     output reg  [11:0] push_y,
-    output reg  [7:0]  push_score,
     output reg  [1:0]  push_tag,
 
     output reg         flag_set_b,
@@ -351,7 +350,6 @@ module grid_select (
     always @(posedge output_clock) begin
         push_end <= take_end;
         push_tag <= take_end ? end_head : bank_tag[candidate];
-        push_score <= candidate_data[23:16];
         push_y <= {band_start + {4'd0, candidate_data[15:14]}, candidate_data[13:8]};
         push_x <= {cell_start + {4'd0, candidate_data[7:6]}, candidate_data[5:0]};
     end

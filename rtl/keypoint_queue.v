@@ -8,7 +8,6 @@ module keypoint_queue (
     input  wire        push_end,
     input  wire [11:0] push_x,
     input  wire [11:0] push_y,
-    input  wire [7:0]  push_score,
     input  wire [1:0]  push_tag,
 
     output wire        kp_valid,
@@ -16,7 +15,6 @@ module keypoint_queue (
     output wire        kp_end,
     output wire [11:0] kp_x,
     output wire [11:0] kp_y,
-    output wire [7:0]  kp_score,
     output wire [1:0]  kp_tag,
 
     output wire        busy
@@ -30,7 +28,7 @@ module keypoint_queue (
     reg         full;
     reg         filled;
 
-    wire [34:0] entry [0:DEPTH-1];
+    wire [26:0] entry [0:DEPTH-1];
 
     wire        push;
     wire        pop;
@@ -68,7 +66,7 @@ module keypoint_queue (
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : storage
 
-            reg  [34:0] data;
+            reg  [26:0] data;
 
             clock_gate u_entry_gate (
                 .clk         (clk),
@@ -78,7 +76,7 @@ module keypoint_queue (
             );
 
             always @(posedge entry_clock[e]) begin
-                data <= {push_end, push_tag, push_score, push_y, push_x};
+                data <= {push_end, push_tag, push_y, push_x};
             end
 
             assign entry[e] = data;
@@ -90,9 +88,8 @@ module keypoint_queue (
     assign kp_valid   = filled;
     assign kp_x       = entry[read_pointer][11:0];
     assign kp_y       = entry[read_pointer][23:12];
-    assign kp_score   = entry[read_pointer][31:24];
-    assign kp_tag     = entry[read_pointer][33:32];
-    assign kp_end     = entry[read_pointer][34];
+    assign kp_tag     = entry[read_pointer][25:24];
+    assign kp_end     = entry[read_pointer][26];
 
     assign busy = filled;
 

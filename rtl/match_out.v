@@ -21,7 +21,7 @@ module match_out (
     output wire         pos_read,
     output wire [7:0]   pos_read_current_address,
     output wire [7:0]   pos_read_previous_address,
-    // the score byte of a position is not part of the result word
+    // the top byte of a position word is always zero
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0]  pos_read_current_data,
     input  wire [31:0]  pos_read_previous_data,

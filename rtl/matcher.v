@@ -9,7 +9,7 @@ module matcher #(
     output wire         write_ready,
     input  wire         write_end,
     input  wire [255:0] write_descriptor,
-    input  wire [31:0]  write_position,
+    input  wire [23:0]  write_position,
     input  wire [1:0]   write_tag,
 
     output wire [1:0]   match_tag,
@@ -564,12 +564,12 @@ module matcher #(
     assign pos_ram0_enable = list_current ? pos_read : position_enable;
     assign pos_ram0_write = ~list_current & write_cur;
     assign pos_ram0_address = list_current ? pos_read_previous_address : position_address;
-    assign pos_ram0_write_data = write_position;
+    assign pos_ram0_write_data = {8'd0, write_position};
 
     assign pos_ram1_enable = list_current ? position_enable : pos_read;
     assign pos_ram1_write = list_current & write_cur;
     assign pos_ram1_address = list_current ? position_address : pos_read_previous_address;
-    assign pos_ram1_write_data = write_position;
+    assign pos_ram1_write_data = {8'd0, write_position};
 
     assign pos_read_current_data = list_current ? pos_ram1_read_data : pos_ram0_read_data;
     assign pos_read_previous_data = list_current ? pos_ram0_read_data : pos_ram1_read_data;

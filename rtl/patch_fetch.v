@@ -11,7 +11,6 @@ module patch_fetch #(
     input  wire         kp_end,
     input  wire [11:0]  kp_x,
     input  wire [11:0]  kp_y,
-    input  wire [7:0]   kp_score,
     input  wire [1:0]   kp_tag,
 
     output wire [1:0]   fetch_tag,
@@ -44,7 +43,6 @@ module patch_fetch #(
     output wire         patch_end,
     output wire [11:0]  patch_x,
     output wire [11:0]  patch_y,
-    output wire [7:0]   patch_score,
     output wire [1:0]   patch_tag,
     input  wire         patch_read,
     input  wire [4:0]   patch_row,
@@ -64,7 +62,6 @@ module patch_fetch #(
     reg         half_end [0:1];
     reg  [11:0] half_x [0:1];
     reg  [11:0] half_y [0:1];
-    reg  [7:0]  half_score [0:1];
     reg  [1:0]  half_tag [0:1];
     reg  [4:0]  half_offset [0:1];
     reg         allocate_half;
@@ -80,7 +77,6 @@ module patch_fetch #(
     reg         prepare_end;
     reg  [11:0] prepare_x;
     reg  [11:0] prepare_y;
-    reg  [7:0]  prepare_score;
     reg  [1:0]  prepare_tag;
     reg  [11:0] prepare_multiplier;
     reg  [26:0] prepare_multiplicand;
@@ -156,7 +152,6 @@ module patch_fetch #(
             prepare_end <= kp_end;
             prepare_x <= kp_x;
             prepare_y <= kp_y;
-            prepare_score <= kp_score;
             prepare_tag <= kp_tag;
             prepare_multiplier <= kp_y - 12'd16;
         end else if (prepare_valid & (prepare_step == MULTIPLY)) begin
@@ -205,7 +200,6 @@ module patch_fetch #(
                     half_end[half] <= prepare_end;
                     half_x[half] <= prepare_x;
                     half_y[half] <= prepare_y;
-                    half_score[half] <= prepare_score;
                     half_tag[half] <= prepare_tag;
                     half_offset[half] <= prepare_address[4:0];
                 end
@@ -484,7 +478,6 @@ module patch_fetch #(
     assign patch_end = half_end[head_half];
     assign patch_x = half_x[head_half];
     assign patch_y = half_y[head_half];
-    assign patch_score = half_score[head_half];
     assign patch_tag = half_tag[head_half];
 
     assign busy = prepare_valid | issue_active | (half_state[0] != FREE) | (half_state[1] != FREE) | (request_count != 2'd0) | m_axi_fs_arvalid | (rows_pending != 6'd0) | beat_valid | patch_ram_enable | patch_row_valid | (read_count != 3'd0) | flag_set_c;
