@@ -59,10 +59,18 @@ set_output_delay {*}$outside -min 0 $match_outputs
 
 # scan, on the west edge beside the pixel stream
 set scan_inputs [get_ports scan_in*]
-if {[info exists ::env(SCAN_EN_FREE)]} {
-    set scan_inputs [get_ports {scan_in* scan_en}]
-}
 set_input_delay {*}$outside -max 360 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
+
+# Where the flow leaves scan_en free, it gets the shift mode's budget. It is
+# static in this mode and changes only on the tester's 250 MHz shift clock with
+# 1000 ps of input delay, so four periods here (3636 ps) are shorter than the
+# 4000 ps that it really has. Hold stays on the launching edge.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_input_delay {*}$outside -max 1000 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_multicycle_path -setup 4 -from [get_ports scan_en]
+    set_multicycle_path -hold 3 -from [get_ports scan_en]
+}
 set_output_delay {*}$outside -max 360 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

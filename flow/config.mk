@@ -24,7 +24,12 @@ export ADDITIONAL_LIBS = $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# the weak xp cells stay out, except the hold buffers HB1xp67 to HB4xp67, which
+# give hold repair more delay a cell than plain buffers. The platform sets this
+# list after the design's, so it is an override.
+WEAK_CELLS = A2O1A1I A2O1A1O1I O2A1O1I AOI HA INV MAJI NAND NOR OAI XNOR XOR
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach prefix,$(WEAK_CELLS),$(prefix)*xp*_ASAP7*) \
+	SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # floorplan
@@ -62,10 +67,14 @@ export CLONE_COPIES = 0
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
-export CTS_ARGS = -repair_clock_nets -max_skew 30 -no_inverters
+# lvt buffers keep the insertion delay, and the ocv on it, short
+CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -repair_clock_nets -max_skew 30 -no_inverters \
+	-buf_list {$(foreach cell,$(CLOCK_BUFFERS),$(cell)_ASAP7_75t_L)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export RAM_CLOCK_EARLY = 60
 export FUNC_SDC_FILE = $(ROOT_DIR)/constraints/gme_func.sdc
 
 # timing repair; the ram inputs ask 50 ps of hold at both corners

@@ -81,9 +81,96 @@ global_connect
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
-# every ram input needs 50 ps of hold, a few buffers each, which is more than
-# the repair's default share of the design
 estimate_parasitics -placement
+
+# Each ram input needs 50 ps of hold at every corner, which its registers'
+# short paths don't give. The ram clock is moved up its branch until it
+# arrives about RAM_CLOCK_EARLY before the earliest register that launches
+# into the ram, so that hold is met by skew and not by buffers. Its inputs
+# start from registers, with most of the period to spare.
+set early $::env(RAM_CLOCK_EARLY)
+
+proc clock_arrival {pin_name} {
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    if {$arrival eq ""} {
+        error "no clock arrival at $pin_name"
+    }
+    return $arrival
+}
+
+proc driver_pin {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return NULL
+}
+
+proc pin_name {pin} {
+    return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+set report [open $::env(REPORTS_DIR)/ram_clocks.txt w]
+puts $report [format "%-16s %10s %10s %10s %10s  %s" ram launch_ps before_ps after_ps setup_ps feed]
+foreach entry $::ram_clocks {
+    set ram_name [lindex $entry 0]
+    set ram [$block findInst $ram_name]
+    set buffer [$block findInst "${ram_name}_clock_buffer"]
+    set feed [[$buffer findITerm A] getNet]
+    set ram_arrival [clock_arrival "$ram_name/clk"]
+
+    # earliest launch into the ram, slow corner
+    set launch {}
+    set inputs [get_pins -of_objects [get_cells $ram_name] -filter "direction == input"]
+    foreach path [find_timing_paths -path_delay min -corner slow -to $inputs -group_path_count 2000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        set start_cell [get_cells -of_objects $start]
+        set clock_pins [get_pins -of_objects $start_cell -filter "is_clock"]
+        if {![llength $clock_pins]} continue
+        set arrival [clock_arrival [get_full_name [lindex $clock_pins 0]]]
+        if {$launch eq "" || $arrival < $launch} {
+            set launch $arrival
+        }
+    }
+    if {$launch eq ""} {
+        error "$ram_name: no register launches into it"
+    }
+
+    # up the branch, one level of the tree at a time
+    set offset [expr {$ram_arrival - [clock_arrival [pin_name [driver_pin $feed]]]}]
+    set target [expr {$launch - $early}]
+    set chosen $feed
+    set net $feed
+    while {1} {
+        set driver [driver_pin $net]
+        if {$driver eq "NULL"} break
+        set predicted [expr {[clock_arrival [pin_name $driver]] + $offset}]
+        set chosen $net
+        if {$predicted <= $target} break
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+        set net [$input getNet]
+    }
+    if {$chosen ne $feed} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $chosen
+        estimate_parasitics -placement
+    }
+    set worst_setup {}
+    foreach pin [get_pins -of_objects [get_cells $ram_name] -filter "direction == input"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst_setup eq "" || $slack < $worst_setup)} {
+            set worst_setup $slack
+        }
+    }
+    puts $report [format "%-16s %10.1f %10.1f %10.1f %10.1f  %s" $ram_name $launch $ram_arrival \
+        [clock_arrival "$ram_name/clk"] $worst_setup [$chosen getName]]
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/ram_clocks.txt]
+
+# hold repair may take up to 40% of the instances
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -1,6 +1,8 @@
-# eight chains stitched by location: each takes one horizontal band of the flops,
-# runs east through its lower half and back west through its upper half, so that
-# it starts and ends at the scan pins on the west edge
+# eight chains, stitched so that neighbours in a chain share a clock branch:
+# the flops are taken branch by branch (the clock gate or buffer that drives
+# their clock pin), the branches from south to north, and each branch in rows
+# that run east and west in turn. The chains then split that order evenly, and
+# start and end at the scan pins on the west edge.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -36,16 +38,59 @@ proc output_net {inst} {
     return $net
 }
 
-set by_height [lsort -integer -index 2 $flops]
+# clock branch of each flop
+proc branch_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [[$pin getInst] getName]
+        }
+    }
+    return [$net getName]
+}
+
+set branches [dict create]
+foreach flop $flops {
+    dict lappend branches [branch_of [lindex $flop 0]] $flop
+}
+
+# branches from south to north by their mean height
+set branch_order {}
+dict for {branch members} $branches {
+    set sum 0
+    foreach flop $members {
+        incr sum [lindex $flop 2]
+    }
+    lappend branch_order [list $branch [expr {$sum / [llength $members]}]]
+}
+set branch_order [lsort -integer -index 1 $branch_order]
+
+# rows of about 20 flops, east and west in turn
+set row_size 20
+set ordered {}
+foreach entry $branch_order {
+    set members [lsort -integer -index 2 [dict get $branches [lindex $entry 0]]]
+    set east 1
+    for {set first 0} {$first < [llength $members]} {incr first $row_size} {
+        set row [lrange $members $first [expr {$first + $row_size - 1}]]
+        if {$east} {
+            lappend ordered {*}[lsort -integer -index 1 $row]
+        } else {
+            lappend ordered {*}[lsort -integer -decreasing -index 1 $row]
+        }
+        set east [expr {!$east}]
+    }
+}
+puts "scan: [dict size $branches] clock branches"
+
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set first [expr {$chain * $flop_count / $chain_count}]
     set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-    set band [lrange $by_height $first $last]
-    set middle [expr {[llength $band] / 2}]
-    set order [concat \
-        [lsort -integer -index 1 [lrange $band 0 [expr {$middle - 1}]]] \
-        [lsort -integer -decreasing -index 1 [lrange $band $middle end]]]
+    set order [lrange $ordered $first $last]
 
     # scan_in drives the first flop
     set scan_in [port_net scan_in\[$chain\]]

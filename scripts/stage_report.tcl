@@ -1,12 +1,24 @@
-# worst path into each stage of the scoring pipeline at ss, against the floor of 55% of the period
+# worst path into each stage of the scoring pipeline at ss, against the floor of
+# 55% of the period: on the placed design, or with the tree and the extracted
+# wires of the routed one (STAGE=6_final). A path's time is counted from its
+# launching clock edge at the register, so the tree's latency is left out.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage_name [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+read_db $::env(RESULTS_DIR)/$stage_name.odb
 unset -nocomplain ::env(SCAN_EN_FREE)
-read_sdc $::env(SDC_FILE)
+if {$stage_name eq "6_final"} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FUNC_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$stage_name eq "6_final"} {
+    read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set period [get_property [get_clocks clk] period]
 set floor [expr {0.55 * $period}]
@@ -29,7 +41,7 @@ puts $report $line
 puts $line
 foreach stage [lsort -integer [dict keys $stages]] {
     set cells [dict get $stages $stage]
-    report_checks -to $cells -path_delay max -digits 1 > $scratch
+    report_checks -to $cells -path_delay max -corner slow -digits 1 > $scratch
     set handle [open $scratch]
     set text [read $handle]
     close $handle
@@ -37,6 +49,11 @@ foreach stage [lsort -integer [dict keys $stages]] {
         ![regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival] ||
         ![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
         error "stage $stage: no timed path into its registers"
+    }
+    if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock network delay} $text -> latency]} {
+        set arrival [expr {$arrival - $latency}]
+    } elseif {$stage_name eq "6_final"} {
+        error "stage $stage: no clock network delay in the path"
     }
     set share [expr {100.0 * $arrival / $period}]
     set verdict [expr {$arrival >= $floor ? "" : "  BELOW FLOOR"}]
