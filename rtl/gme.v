@@ -132,9 +132,12 @@ module gme #(
     wire match_clk;
     wire output_clk;
 
+    // the describe and output gates also open on the reset pin, since the
+    // arvalid, rready and tvalid flops behind them clear on its first low
+    // edge; the matcher has no such flop and is covered by its registered reset
     wire front_enable = pixel_busy | nms_busy | grid_busy | (front_drain != 4'd0) | pix_valid_q | ~reset_front_gate | ~reset_settle;
     wire describe_enable = queue_busy | fetch_busy | descriptor_busy | push_valid | ~reset_describe_gate | ~reset_settle | ~rst_n;
-    wire match_enable = matcher_busy | write_valid | list_release | ~reset_match_gate | ~reset_settle | ~rst_n;
+    wire match_enable = matcher_busy | write_valid | list_release | ~reset_match_gate | ~reset_settle;
     wire output_enable = output_busy | result_valid | done_valid | ~reset_output_gate | ~reset_settle | ~rst_n;
 
     clock_gate u_front_gate (
