@@ -173,6 +173,27 @@ $(BUILD)/gme_place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ \
 		openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
+# cells coloured by unit with the rams named, at placement and small from the final layout,
+# and the clock tree over the final placement
+.PHONY: picture-units picture-clock
+picture-units: $(BUILD)/gme_units.png $(BUILD)/gme_units_small.png
+picture-clock: $(BUILD)/gme_clock.png
+
+$(BUILD)/gme_units.png: $(RESULTS)/3_place.def scripts/picture_units.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ WIDTH=1600 \
+		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(BUILD)/picture_units.log 2>&1 || { tail -5 $(BUILD)/picture_units.log; exit 1; }
+
+$(BUILD)/gme_units_small.png: $(RESULTS)/6_final.def scripts/picture_units.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ WIDTH=600 \
+		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(BUILD)/picture_units_small.log 2>&1 || { tail -5 $(BUILD)/picture_units_small.log; exit 1; }
+
+$(BUILD)/gme_clock.png: $(RESULTS)/6_final.def scripts/picture_clock.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ WIDTH=1600 \
+		openroad -exit -no_splash -threads 1 scripts/picture_clock.tcl > $(BUILD)/picture_clock.log 2>&1 || { tail -5 $(BUILD)/picture_clock.log; exit 1; }
+
 clean:
 	rm -rf $(BUILD)
 
