@@ -31,9 +31,12 @@ foreach net [$block getNets] {
     }
 }
 
+if {[llength $clock_nets] == 0} {
+    error "no clock nets in $::env(DEF): the tree is not built"
+}
+
 # a trunk net feeds other clock cells or a ram, a leaf net only registers
-set drivers [concat $buffers $gates]
-foreach name $drivers { set driver($name) 1 }
+foreach name [concat $buffers $gates] { set driver($name) 1 }
 set trunks {}
 set leaves {}
 foreach net $clock_nets {
@@ -46,9 +49,6 @@ foreach net $clock_nets {
         }
     }
     lappend $kind [$net getName]
-}
-if {[llength $clock_nets] == 0} {
-    error "no clock nets in $::env(DEF): the tree is not built"
 }
 puts "clock nets: [llength $trunks] trunk and [llength $leaves] leaf, buffers: [llength $buffers], clock gates: [llength $gates]"
 
