@@ -7,7 +7,7 @@ BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_FILES = tb/gme_tb.sv $(BENCH_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS)
 BENCH_CASES = $(wildcard tests/cases/*)
 
-.PHONY: sim sim-four-state cases FORCE
+.PHONY: sim sim-fullsize sim-four-state cases FORCE
 
 FORCE:
 
@@ -41,6 +41,11 @@ define bench_runs
 endef
 
 sim: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
+	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
+
+# the full-size run takes minutes, so it stays out of the main list that the netlists repeat
+sim-fullsize: BENCH_RUNS = fullsize
+sim-fullsize: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
 
 # the four-state simulator's command line is simulate_four_state in tools/tools.mk

@@ -768,7 +768,33 @@ def bands():
     return run
 
 
-RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, packets, bands]
+def moved_seed(seed, dx, dy):
+    """Seed of the texture that is the one of seed moved by (dx, dy), where the amplitudes agree.
+
+    The texel hash takes x * 0x9E3779B1 + y * 0x85EBCA77 + seed * 0xC2B2AE3D, and the
+    seed's factor is odd, so a move is a change of seed.
+    """
+    return (seed + (dx * 0x9E3779B1 + dy * 0x85EBCA77) * pow(0xC2B2AE3D, -1, 1 << 32)) & images.MASK
+
+
+def full_size():
+    run = Run("fullsize", cycle_limit=18_000_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=24)
+    # Every one of the 20 x 12 cells keeps a keypoint in both frames. The
+    # second frame is the first moved by (3, 2), except in the three columns at
+    # each change of amplitude, so most matches are exact and some are not.
+    frames = [run.texture(3840, 2160, seed=moved_seed(131, 3 * k, 2 * k), amplitudes=0x87658765) for k in range(2)]
+    for index in frames:
+        run.packet(run.config(index, fast=10, score=0))
+        run.frame(index)
+    run.wait_done()
+    run.end()
+    return run
+
+RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, packets, bands,
+        full_size]
 
 
 def main():
