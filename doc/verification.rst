@@ -43,6 +43,11 @@ about 2^27, across the code boundaries and the bits of the carry-save trees. In
 the cells of lowest contrast many centres share the winning code, so a change of
 one code in any of them moves the winner.
 
+The texture hash takes x, y and the seed each times an odd constant, so a
+texture moved by (dx, dy) is the same texture under another seed. The generator
+uses this for moved texture frames (``moved_seed``), which equal the original
+except in the dx columns at each change of amplitude.
+
 Checks
 ~~~~~~
 
@@ -137,7 +142,27 @@ bands          a 3840x210 texture frame with ``tvalid`` gaps (two bands       Gr
                released two rows apart, 40 keypoints), FAST and score         response, FAST test
                thresholds of 0, read latency 60 and ``rvalid`` high one
                cycle in twenty, followed at once by a 64x64 frame
+fullsize       two 3840x2160 texture frames at the least blanking, the        Grid selection (240 keypoints), Lists,
+               second moved by (3, 2), amplitudes of 5 to 8 bits, FAST        Matching
+               threshold 10, score threshold 0, read latency 24, ``tready``
+               high
 =============  =============================================================  ============================================
+
+The full-size run fills every one of the 20 x 12 cells in both frames, so both
+lists hold 240 descriptors and positions, and each of the 19 passes of the
+second frame broadcasts 240 previous descriptors. Of its 130 result words, 61
+belong to current keypoints past index 127 and 60 to previous ones, with best
+distances from 0 to 85 and second-best margins from 12 to 102. The run takes
+16,595,606 cycles: two frames of 8,294,400 pixels and their packets, then about
+6,800 cycles to describe the last band and match the second frame. A frame of
+3,680 x 2,129 pixels would be the least that reaches the twentieth cell column
+and the twelfth band, but only the full size also fills every word of the line
+buffers and takes the row counter to 2,159. In Verilator the run takes 590 s
+(the ``make sim`` build, one thread).
+
+The gate-level simulations of sign-off repeat the design's eleven runs several
+times, so the full-size run is kept out of that list. Sign-off runs it as an
+extra bench of the same testbench, which counts for coverage and mutants only.
 
 The workload prints three figures. ``stream_pixels`` counts its pixels and
 ``stream_cycles`` the cycles from the first pixel to the acceptance of the last
@@ -168,10 +193,11 @@ Running
 -------
 
 ``make cases`` runs the generator, ``make sim`` builds the testbench with
-Verilator in ``build/sim/`` and runs every run, and ``make sim-four-state`` runs
-them in the four-state simulator. Each prints a line a run with its result and
-wall time. A run takes ``+test=NAME``, and optionally ``+seed=N``, which moves
-the random stalls and gaps but not the expected words, and ``+period_ns=X``
-(default 0.909). A run ends with the line ``BENCH PASS``, or with ``BENCH
-FAIL`` and the count of errors, each of which was printed with its cycle and
-its expected and actual values.
+Verilator in ``build/sim/`` and runs the design's eleven runs, ``make
+sim-fullsize`` runs the full-size run with the same build, and ``make
+sim-four-state`` runs the eleven in the four-state simulator. Each prints a
+line a run with its result and wall time. A run takes ``+test=NAME``, and
+optionally ``+seed=N``, which moves the random stalls and gaps but not the
+expected words, and ``+period_ns=X`` (default 0.909). A run ends with the
+line ``BENCH PASS``, or with ``BENCH FAIL`` and the count of errors, each of
+which was printed with its cycle and its expected and actual values.
