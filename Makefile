@@ -121,8 +121,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	rm -f $(RESULTS)/6_1_merged.gds
 	$(FLOW) -o $(ROOT)/$(RESULTS)/6_final.def $(ROOT)/$(RESULTS)/6_final.gds
 
+# hand-off views of the final layout and their check
+include flow/views.mk
+
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
-SIGNOFF_CHECKS = scan-shift reset-check vt-mix idle-power check-floorplan stage-report
+SIGNOFF_CHECKS = views check-views scan-shift reset-check vt-mix idle-power check-floorplan stage-report
 
 signoff:
 	$(MAKE) clean
