@@ -16,7 +16,7 @@ PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
 ROUTE_SCRIPTS = flow/route_eco.tcl
 
-.PHONY: synth floorplan place cts grt route finish gds signoff equivalence early check-floorplan picture picture-routed stage-report cell-counts clean formal ci
+.PHONY: synth floorplan place cts grt route finish gds signoff equivalence early check-floorplan picture picture-routed stage-report stage-report-routed cell-counts clean formal ci
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each key file is
@@ -125,7 +125,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 include flow/views.mk
 
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
-SIGNOFF_CHECKS = views check-views scan-shift reset-check vt-mix idle-power check-floorplan stage-report
+SIGNOFF_CHECKS = views check-views scan-shift reset-check vt-mix idle-power check-floorplan stage-report-routed
 
 signoff:
 	$(MAKE) clean
@@ -156,13 +156,33 @@ check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 early: $(RESULTS)/3_place.def
 	signoff run signoff/gme.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/gme.early
 
-# scoring stages against the floor of 55% of the period
-stage-report: $(RESULTS)/3_place.def scripts/stage_report.tcl
+# scoring stages against the floor of 55% of the period, on the placed design
+# or, with STAGE_REPORT=6_final, on the routed one with its extracted wires
+STAGE_REPORT ?= 3_place
+stage-report: $(RESULTS)/$(STAGE_REPORT).odb scripts/stage_report.tcl
 	rm -f $(REPORTS)/stage_report.txt
-	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/stage_report.tcl RUN_LOG_NAME_STEM=3_stages > $(BUILD)/stage_report.log 2>&1 || true
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/stage_report.tcl STAGE=$(STAGE_REPORT) \
+		RUN_LOG_NAME_STEM=$(STAGE_REPORT)_stages > $(BUILD)/stage_report.log 2>&1 || true
 	test -s $(REPORTS)/stage_report.txt || { tail -5 $(BUILD)/stage_report.log; exit 1; }
 	cat $(REPORTS)/stage_report.txt
 	tail -1 $(REPORTS)/stage_report.txt | grep -q ' 0 of '
+
+stage-report-routed:
+	$(MAKE) stage-report STAGE_REPORT=6_final
+
+# hold buffers by endpoint class, clock arrivals by branch, and the broadcast
+# copies with the pipeline's stage gates, at a saved stage (REPORT_STAGE)
+REPORT_STAGE ?= 6_final
+LAYOUT_REPORTS = hold-report clock-report copies-report
+hold-report_SCRIPT = hold_breakdown
+clock-report_SCRIPT = clock_report
+copies-report_SCRIPT = copies_report
+.PHONY: $(LAYOUT_REPORTS)
+
+$(LAYOUT_REPORTS): %: $(RESULTS)/$(REPORT_STAGE).odb
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/$($@_SCRIPT).tcl STAGE=$(REPORT_STAGE) \
+		RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$($@_SCRIPT) > $(BUILD)/$($@_SCRIPT).log 2>&1 \
+		|| { tail -5 $(BUILD)/$($@_SCRIPT).log; exit 1; }
 
 # layout pictures of the placed and the routed design
 picture: $(BUILD)/gme_place.png

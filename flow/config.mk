@@ -74,16 +74,19 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 -no_inverters \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export RAM_CLOCK_EARLY = 60
+export RAM_CLOCK_EARLY = 40
+export RAM_SETUP_RESERVE = 40
 export FUNC_SDC_FILE = $(ROOT_DIR)/constraints/gme_func.sdc
 
-# timing repair; the ram inputs ask 50 ps of hold at both corners
-export HOLD_SLACK_MARGIN = 10
+# timing repair. Hold is repaired to the 8 ps of uncertainty and no more, since
+# a margin pads thousands of ends that meet narrowly; what routing takes back is
+# repaired on the extracted wires, whose figures are sign-off's
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
 # routing, and a last hold repair on the routed wires
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
-export ROUTED_HOLD_MARGIN = 4
+export ROUTED_HOLD_MARGIN = 2
 
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -84,18 +84,22 @@ source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
 # Each ram input needs 50 ps of hold at every corner, which its registers'
-# short paths don't give. The ram clock is moved up its branch until it
-# arrives about RAM_CLOCK_EARLY before the earliest register that launches
-# into the ram, so that hold is met by skew and not by buffers. Its inputs
-# start from registers, with most of the period to spare.
+# short paths don't give. The ram clock is moved up its branch, one level of
+# the tree at a time, until at ff it arrives RAM_CLOCK_EARLY before the
+# earliest register that launches into the ram, as long as setup into the ram
+# keeps RAM_SETUP_RESERVE at ss. Hold is then met by skew and not by buffers.
 set early $::env(RAM_CLOCK_EARLY)
+set reserve $::env(RAM_SETUP_RESERVE)
 
-proc clock_arrival {pin_name} {
-    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-    if {$arrival eq ""} {
+# late arrival at ss and early arrival at ff
+proc clock_arrivals {pin_name} {
+    set pin [get_pins $pin_name]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $early eq ""} {
         error "no clock arrival at $pin_name"
     }
-    return $arrival
+    return [list $late $early]
 }
 
 proc driver_pin {net} {
@@ -111,61 +115,67 @@ proc pin_name {pin} {
     return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
+proc worst_input_setup {ram_name} {
+    set worst {}
+    foreach pin [get_pins -of_objects [get_cells $ram_name] -filter "direction == input"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 set report [open $::env(REPORTS_DIR)/ram_clocks.txt w]
-puts $report [format "%-16s %10s %10s %10s %10s  %s" ram launch_ps before_ps after_ps setup_ps feed]
+puts $report [format "%-20s %9s %9s %9s %9s %9s %9s  %s" ram launch_ff before_ff after_ff before_ss after_ss setup_ss feed]
 foreach entry $::ram_clocks {
     set ram_name [lindex $entry 0]
-    set ram [$block findInst $ram_name]
     set buffer [$block findInst "${ram_name}_clock_buffer"]
     set feed [[$buffer findITerm A] getNet]
-    set ram_arrival [clock_arrival "$ram_name/clk"]
+    lassign [clock_arrivals "$ram_name/clk"] ram_late ram_early
+    set setup [worst_input_setup $ram_name]
 
-    # earliest launch into the ram, slow corner
+    # earliest launch into the ram at ff
     set launch {}
     set inputs [get_pins -of_objects [get_cells $ram_name] -filter "direction == input"]
-    foreach path [find_timing_paths -path_delay min -corner slow -to $inputs -group_path_count 2000 -endpoint_path_count 1] {
-        set start [get_property $path startpoint]
-        set start_cell [get_cells -of_objects $start]
+    foreach path [find_timing_paths -path_delay min -corner fast -to $inputs -group_path_count 2000 -endpoint_path_count 1] {
+        set start_cell [get_cells -of_objects [get_property $path startpoint]]
         set clock_pins [get_pins -of_objects $start_cell -filter "is_clock"]
         if {![llength $clock_pins]} continue
-        set arrival [clock_arrival [get_full_name [lindex $clock_pins 0]]]
+        set arrival [lindex [clock_arrivals [get_full_name [lindex $clock_pins 0]]] 1]
         if {$launch eq "" || $arrival < $launch} {
             set launch $arrival
         }
     }
-    if {$launch eq ""} {
-        error "$ram_name: no register launches into it"
+    if {$launch eq "" || $setup eq ""} {
+        error "$ram_name: no timed path into it"
     }
 
-    # up the branch, one level of the tree at a time
-    set offset [expr {$ram_arrival - [clock_arrival [pin_name [driver_pin $feed]]]}]
-    set target [expr {$launch - $early}]
+    # up the branch
+    lassign [clock_arrivals [pin_name [driver_pin $feed]]] feed_late feed_early
+    set late_offset [expr {$ram_late - $feed_late}]
+    set early_offset [expr {$ram_early - $feed_early}]
     set chosen $feed
     set net $feed
     while {1} {
         set driver [driver_pin $net]
         if {$driver eq "NULL"} break
-        set predicted [expr {[clock_arrival [pin_name $driver]] + $offset}]
+        lassign [clock_arrivals [pin_name $driver]] late early_arrival
+        set predicted_setup [expr {$setup + $late + $late_offset - $ram_late}]
+        if {$predicted_setup < $reserve} break
         set chosen $net
-        if {$predicted <= $target} break
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
-        set net [$input getNet]
+        if {$early_arrival + $early_offset <= $launch - $early} break
+        if {![is_clock_buffer [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
     }
     if {$chosen ne $feed} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $chosen
         estimate_parasitics -placement
     }
-    set worst_setup {}
-    foreach pin [get_pins -of_objects [get_cells $ram_name] -filter "direction == input"] {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && ($worst_setup eq "" || $slack < $worst_setup)} {
-            set worst_setup $slack
-        }
-    }
-    puts $report [format "%-16s %10.1f %10.1f %10.1f %10.1f  %s" $ram_name $launch $ram_arrival \
-        [clock_arrival "$ram_name/clk"] $worst_setup [$chosen getName]]
+    lassign [clock_arrivals "$ram_name/clk"] after_late after_early
+    puts $report [format "%-20s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $ram_name $launch $ram_early \
+        $after_early $ram_late $after_late [worst_input_setup $ram_name] [$chosen getName]]
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/ram_clocks.txt]
