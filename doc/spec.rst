@@ -345,6 +345,13 @@ reads each take N cycles. Results of a pass go into an N-entry result buffer,
 and the next broadcast does not start until that buffer has been emptied, so a
 stalled match stream loses nothing.
 
+The broadcast register is held in two equal copies (parameter
+``BROADCAST_COPIES``), loaded from the read register under one clock gate.
+Lane i reads copy floor(i * 2 / N), so lanes 0 to 6 read copy 0 and lanes 7 to
+12 read copy 1. Each broadcast bit then drives 6 or 7 lane inputs instead of 13,
+which shortens its path into the lanes' group counts. The copies are equal
+registers, and they stay in the netlist because synthesis keeps every register.
+
 With ``tready`` held high, the trailer of frame f is first valid on the port
 ceil(n_cur/N) * max(n_prev, N) + D_match cycles after the edge at which the
 matcher takes the frame's end entry, for n_prev >= 2, and D_match cycles after it

@@ -151,9 +151,13 @@ matcher
 
 Takes the list stream, owns the RAM port groups ``desc_ram0_*``,
 ``desc_ram1_*``, ``pos_ram0_*`` and ``pos_ram1_*``, and instantiates LANES
-``match_lane`` units. Position RAM words are written as ``{8'd0, y, x}``. It
-reads the ratio through ``match_tag``. To ``match_out`` it gives the results
-(``result_valid``, ``result_ready`` in, ``result_index[7:0]``, ``result_best_index[7:0]``, ``result_best[8:0]``,
+``match_lane`` units. The broadcast register is kept in ``BROADCAST_COPIES``
+copies (default 2), ``broadcast[c].complement[255:0]``, all loaded from
+``read_data`` under ``u_broadcast_gate``, and lane i takes copy
+i * ``BROADCAST_COPIES`` / LANES. Position RAM words are written as
+``{8'd0, y, x}``. It reads the ratio through ``match_tag``. To ``match_out``
+it gives the results (``result_valid``, ``result_ready`` in,
+``result_index[7:0]``, ``result_best_index[7:0]``, ``result_best[8:0]``,
 ``result_second[8:0]``, ``result_pass``) and the frame end
 (``done_valid``, ``done_ready`` in, ``done_n_cur``, ``done_n_prev``,
 ``done_tag``), and serves two position reads a cycle (``pos_read``,

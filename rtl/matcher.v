@@ -1,5 +1,6 @@
 module matcher #(
-    parameter integer LANES = 8
+    parameter integer LANES = 8,
+    parameter integer BROADCAST_COPIES = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -359,7 +360,7 @@ module matcher #(
     wire         read_clock;
     wire         broadcast_clock;
     reg  [255:0] read_data;
-    reg  [255:0] broadcast_complement;
+    wire [255:0] broadcast_complement [0:BROADCAST_COPIES-1];
 
     clock_gate u_read_gate (
         .clk         (clk),
@@ -380,10 +381,22 @@ module matcher #(
     end
 
     // the broadcast holds the complement, so that it loads from the read
-    // register's inverted flop output
-    always @(posedge broadcast_clock) begin
-        broadcast_complement <= ~read_data;
-    end
+    // register's inverted flop output. It is kept in equal copies, each
+    // driving its own group of lanes, so that a bit's load of one input per
+    // lane is divided between them. The copies survive only because synthesis
+    // keeps every register.
+    genvar copy_index;
+    generate
+        for (copy_index = 0; copy_index < BROADCAST_COPIES; copy_index = copy_index + 1) begin : broadcast
+            reg [255:0] complement;
+
+            always @(posedge broadcast_clock) begin
+                complement <= ~read_data;
+            end
+
+            assign broadcast_complement[copy_index] = complement;
+        end
+    endgenerate
 
     // lanes
     wire [255:0] shadow_data;
@@ -409,7 +422,7 @@ module matcher #(
                 .shadow_load          (shadow_arrive & (shadow_arrive_lane == lane[3:0])),
                 .shadow_data          (shadow_data),
                 .active_load          (active_load),
-                .broadcast_complement (broadcast_complement),
+                .broadcast_complement (broadcast_complement[lane * BROADCAST_COPIES / LANES]),
                 .count_enable         (broadcast_valid),
                 .update               (update),
                 .first                (distance_first),
