@@ -159,3 +159,113 @@ router violations and DRC        0 and 0
 power on the workload at TT      29.0 mW (RAMs 23.4 mW)
 static IR drop                   2.08% (14.5 mV)
 ===============================  ======================
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into ``build/flow/views``,
+and ``make check-views`` checks the timing models against flat timing of the
+same layout. ``make signoff`` runs both after the sign-off command.
+``RESULTS`` and ``VIEWS`` on the make command line take another routed build
+and another output folder. The views are built files and are not kept in the
+repository.
+
+=================================================  ==================================================
+File                                               Contents
+=================================================  ==================================================
+``gme.gds``                                        the layout merged with the RAMs' layouts, as the
+                                                   flow writes it
+``gme.lef``                                        abstract: the 290.736 x 183.330 um outline, the
+                                                   signal pins on their edges and layers, M1 to M7
+                                                   blocked over the whole die, ``VDD`` and ``VSS``
+                                                   pins on the M8 and M9 straps
+``gme_SS.lib``, ``gme_TT.lib``, ``gme_FF.lib``     timing models of the functional mode
+``gme.v``                                          final netlist, without fill, taps and other cells
+                                                   that have no logic
+``gme_SS.spef``, ``gme_TT.spef``, ``gme_FF.spef``  parasitics of the final layout
+``gme_func.sdc``, ``gme_shift.sdc``                constraints of each mode as read on the final
+                                                   layout, with the reference pin of the port budgets
+                                                   written out
+=================================================  ==================================================
+
+The M8 straps are part of the supply pins as well as the M9 straps, so the
+chip's grid can land on either layer. ASAP7 has one set of extraction rules,
+so the three SPEF files hold the same extraction, which the flow makes at the
+end of routing. The corners differ in their libraries alone.
+
+Each timing model is written by the router in a session of its own that reads
+only the libraries of its corner, so that no corner's delays reach another
+corner's model.
+
+======  =======  ===========
+Corner  Supply   Temperature
+======  =======  ===========
+SS      0.63 V   100 C
+TT      0.70 V   25 C
+FF      0.77 V   0 C
+======  =======  ===========
+
+The models are written from the functional constraints without their
+``set_driving_cell`` lines, so the chip counts the drivers of ``clk`` and of
+the inputs once, in its own timing. The models are of the functional mode,
+with ``scan_en`` held at 0. The shift mode has no model, and its constraints
+serve flat timing of the chip. The models' setup and hold checks include the block's
+derates (5%, and 10% on the RAMs). Their clock-to-output delays are nominal,
+with an early and a late arc on every output, so the chip must derate the
+block's delays by its own 5%, as it does every cell's.
+
+The RAMs have a typical view only, which stands in at SS and FF. Every figure
+of a model that rests on a RAM is therefore an estimate, such as a port path
+that starts or ends at a RAM pin, and the models' minimum period, which covers
+the paths through the RAMs.
+
+Check of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each corner, ``make check-views`` times the model in OpenSTA as the one
+instance of a top with the block's ports, and times the final netlist with its
+SPEF flat at the same corner. Both sides see the same ports: delays of 0
+against ``clk``, a transition of 20 ps at every input and at ``clk``, 4 fF on
+every output, and no clock uncertainty. The flat side has the block's own
+derates, and the model's delays get 5%. The check compares, for each port and
+for both edges at the port, the setup and hold at every input and the late and
+early clock-to-output time at every output. It fails when a figure differs
+by more than 5 ps, when a port has a figure on one side only, or when a file is
+missing. It also fails when the abstract lacks a pin for a port, or ``VDD`` or
+``VSS`` on M8 and M9.
+
+The table gives the largest differences (model less flat) on the routed build
+that the views were developed on, out of 1,544 figures a corner. The largest
+setup and hold differences are at ``m_axis_match_tready`` and
+``m_axi_fs_arready`` at every corner, and the largest clock-to-output
+differences at bits of ``m_axis_match_tdata`` and at the read port's outputs.
+
+======  ========  ========  ==================  ===================
+Corner  Setup     Hold      Clock to output,    Clock to output,
+                            late                early
+======  ========  ========  ==================  ===================
+SS      +2.08 ps  +6.09 ps  -0.97 ps            -1.35 ps
+TT      +2.05 ps  +4.35 ps  +0.77 ps            -0.61 ps
+FF      +1.77 ps  +2.98 ps  +0.63 ps            -0.40 ps
+======  ========  ========  ==================  ===================
+
+The SS hold of ``m_axi_fs_arready`` is over the tolerance, for both edges
+(+6.1 and +5.0 ps), so the check fails there. The router's timer, which
+writes the models, gives one cell on that input's shortest path 5.7 ps less
+delay than OpenSTA (see the tool notes, Hand-off views). The model asks for
+more hold than the block needs, which is safe for the chip, and the miss is
+listed in signoff/pending.
+
+Nineteen ports have no timing arc, on either side: ``m_axi_fs_rlast``, which
+is not read, ``scan_en``, which is held in the functional mode, and the
+17 fixed outputs of the read port (``m_axi_fs_araddr[4:0]``,
+``m_axi_fs_arlen[7:1]``, ``m_axi_fs_arsize`` and ``m_axi_fs_arburst``).
+
+The check was seen to fail on a bad input. In a scratch copy of the TT views,
+the setup table of ``m_axi_fs_rdata[0]`` for a rising input was raised by
+10 ps, and the check failed on that figure alone
+(``m_axi_fs_rdata[0] setup_rise: flat -135.9, model -125.9 ps, +10.0 ps``).
+With the SS model against flat timing whose constraints kept the drivers, every
+clock-to-output figure differed by 24.7 to 28.6 ps, the delay of the clock's
+driver, which the model leaves out, and 1,085 of the 1,128 setup and hold
+figures by more than 5 ps.
