@@ -14,7 +14,7 @@ FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
-ROUTE_SCRIPTS = flow/route_eco.tcl
+ROUTE_SCRIPTS = flow/route_eco.tcl constraints/gme_shift.sdc
 
 .PHONY: synth floorplan place cts grt route finish gds signoff equivalence early check-floorplan picture picture-routed stage-report stage-report-routed cell-counts clean formal ci
 .DELETE_ON_ERROR:

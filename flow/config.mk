@@ -77,6 +77,7 @@ export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export RAM_CLOCK_EARLY = 40
 export RAM_SETUP_RESERVE = 40
 export FUNC_SDC_FILE = $(ROOT_DIR)/constraints/gme_func.sdc
+export SHIFT_SDC_FILE = $(ROOT_DIR)/constraints/gme_shift.sdc
 
 # timing repair. Hold is repaired to the 8 ps of uncertainty and no more, since
 # a margin pads thousands of ends that meet narrowly; what routing takes back is
