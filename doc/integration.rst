@@ -51,10 +51,24 @@ Rail     Bump columns x (um)     Straps fed x (um)       Bump rows y (um)       
 The points stand under [power] in signoff/gme.toml and are written by
 ``scripts/power_sources.py`` from the floorplan's DEF, which stops with an error
 when a rail has no M9 strap, or when a bump finds no strap of its rail within
-half the strap pitch or two bumps fall on one point. The limit of 3% of the
-supply belongs to this level alone, since the chip's own drop is not shared out
-to it. The RAMs are modelled at 1.5 mW for each 256x256, 0.8 mW for the 64x256
-and 0.3 mW for each 256x32.
+half the strap pitch or two bumps fall on one point.
+
+The results below were analysed with an earlier map, which counted a ``VDD``
+column past the east edge and fed it at the last strap, and had three ``VSS``
+rows, the outer two 41.7 um in from the north and south edges. The IR check
+alone on the same layout (run ``hold_margin``) gives these drops with the two
+maps (estimates):
+
+=======  ===================================  ==================================
+Rail     Earlier map (points, worst drop)     This map (points, worst drop)
+=======  ===================================  ==================================
+``VDD``  24, 2.08% (14.5 mV)                  24, 1.44% (10.1 mV)
+``VSS``  18, 1.55% (10.9 mV)                  24, 1.21% (8.5 mV)
+=======  ===================================  ==================================
+
+The limit of 3% of the supply belongs to this level alone, since the chip's own
+drop is not shared out to it. The RAMs are modelled at 1.5 mW for each 256x256,
+0.8 mW for the 64x256 and 0.3 mW for each 256x32.
 
 Drivers and loads
 -----------------
