@@ -173,10 +173,11 @@ stage-report-routed:
 # hold buffers by endpoint class, clock arrivals by branch, and the broadcast
 # copies with the pipeline's stage gates, at a saved stage (REPORT_STAGE)
 REPORT_STAGE ?= 6_final
-LAYOUT_REPORTS = hold-report clock-report copies-report
+LAYOUT_REPORTS = hold-report clock-report copies-report cell-classes
 hold-report_SCRIPT = hold_breakdown
 clock-report_SCRIPT = clock_report
 copies-report_SCRIPT = copies_report
+cell-classes_SCRIPT = cell_classes
 .PHONY: $(LAYOUT_REPORTS)
 
 $(LAYOUT_REPORTS): %: $(RESULTS)/$(REPORT_STAGE).odb

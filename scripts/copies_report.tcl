@@ -1,7 +1,8 @@
-# the broadcast register's copies and the scoring pipeline's advance: for each
-# copy its registers, their loads and worst setup slack at ss; for each stage
-# gate the register behind its enable, the flops that it clocks and the slack
-# at its enable (STAGE: 3_place on estimated wires, 6_final extracted)
+# the broadcast register's copies and the front pipeline's advance: for each
+# copy its registers, their loads and worst setup slack at ss; for each clock
+# gate of the line buffer and the scoring pipeline the register behind its
+# enable, the flops that it clocks and the slack at its enable (STAGE: 3_place
+# on estimated wires, 6_final extracted)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -115,11 +116,11 @@ proc enable_source {net} {
 }
 
 puts $report ""
-puts $report "$stage: scoring pipeline advance, by stage gate"
-puts $report [format "%-34s %-40s %8s %8s %12s" gate enable_register loads flops enable_slack]
+puts $report "$stage: advance of the line buffer and the scoring pipeline, by clock gate"
+puts $report [format "%-34s %-40s %8s %8s %12s" gate enable_driver loads flops enable_slack]
 set gates 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {![regexp {^u_score_pipe\.u_stage\d+_gate\.u_icg$} [$inst getName]]} continue
+    if {![regexp {^u_(score_pipe|line_buffer|window)\..*u_icg$} [$inst getName]]} continue
     incr gates
     set enable [[$inst findITerm ENA] getNet]
     set source [enable_source $enable]
