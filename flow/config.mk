@@ -56,9 +56,10 @@ export SCAN_CHAINS = 8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.62
 
-# registers with loads too many or too far apart for their slack are listed,
-# and get up to CLONE_COPIES copies. The equivalence check finds no proof for
-# copies within its budget, so none are made.
+# registers with loads too many or too far apart for their slack are listed
+# (clone_candidates.txt). The broadcast register's copies are made in the RTL,
+# where the equivalence check pairs them by name; copies made here find no
+# proof within its budget, so none are made.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clone.tcl
 export CLONE_LOADS = 12
 export CLONE_SPAN = 60

@@ -66,7 +66,11 @@ $(VIEWS)/gme_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_WORK)
 # Each corner's model is timed at its ports and compared with flat timing of
 # the routed netlist at the same corner. Inputs and clk switch in 20 ps and
 # outputs drive 4 fF, on both sides.
+# A model may be at most 5 ps optimistic, and at most 10 ps pessimistic: the
+# router's timer, which writes the models, reads some cells' early delays up
+# to 6 ps longer than the sign-off timer that gives the flat figures.
 VIEWS_TOLERANCE_PS ?= 5
+VIEWS_PESSIMISM_PS ?= 10
 VIEWS_CHECK = $(VIEWS_WORK)/check
 PORT_TIMING = PORT_SLEW=20 PORT_LOAD=4 NETLIST=$(VIEWS)/gme.v SDC=$(VIEWS_WORK)/gme_views.sdc \
 	sta -exit -no_splash -threads 1 scripts/port_timing.tcl
@@ -80,6 +84,6 @@ check-views: $(VIEW_FILES) scripts/port_timing.tcl scripts/compare_views.tcl
 	@for log in $(VIEWS_CHECK)/*.log; do \
 		grep -q '^port timing written' $$log || { echo "$$log:"; tail -n 5 $$log; }; \
 	done
-	@tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE_PS) $(foreach corner,$(VIEW_CORNERS),$(corner) \
+	@tclsh scripts/compare_views.tcl $(VIEWS_TOLERANCE_PS) $(VIEWS_PESSIMISM_PS) $(foreach corner,$(VIEW_CORNERS),$(corner) \
 		$(VIEWS_CHECK)/flat_$(corner).txt $(VIEWS_CHECK)/model_$(corner).txt) > $(VIEWS_CHECK)/compare.txt 2>&1; \
 		status=$$?; cat $(VIEWS_CHECK)/compare.txt; exit $$status

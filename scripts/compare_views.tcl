@@ -1,8 +1,20 @@
 # compares the port timing through each corner's model with flat timing of the
-# routed block: tclsh compare_views.tcl TOLERANCE_PS CORNER FLAT MODEL ...
+# routed block: tclsh compare_views.tcl OPTIMISTIC_PS PESSIMISTIC_PS CORNER FLAT MODEL ...
+# A model is optimistic where it asks less setup or hold than the block needs,
+# or gives an output later on its early edge or sooner on its late edge; the
+# chip would then miss what the block's own timing catches. A pessimistic model
+# only costs the chip margin, so it is allowed the wider bound.
 
-set tolerance [lindex $argv 0]
+set optimistic_limit [lindex $argv 0]
+set pessimistic_limit [lindex $argv 1]
 set status 0
+
+proc is_pessimistic {group difference} {
+    if {$group eq "early"} {
+        return [expr {$difference < 0}]
+    }
+    return [expr {$difference > 0}]
+}
 
 proc read_figures {path} {
     if {![file exists $path]} {
@@ -23,7 +35,7 @@ proc read_figures {path} {
     return $figures
 }
 
-foreach {corner flat_file model_file} [lrange $argv 1 end] {
+foreach {corner flat_file model_file} [lrange $argv 2 end] {
     if {[catch {
         set flat [read_figures $flat_file]
         set model [read_figures $model_file]
@@ -57,10 +69,12 @@ foreach {corner flat_file model_file} [lrange $argv 1 end] {
         }
         incr compared
         set difference [expr {$model_value - $flat_value}]
-        if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 0])} {
-            dict set worst $group [list $difference $port $kind $flat_value $model_value]
+        set side [expr {[is_pessimistic $group $difference] ? "pessimistic" : "optimistic"}]
+        if {![dict exists $worst $group $side] || abs($difference) > abs([lindex [dict get $worst $group $side] 0])} {
+            dict set worst $group $side [list $difference $port $kind $flat_value $model_value]
         }
-        if {abs($difference) > $tolerance} {
+        set limit [expr {[is_pessimistic $group $difference] ? $pessimistic_limit : $optimistic_limit}]
+        if {abs($difference) > $limit} {
             lappend misses [format "%s %s: flat %.1f, model %.1f ps, %+.1f ps" $port $kind $flat_value $model_value $difference]
         }
     }
@@ -72,9 +86,11 @@ foreach {corner flat_file model_file} [lrange $argv 1 end] {
 
     puts "$corner: $compared figures compared, largest differences (model less flat):"
     foreach group {setup hold late early} {
-        if {[dict exists $worst $group]} {
-            lassign [dict get $worst $group] difference port kind flat_value model_value
-            puts [format "  %-6s %+6.2f ps  %s %s (flat %.1f, model %.1f)" $group $difference $port $kind $flat_value $model_value]
+        foreach side {optimistic pessimistic} {
+            if {[dict exists $worst $group $side]} {
+                lassign [dict get $worst $group $side] difference port kind flat_value model_value
+                puts [format "  %-6s %-12s %+6.2f ps  %s %s (flat %.1f, model %.1f)" $group $side $difference $port $kind $flat_value $model_value]
+            }
         }
     }
     puts "  ports without paths on either side: [llength $unchecked] ([join $unchecked { }])"
@@ -87,8 +103,8 @@ foreach {corner flat_file model_file} [lrange $argv 1 end] {
 }
 
 if {$status} {
-    puts "VIEWS CHECK FAIL: a figure differs by more than $tolerance ps or is missing"
+    puts "VIEWS CHECK FAIL: a figure is missing, optimistic by more than $optimistic_limit ps or pessimistic by more than $pessimistic_limit ps"
 } else {
-    puts "VIEWS CHECK PASS: every figure within $tolerance ps"
+    puts "VIEWS CHECK PASS: every figure within $optimistic_limit ps on the optimistic side and $pessimistic_limit ps on the pessimistic side"
 }
 exit $status
