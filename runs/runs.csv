@@ -2,3 +2,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cell_area_um2,
 first_place,07a5221,detailed placement,-37.5,-406.4,21.3,,,48374,8458,42151
 first_route,3a1f42e,sign-off,9.8,0.0,-3.4,26,0,51271,11796,68281
 hold_margin,e7627ab,sign-off,12.1,0.0,4.9,9,0,51271,12380,74842
+hold_causes,4b3c103,routed (flow only),11.3,0.0,10.1,,,51271,,58155
+ram_early,79dd65b,sign-off slack,23.1,0.0,-0.6,327,,51271,10724,54976
+routed_repair,b55346e,sign-off slack,23.9,0.0,8.1,360,,51271,10752,55382
+single_broadcast,b55346e,sign-off slack,39.8,0.0,7.5,327,,51271,10649,55766

@@ -1,0 +1,60 @@
+RTL changes after freeze
+========================
+
+Four changes were made to the RTL frozen at commit a495bab, each in a commit
+of its own that names its finding. The broadcast copies have their own record
+(run ``register_copies``). After all four, the testbench passed its 11 runs,
+coverage reached 100% of lines and 99.6% of branches
+(``signoff run --only design,bench,coverage``; the two uncovered branches, in
+``matcher.v`` lines 197 and 249, were uncovered before), and the placed
+netlist was proved equal to the RTL in 2 min 6 s with the check's strict
+setting for unknowns. Mutants were drawn again on the new RTL (see the
+testbench's record in the verification description).
+
+Out-of-range array reads (commit e45ea58)
+-----------------------------------------
+
+Synthesis warned (``SV-276``) that three reads could pass the end of their
+array: the line buffer's six-slot pixel read, indexed by a 4-bit slot number,
+and grid selection's cell data and valid bits, 20 cells indexed by a 5-bit
+cell number. Simulation gives X there and the netlist any value, and the
+equivalence check had been run with unknowns of the reference treated as free
+to cover it. The arrays are now 8 and 32 entries, with the entries past the
+last slot or cell reading zero, and the valid bit is read through the cell's
+one-hot mask. Indices in range behave as before. The synthesis log has no
+``SV-276``, the line buffer's induction proof still passes, and the equivalence
+job takes the tool's strict default for unknowns (tools/README.rst).
+
+A field that no output uses (commit 3089c61)
+--------------------------------------------
+
+The keypoint's 8-bit score went from grid selection through the queue into the
+position RAMs, but no result or trailer word carries it. Grid selection still
+compares scores; past it the score is dropped. A queue entry went from 35 to
+27 bits, the patch fetch and descriptor no longer carry it, and the position
+RAMs are written as {8'd0, y, x}. Synthesis: 17,856 to 17,552 registers and
+46,892 to 45,243 cells.
+
+The matcher gate's reset term (commit b92919e)
+----------------------------------------------
+
+``rst_n`` reached the enable of ``u_match_gate`` straight from the port, with
+under 1 ps of slack at global routing, because the gate's clock arrives about
+330 ps before the registers' mean, which the input budget counts from. No flop
+behind the matcher's gate takes the port's reset: ``reset_match_gate`` and
+``reset_settle`` already keep the gate open for every edge that the matcher's
+reset needs, so the term was removed. After the tree, slack at the gate's
+enable went from -41.2 ps to +141.7 ps. The describe and output gates keep the
+port term, because their port flops (``arvalid``, ``rready``, ``tvalid``) must
+clear on the first edge with ``rst_n`` low; their enables kept about 40 ps
+after the tree in the later layouts. The bench runs ``resets``, ``idlereset``
+and ``resetaxi`` and the four-state reset check pass on the new RTL.
+
+Lane distance pipeline (not done)
+---------------------------------
+
+The specification allows the lanes' distance to be pipelined, to be used if
+setup at SS stayed under 10 ps after the hold and copy fixes. Sign-off read
+23.9 ps of setup slack on the layout of run ``routed_repair``, with the worst
+paths in the Harris stages, not in the lanes, so the distance is not
+pipelined and the match cycle formula stands.
