@@ -782,14 +782,19 @@ def full_size():
     run.reset(8)
     run.idle(10)
     run.axi(latency=24)
+    # the result buffer fills in mid-frame, so passes past the second are dropped and issued again
+    run.tready(128, period=3000, length=2000)
     # Every one of the 20 x 12 cells keeps a keypoint in both frames. The
     # second frame is the first moved by (3, 2), except in the three columns at
-    # each change of amplitude, so most matches are exact and some are not.
+    # each change of amplitude, so most matches are exact and some are not. A
+    # ratio of 8 passes every keypoint whose best and second-best distances
+    # differ, so nearly every current keypoint gives a result word.
     frames = [run.texture(3840, 2160, seed=moved_seed(131, 3 * k, 2 * k), amplitudes=0x87658765) for k in range(2)]
     for index in frames:
-        run.packet(run.config(index, fast=10, score=0))
+        run.packet(run.config(index, fast=10, score=0, ratio=8))
         run.frame(index)
-    run.wait_done()
+        # the second frame starts with no other frame in flight
+        run.wait_done()
     run.end()
     return run
 
