@@ -33,8 +33,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach prefix,$(WEAK_CELLS),$(p
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
 
 # floorplan
-export FLOORPLAN_UTILIZATION = 54
-export FLOORPLAN_ASPECT = 1.6
+# the outline fixed at RTL freeze (commit a495bab), where the synthesized
+# netlist filled 54% of a 1.6:1 core; later netlists keep it
+export FLOORPLAN_CORE = 286.416 179.010
 export FLOORPLAN_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MIN_ROUTING_LAYER = M2

@@ -1,4 +1,4 @@
-# core outline from the synthesized area, set before the flow initializes the floorplan
+# core outline fixed at RTL freeze, set before the flow initializes the floorplan
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,14 +21,14 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect $::env(FLOORPLAN_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set width [expr {round($height * $aspect / $site_width) * $site_width}]
+lassign $::env(FLOORPLAN_CORE) width height
+if {abs($height / $row_height - round($height / $row_height)) > 1e-6 || abs($width / $site_width - round($width / $site_width)) > 1e-6} {
+    error "core $width x $height um is off the row and site grid"
+}
 set margin $::env(FLOORPLAN_MARGIN)
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $width $height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.2f%% utilization" $cell_area $macro_area $width $height $utilization]
 
 # three macro columns of two 84 um rams leave no room for rows between them below this
 if {$height < 170.0} {

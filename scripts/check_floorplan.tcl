@@ -1,8 +1,7 @@
 # holds the floorplan and the placed design to the plan's outline, macro, pin, scan and layer rules
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set utilization_target 54.0
-set utilization_tolerance 0.5
+set utilization_most 54.5
 set aspect_target 1.6
 set aspect_tolerance 0.01
 set least_core_height 170.0
@@ -45,6 +44,9 @@ if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> top_laye
     error "no MAX_ROUTING_LAYER in $::env(FLOW_CONFIG)"
 }
 result [expr {$top_layer eq $top_signal_layer}] routing_layers "signals end at $top_layer"
+if {![regexp -line {^export FLOORPLAN_CORE\s*=\s*(\S+)\s+(\S+)} $settings -> frozen_width frozen_height]} {
+    error "no FLOORPLAN_CORE in $::env(FLOW_CONFIG)"
+}
 
 # outline and utilization at the floorplan, before scan flops and repair
 read_def $::env(FLOORPLAN_DEF)
@@ -60,8 +62,12 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ($width * $height)}]
 set aspect [expr {$width / $height}]
-result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization \
-    [format "%.2f%% of a %.1f x %.1f um core (%.1f%% +- %.1f)" $utilization $width $height $utilization_target $utilization_tolerance]
+# the outline is the one fixed at RTL freeze from 54% at 1.6:1; a later netlist
+# may fill it less, but not more than the plan's start
+result [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] outline \
+    [format "core %.3f x %.3f um (frozen %.3f x %.3f)" $width $height $frozen_width $frozen_height]
+result [expr {$utilization <= $utilization_most}] utilization \
+    [format "%.2f%% of the core (at most %.1f%%)" $utilization $utilization_most]
 result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] aspect [format "%.3f, wider than tall" $aspect]
 result [expr {$height >= $least_core_height}] core_height [format "%.1f um (at least %.0f)" $height $least_core_height]
 odb::dbChip_destroy [[ord::get_db] getChip]
