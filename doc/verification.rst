@@ -142,23 +142,31 @@ bands          a 3840x210 texture frame with ``tvalid`` gaps (two bands       Gr
                released two rows apart, 40 keypoints), FAST and score         response, FAST test
                thresholds of 0, read latency 60 and ``rvalid`` high one
                cycle in twenty, followed at once by a 64x64 frame
-fullsize       two 3840x2160 texture frames at the least blanking, the        Grid selection (240 keypoints), Lists,
-               second moved by (3, 2), amplitudes of 5 to 8 bits, FAST        Matching
-               threshold 10, score threshold 0, read latency 24, ``tready``
-               high
+fullsize       two 3840x2160 texture frames, the second moved by (3, 2) and   Grid selection (240 keypoints), Lists,
+               sent after the first one's trailer, amplitudes of 5 to 8       Matching (passes dropped and issued
+               bits, FAST threshold 10, score threshold 0, ratio 8, read      again)
+               latency 24, ``tready`` low for 2,000 of every 3,000 cycles
+               and random otherwise
 =============  =============================================================  ============================================
 
 The full-size run fills every one of the 20 x 12 cells in both frames, so both
 lists hold 240 descriptors and positions, and each of the 19 passes of the
-second frame broadcasts 240 previous descriptors. Of its 130 result words, 61
-belong to current keypoints past index 127 and 60 to previous ones, with best
-distances from 0 to 85 and second-best margins from 12 to 102. The run takes
-16,595,606 cycles: two frames of 8,294,400 pixels and their packets, then about
-6,800 cycles to describe the last band and match the second frame. A frame of
-3,680 x 2,129 pixels would be the least that reaches the twentieth cell column
-and the twelfth band, but only the full size also fills every word of the line
-buffers and takes the row counter to 2,159. In Verilator the run takes 590 s
-(the ``make sim`` build, one thread).
+second frame broadcasts 240 previous descriptors. While ``tready`` is low the
+result buffer stays full, so passes in mid-frame are dropped and issued again
+with real results behind them. No other run has more than two passes, so none
+does this. A ratio of 8 passes every keypoint whose best and second-best
+distances differ, so 230 of the 240 keypoints give result words, 109 of them
+past index 127 and 102 with a previous keypoint past index 127. Their best
+distances run from 0 to 105 and their margins from 1 to 102.
+
+The run takes 16,604,539 cycles: two frames of 8,294,400 pixels and their
+packets, the description and trailer of the first frame before the second
+starts, and the matching of the second under the stalls. A frame of 3,680 x
+2,129 pixels would be the least that reaches the twentieth cell column and the
+twelfth band, but only the full size also fills every word of the line buffers
+and takes the row counter to 2,159. In Verilator the run takes 606 s of
+processor time in the ``make sim`` build and 285 s in the build of sign-off's
+mutants check, each on one thread.
 
 The gate-level simulations of sign-off repeat the design's eleven runs several
 times, so the full-size run is kept out of that list. Sign-off runs it as an
@@ -168,6 +176,41 @@ The workload prints three figures. ``stream_pixels`` counts its pixels and
 ``stream_cycles`` the cycles from the first pixel to the acceptance of the last
 trailer, both inclusive, so the pixel rate is their ratio. ``match_cycles`` is
 the part of it after the last pixel.
+
+Mutants
+-------
+
+Sign-off draws its mutants from the text of the RTL, so a figure belongs to one
+RTL commit. On RTL commit 6a52549, with the testbench and cases of commit
+e90a46e, ``signoff run signoff/gme.toml --only mutants -j 6`` caught 26 of 30
+mutants over all modules (at least 26 needed) and 17 of 20 in control logic (at
+least 14 needed). One more was proved equivalent and one was set aside by rule.
+The full-size run alone caught two of the 26: address bit 7 of descriptor RAM
+1 held at 1, and bit 3 of frame slot 0's ratio held at 0. The eleven runs of
+the design's own bench catch 24 of 30, and a release counts those alone.
+
+No port shows what the seven survivors change.
+
+======  =======  ==================================  ==========================================================
+Mutant  Draw     Change                              Reason
+======  =======  ==================================  ==========================================================
+15      all      the match output's frame tag loads  the matcher holds its frame's tag from the done handshake
+                 on every cycle                      until the trailer is accepted, so every load gives the tag
+                                                     of the handshake
+17      all      ``reset_match_gate`` held at 0      the matcher's clock gate stays open, which costs power
+                                                     only
+19      all      the patch RAM's write enable held   each read also writes its row, after the row's one read,
+                 at 1 at the macro                   and every row is written again before it is read next
+20      all      position RAM 1's enable held at 1   the extra reads are never used, since a position is taken
+                 at the macro                        in the cycle after its own read
+91      control  a freed patch half is allocated     only the timing of the read port changes, and no rule
+                 one cycle later                     fixes it to the cycle
+100     control  grid selection's ``pixel_active``   no centre reaches grid selection outside a frame, and a
+                 reset to 1                          frame start sets it anyway
+104     control  ``broadcast_copy`` kept through     copy flags are at least 13 issues apart, so the broadcast
+                 reset and a dropped pass            stage never holds one when a pass is dropped, and a reset
+                                                     of four edges clears it from the stage before
+======  =======  ==================================  ==========================================================
 
 Records
 -------
