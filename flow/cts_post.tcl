@@ -155,7 +155,11 @@ foreach entry $::ram_clocks {
     lassign [clock_arrivals [pin_name [driver_pin $feed]]] feed_late feed_early
     set late_offset [expr {$ram_late - $feed_late}]
     set early_offset [expr {$ram_early - $feed_early}]
+    # a level that passes the aim is taken only if it lands nearer to it than
+    # the level below, since a RAM clocked too early loses hold on its read data
+    set target [expr {$launch - $early}]
     set chosen $feed
+    set chosen_early $ram_early
     set net $feed
     while {1} {
         set driver [driver_pin $net]
@@ -163,8 +167,15 @@ foreach entry $::ram_clocks {
         lassign [clock_arrivals [pin_name $driver]] late early_arrival
         set predicted_setup [expr {$setup + $late + $late_offset - $ram_late}]
         if {$predicted_setup < $reserve} break
+        set predicted_early [expr {$early_arrival + $early_offset}]
+        if {$predicted_early <= $target} {
+            if {$target - $predicted_early < $chosen_early - $target} {
+                set chosen $net
+            }
+            break
+        }
         set chosen $net
-        if {$early_arrival + $early_offset <= $launch - $early} break
+        set chosen_early $predicted_early
         if {![is_clock_buffer [$driver getInst]]} break
         set net [[[$driver getInst] findITerm A] getNet]
     }
