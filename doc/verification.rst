@@ -177,6 +177,15 @@ The workload prints three figures. ``stream_pixels`` counts its pixels and
 trailer, both inclusive, so the pixel rate is their ratio. ``match_cycles`` is
 the part of it after the last pixel.
 
+Coverage
+--------
+
+On the same commits, ``signoff run signoff/gme.toml --only coverage -j 6``
+covered all 1,245 lines and 531 of 532 branches (99.8%), where the eleven runs
+alone cover 99.6% of the branches. The branch not reached is the matcher
+waiting in phase DONE for the match output (``done_ready`` low). The full-size
+run takes 382 s in the coverage build.
+
 Mutants
 -------
 
