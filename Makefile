@@ -130,7 +130,7 @@ SIGNOFF_CHECKS = views check-views scan-shift reset-check vt-mix idle-power chec
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	signoff run signoff/gme.toml -j 8 --out build/signoff/gme.full; \
+	signoff run signoff/gme.toml -j 12 --out build/signoff/gme.full; \
 		status=$$?; \
 		for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 		exit $$status

@@ -25,7 +25,9 @@ step() {
 mkdir -p build
 
 step model python3 model/test_model.py
-step function signoff run signoff/gme.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
+# the full-size run takes about five minutes of one core for each mutant that
+# reaches it, so the function checks get most of the machine
+step function signoff run signoff/gme.toml -j 14 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
 step synthesis make synth
 step placement make place
 step equivalence make equivalence
