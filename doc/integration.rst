@@ -6,19 +6,19 @@ fakeram macros inside it. Its ports and their behaviour are given in the
 interface specification (GME block interface). This document gives what the
 chip needs to place, connect, supply, clock and time the macro.
 
-The figures come from run ``routed_repair``, the routed layout of commit
-b55346e with the RTL of commit 6a52549, unless a table names another run. Its
-sign-off figures are from ``signoff run --only slack,electrical,clocks`` on
-that layout (see the run record Flow and sign-off timing brought together).
+The figures come from run ``closure``, the routed layout of commit f140daa
+with the RTL of commit 6a52549, unless a table names another run. Its
+sign-off figures are from the sign-off run with ``--record`` on that layout.
 The RAMs have a typical-only timing view and abstract power figures, so every
 figure that rests on them is marked as an estimate.
 
-The die of run ``routed_repair`` is 290.304 x 183.060 um, with the core
-2.16 um inside it on every side. The floorplan sizes the core from the
-synthesized cell area at 54% utilization, and the RTL changes after freeze
-brought that area to 8,555.4 um2, so this outline is 0.432 um narrower and
-0.270 um lower than the 290.736 x 183.330 um of the RTL freeze. The chip
-must take the outline from the abstract of the delivered layout.
+The die is 290.736 x 183.330 um, the outline fixed at RTL freeze, and the core
+(286.416 x 179.010 um) lies 2.16 um inside it on every side. The floorplan
+takes the core size as given, so a new netlist no longer moves the outline.
+The earlier run ``routed_repair`` sized the core from its own netlist and had
+a die of 290.304 x 183.060 um, so a chip floorplan made from its abstract must
+be redone. The chip must take the outline from the abstract of the delivered
+layout.
 
 Pins
 ----
@@ -31,10 +31,10 @@ their logic, between two RAMs.
 Interface             Edge   Layer  Pins  Span (um)             Least pitch  Allowed range (um)
                                                                 (um)
 ====================  =====  =====  ====  ====================  ===========  ====================
-pixel stream          west   M4     14    y 90.060 to 96.204    0.096        y 86.660 to 96.364
-scan                  west   M4     17    y 86.700 to 96.300    0.096        y 86.660 to 96.364
-frame-store read      north  M5     308   x 116.364 to 193.932  0.096        x 116.338 to 194.016
-match stream          east   M4     67    y 94.956 to 131.820   0.096        y 44.660 to 138.364
+pixel stream          west   M4     14    y 94.860 to 96.492    0.096        y 86.660 to 96.652
+scan                  west   M4     17    y 86.700 to 96.588    0.096        y 86.660 to 96.652
+frame-store read      north  M5     308   x 116.460 to 194.220  0.096        x 116.434 to 194.304
+match stream          east   M4     67    y 94.476 to 138.636   0.096        y 44.660 to 138.652
 ====================  =====  =====  ====  ====================  ===========  ====================
 
 The pixel stream's row counts ``clk`` and ``rst_n``, and the scan row
@@ -85,7 +85,7 @@ M8     east-west    1.6         21.6         ``VDD`` at y = 9.36 + 21.6k (8),
                                              ``VSS`` at y = 6.16 + 21.6k (9)
 M9     north-south  1.6         21.6         ``VDD`` at x = 9.36 + 21.6k (13),
                                              ``VSS`` at x = 6.16 + 21.6k (14),
-                                             y 2.151 to 180.909
+                                             y 2.151 to 181.179
 =====  ===========  ==========  ===========  ===========================================
 
 Over each RAM, M5 straps 0.12 um wide at a 2.7 um pitch take the supply from
@@ -102,22 +102,20 @@ the die with a ``VDD`` bump at its lower left, so the first column and row
 stand at half the remainder of the die's width and height over 25 um. A bump
 lands on the die when its centre lies inside the outline, and feeds its rail
 at one point, on the nearest M9 strap of its rail at the bump's height. No
-point is added at the die's edge. For the outline of run ``routed_repair``,
-``scripts/power_sources.py`` gives these points:
+point is added at the die's edge. For the outline of run ``closure``,
+``scripts/power_sources.py`` gives these points, which are also the points
+under [power] in ``signoff/gme.toml``:
 
 =======  ======================  ======================  ======================  ======
 Rail     Bump columns x (um)     Straps fed x (um)       Bump rows y (um)        Points
 =======  ======================  ======================  ======================  ======
-``VDD``  7.652 + 50i, i = 0..5   9.36, 52.56, 117.36,    4.030 + 50j, j = 0..3   24
-                                 160.56, 203.76, 246.96
-``VSS``  32.652 + 50i, i = 0..5  27.76, 92.56, 135.76,   29.030 + 50j, j = 0..3  24
+``VDD``  7.868 + 50i, i = 0..5   9.36, 52.56, 117.36,    4.165 + 50j, j = 0..3   24
+                                 160.56, 203.76, 268.56
+``VSS``  32.868 + 50i, i = 0..5  27.76, 92.56, 135.76,   29.165 + 50j, j = 0..3  24
                                  178.96, 222.16, 286.96
 =======  ======================  ======================  ======================  ======
 
 The chip's M8 and M9 must feed each rail at these points or more densely.
-Note that the points under [power] in signoff/gme.toml are still those of the
-frozen outline (rows 0.135 um higher, and the sixth ``VDD`` column fed at
-x = 268.56), so a sign-off drop figure for this layout is for those points.
 
 Drop
 ~~~~
@@ -129,109 +127,121 @@ specification's limit of 3% per rail (21 mV) is the block's own share, from
 its M9 feed points down to its cells. The chip's own drop, from its supply to
 those points, adds to it and must be budgeted at the chip level.
 
-The drop was not measured on the layout of run ``routed_repair``. On the
-layout of run ``hold_margin``, with the bump map of its outline (the frozen
-one), the IR check gave these drops (estimates):
+On the layout of run ``closure``, with the points above, sign-off's IR check
+gave these drops (estimates):
 
-=======  ======  ===============
-Rail     Points  Worst drop
-=======  ======  ===============
-``VDD``  24      1.44% (10.1 mV)
-``VSS``  24      1.21% (8.5 mV)
-=======  ======  ===============
+=======  ======  ===============  ==========================================
+Rail     Points  Worst drop       Worst point
+=======  ======  ===============  ==========================================
+``VDD``  24      1.71% (12.0 mV)  ``clkbuf_0__019725_`` (80.46, 98.55 um)
+``VSS``  24      1.44% (10.1 mV)  ``clkbuf_0__019725_`` (80.46, 98.82 um)
+=======  ======  ===============  ==========================================
+
+Both rails drop most at the same cell, the first clock buffer below
+``u_front_gate``, which stands beside the gap between ``u_line_ram2`` and
+``u_score_ram``.
 
 Clock
 -----
 
 ``clk`` drives one tree, built of LVT buffers (``BUFx4f`` to ``BUFx24``,
-1,769 in run ``routed_repair``) with its trunks on M5 to M7. Timing assumes
+1,164 in run ``closure``) with its trunks on M5 to M7. Timing assumes
 ``BUFx4_ASAP7_75t_R`` driving the pin. The insertion delay is the arrival at
 the registers' clock pins, with the block's 5% OCV derates. The earliest and
 latest arrivals were measured with OpenSTA on the final netlist and the
-flow's SPEF of run ``routed_repair``, and the mean is sign-off's.
+flow's SPEF of run ``closure``, and the mean and the port skew are sign-off's.
 
 ======  ============  ============  ======  ===================
 Corner  Earliest, ps  Latest, ps    Mean,   Skew at the port
         (early)       (late)        ps      registers, ps
 ======  ============  ============  ======  ===================
-SS      304.0         427.5         351.0   18.5
-TT      226.0         311.0         260.5   12.6
-FF      180.8         245.1         209.8   9.8
+SS      310.1         423.5         365.0   27.0
+TT      228.8         320.8         271.2   20.5
+FF      183.3         262.8         218.6   17.9
 ======  ============  ============  ======  ===================
 
-The skew at the port registers is sign-off's: the largest distance of the 390
-registers on port paths from the mean, against its limit of 5% of the period
-(45.5 ps). Sign-off also reads 69.3 ps of skew over all registers and a
-largest clock slew at a register of 26.7 ps at TT. Measured by interface at
-SS with OpenSTA, the port registers lie within 15.7 ps (pixel stream and
-``rst_n``, 16 registers), 13.6 ps (read port, 292), 12.7 ps (match stream,
-69) and 17.9 ps (scan, 16) of the mean.
+The skew at the port registers is the largest distance of the 390 registers
+on port paths from the mean, against sign-off's limit of 5% of the period
+(45.5 ps). At every corner it is set by ``pix_last_q``, which the tree
+reaches ahead of the mean. Sign-off also reads 58.2 ps of skew over all
+registers at SS and a largest clock slew at a register of 37.0 ps at TT.
+Measured by interface at SS with OpenSTA, the port registers lie within
+26.1 ps (pixel stream and ``rst_n``, 16 registers), 12.9 ps (read port, 292),
+19.6 ps (match stream, 69) and 17.8 ps (scan, 16) of the mean.
 
 Gated branches
 ~~~~~~~~~~~~~~
 
-The block has 262 clock gates. The four group gates (``u_front_gate``,
-``u_describe_gate``, ``u_match_gate`` and ``u_output_gate``) are fed from the
-trunk, two buffers from the pin for the front and matcher gates and deeper for
-the other two, and the unit gates of each group (stage, bank and lane gates)
-sit below its group gate. Every gate's test enable is ``scan_en``. The frame table's slot gates, the port registers and
-the reset registers are on the ungated trunk.
+The block has 262 clock gates, every one LVT. The four group gates
+(``u_front_gate``, ``u_describe_gate``, ``u_match_gate`` and
+``u_output_gate``) are ``ICGx5`` and the 258 unit gates (stage, bank and lane
+gates) ``ICGx2``. The gates are sized before the tree is built, because the
+tree's repair leaves them alone and an ``ICGx2`` at the top of a group took up
+to 121 ps at SS to drive the group's first buffer. The group gates are fed
+from the trunk, and the unit gates of each group sit below its group gate.
+Every gate's test enable is ``scan_en``. The frame table's slot gates, the
+port registers and the reset registers are on the ungated trunk.
 
 ======================  ============  ==========  ===========  ===================
 Branch                  Gate clock    Registers   Registers    Registers at FF,
                         pin, SS (ps)              at SS, late  early (ps)
                                                   (ps)
 ======================  ============  ==========  ===========  ===================
-``u_front_gate``        105.8         5,425       376.4 to     189.0 to 202.7
-                                                  398.9
-``u_describe_gate``     146.4         2,888       355.7 to     180.8 to 192.9
-                                                  376.5
-``u_match_gate``        107.5         9,009       358.5 to     180.9 to 212.5
-                                                  427.6
-``u_output_gate``       210.0         226         358.8 to     185.0 to 190.5
-                                                  369.8
-ungated, slot gates     none          260         353.5 to     184.9 to 193.3
-                                                  373.7
+``u_front_gate``        147.8         5,425       394.6 to     197.0 to 217.3
+                                                  417.4
+``u_describe_gate``     187.7         2,888       362.4 to     183.3 to 200.9
+                                                  388.3
+``u_match_gate``        154.7         9,009       365.5 to     187.7 to 226.6
+                                                  423.6
+``u_output_gate``       250.8         226         367.2 to     189.0 to 197.8
+                                                  383.9
+ungated, slot gates     none          260         359.2 to     186.5 to 195.4
+                                                  377.0
 ======================  ============  ==========  ===========  ===================
 
 The gate clock pins are late arrivals at SS from OpenSTA, and the register
-ranges come from ``make clock-report`` on run ``routed_repair``. The widest
-branch is the matcher's (69 ps at SS), where the tree builder delays the
-lanes' distance registers against their group counts on purpose, to give the
-lanes' adders setup slack.
+ranges come from ``make clock-report`` on run ``closure``. The widest branch
+is the matcher's (58.1 ps at SS). The front group's registers start latest
+(394.6 ps at SS), although its gate is reached first.
 
 RAM clocks
 ~~~~~~~~~~
 
-Each RAM is clocked ahead of its registers on purpose. After the tree is
-built, each RAM gets its own ``BUFx12f`` beside its clock pin, and its input
-is moved up its branch one level at a time until the RAM arrives at FF 40 ps
-before the earliest register that launches into it, or until setup into the
-RAM would keep less than 40 ps at SS. Each RAM input needs 50 ps of hold, and
-the early clock covers it in place of hold buffers (see the run record Hold
-buffers and clock skew at their causes).
+Each RAM is clocked ahead of the registers that write it, on purpose. After
+the tree is built, each RAM gets its own ``BUFx12f`` beside its clock pin, and
+its input is moved up its branch one level at a time toward an arrival at FF
+40 ps before the earliest register that writes the RAM. A level that passes
+this aim is taken only if it lands nearer the aim than the level below, since
+a RAM clocked too early loses hold on its read data. The move also stops where
+setup into the RAM would keep less than 40 ps at SS, which no RAM of run
+``closure`` reached. Each RAM input needs 50 ps of hold, and the early clock
+covers it in place of hold buffers (see the run record Hold buffers and clock
+skew at their causes).
 
 =================  ==========  ==========  ==========  ======================
-RAM                Branch      SS, late    FF, early   Ahead of the branch's
-                               (ps)        (ps)        earliest register at
-                                                       FF (ps)
+RAM                Branch      SS, late    FF, early   Ahead of its earliest
+                               (ps)        (ps)        writer at FF (ps)
 =================  ==========  ==========  ==========  ======================
-``u_line_ram0``    front       285.1       148.5       40.5
-``u_line_ram1``    front       250.9       135.3       53.7
-``u_line_ram2``    front       275.9       141.2       47.8
-``u_score_ram``    front       250.7       135.2       53.8
-``u_patch_ram``    describe    266.2       139.4       41.4
-``u_desc_ram0``    match       285.6       146.2       34.7
-``u_desc_ram1``    match       287.1       151.9       29.0
-``u_pos_ram0``     match       360.1       185.6       -4.7
-``u_pos_ram1``     match       352.3       180.7       0.2
+``u_line_ram0``    front       292.3       150.1       50.4
+``u_line_ram1``    front       257.1       136.7       63.8
+``u_line_ram2``    front       325.0       166.4       34.1
+``u_score_ram``    front       299.0       155.8       43.7
+``u_patch_ram``    describe    305.3       163.5       19.8
+``u_desc_ram0``    match       298.1       161.2       33.2
+``u_desc_ram1``    match       308.9       169.9       24.5
+``u_pos_ram0``     match       367.2       204.3       -11.1
+``u_pos_ram1``     match       410.5       224.4       -31.2
 =================  ==========  ==========  ==========  ======================
 
-``u_desc_ram1`` stopped one level short, because the next level up would have
-left setup into it under 40 ps, and 117 of its write-data pins carry hold
-buffers. The position RAMs are clocked level with the matcher's registers and
-need no hold buffers. The hold and setup figures of the RAM pins are
-estimates, since they rest on the typical-only view.
+The arrivals come from OpenSTA on the final netlist and the flow's SPEF. The
+tree stage sets each RAM clock on estimated wires, so after routing the RAMs
+stand between 63.8 ps ahead of their writers and 31.2 ps behind, rather than
+at the aim. The position RAMs arrive after the descriptor registers that write
+them. Hold buffers remain on 224 write-data pins, 560 buffers in all: 213 pins
+of ``u_desc_ram1``, 8 of ``u_desc_ram0`` and 3 of ``u_pos_ram1``. The worst
+hold slack at a RAM input is 24.2 ps at FF (``u_pos_ram1``) and the worst
+setup slack 117.8 ps at SS (``u_desc_ram1``). These slacks are estimates,
+since they rest on the typical-only view.
 
 Shift clock
 ~~~~~~~~~~~
@@ -249,28 +259,28 @@ The constraints of each mode are in ``constraints/gme_func.sdc`` and
 mean clock arrival at the block's registers. The constraints source
 sign-off's helper ``at_mean_arrival``, which gives each delay the clock pin
 of the register whose arrival is nearest the mean at every corner as its
-reference pin (in run ``routed_repair``, at SS,
-``u_matcher.lanes[7].u_lane.active_complement[44]``). A budget is the time
+reference pin (in run ``closure``, at SS,
+``u_matcher.lanes[1].u_lane.active_complement[162]``). A budget is the time
 outside the block, so the block's own share of the 909 ps period is the
 period less the budget, from which the 25 ps of setup uncertainty is also
 taken. Timing assumes ``BUFx2_ASAP7_75t_R`` driving every input but ``clk``,
 and 4 fF on every output.
 
-Worst slack in run ``routed_repair`` (sign-off, mode ``func``):
+Worst slack in run ``closure`` (sign-off, mode ``func``):
 
 ==============================  ===========  =========  ===========  ===========
 Ports                           Budget,      Block's    Setup slack  Hold slack
                                 max / min    share      at SS (ps)   at FF (ps)
                                 (ps)         (ps)
 ==============================  ===========  =========  ===========  ===========
-pixel stream inputs             360 / 0      549        264.3        24.9
-``rst_n``                       360 / 0      549        90.4         46.5
-read port inputs                450 / 0      459        122.8        26.3
-read port outputs               450 / 0      459        205.3        57.3
-``m_axis_match_tready``         410 / 0      499        109.1        26.4
-match stream outputs            410 / 0      499        215.1        56.1
-``scan_in``                     360 / 0      549        222.9        24.2
-``scan_out``                    360 / 0      549        244.4        70.5
+pixel stream inputs             360 / 0      549        280.6        14.8
+``rst_n``                       360 / 0      549        98.1         44.6
+read port inputs                450 / 0      459        116.6        19.0
+read port outputs               450 / 0      459        204.0        59.2
+``m_axis_match_tready``         410 / 0      499        159.3        26.8
+match stream outputs            410 / 0      499        209.2        56.4
+``scan_in``                     360 / 0      549        224.7        30.0
+``scan_out``                    360 / 0      549        202.7        73.2
 ==============================  ===========  =========  ===========  ===========
 
 Every input is captured by a flop right after its pin and every output comes
@@ -278,11 +288,11 @@ from a flop, except ``m_axi_fs_arready`` and ``m_axis_match_tready``, which
 pass a few gates of handshake logic. These two, and ``rst_n``, which also
 feeds the enables of the describe and output group gates, have the least
 setup slack of their interfaces. Hold is least at FF at every port. OpenSTA on
-the flow's SPEF gives the same worst ports, within 7 ps at SS.
+the flow's SPEF gives the same worst ports, within 12 ps at SS.
 No port path passes through a RAM.
 
 ``scan_en`` is held at 0 in the functional mode. In scan shift every port has
-a budget of 1,000 ps each way, and sign-off read 2,541.4 ps of setup slack at
+a budget of 1,000 ps each way, and sign-off read 2,549.1 ps of setup slack at
 SS in that mode.
 
 Reset
@@ -319,13 +329,12 @@ Scan
 Every flop is a scan flop (``SDFH``), and eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``. They are stitched after the first
 placement, branch by branch of the clock tree from south to north, and split
-evenly. In run ``routed_repair`` every chain holds 2,226 flops, 17,808 in
-all.
+evenly. In run ``closure`` every chain holds 2,226 flops, 17,808 in all.
 
 An ``SDFH`` flop has only ``QN``, which drives the next flop's ``SI``, so a
 chain of odd length returns its data inverted. Every chain here has an even
 length and returns it as sent. ``make scan-shift`` on the routed netlist of
-run ``routed_repair`` passed: each ``scan_out`` gave back its chain's
+run ``closure`` passed: each ``scan_out`` gave back its chain's
 pseudo-random sequence, as sent, exactly 2,226 cycles later (2,738 cycles in
 all). Capture and the scan ports' timing at the tester are not simulated.
 
@@ -339,37 +348,44 @@ register under the same clock gate, with lanes 0 to 6 reading copy 0 and lanes
 copy step of the flow lists registers after placement and makes no copies of
 its own. The table gives the worst setup slack at SS of each copy's bits, at
 placement and after routing. Before copying means the trial
-``single_broadcast``, the same flow and RTL with one register.
+``single_broadcast``, the same RTL with one register, laid out by the flow of
+commit b55346e, so its placement also differs from run ``closure`` in the
+outline and the clock tree.
 
 ================================  =====  ====  =====  ===========  ===========
 Register                          Lanes  Bits  Loads  Placed (ps)  Routed (ps)
 ================================  =====  ====  =====  ===========  ===========
 before, ``u_matcher.broadcast``   0-12   256   13     -0.8         67.1
-after, copy 0                     0-6    256   7      17.9         68.7
-after, copy 1                     7-12   256   6      27.5         65.9
+after, copy 0                     0-6    256   7      -11.2        94.6
+after, copy 1                     7-12   256   6      20.5         88.0
 ================================  =====  ====  =====  ===========  ===========
+
+At placement the clock is ideal and the wires are estimated, and copy 0 misses
+there by 11.2 ps. The routed layout meets both copies with about 90 ps to
+spare.
 
 The advance of the line buffer, the window and the scoring pipeline reaches
 its flops through clock gates, which are driven by a stage valid register or
-a few gates, so no enable driver has more than 22 loads and none is copied. Their slack before and after copying is the same. The table gives
-each advance gate of run ``routed_repair`` (``make copies-report``), with the
-flops it clocks, the loads of the cell that drives its enable, and the setup
-slack at that enable at SS.
+a few gates, so no enable driver has more than 22 loads and none is copied.
+Their slack before and after copying is the same. The table gives each
+advance gate of run ``closure`` (``make copies-report``), with the flops it
+clocks, the loads of the cell that drives its enable, and the setup slack at
+that enable at SS.
 
 ======================================  ==================================  =====  =====  ===========  ===========
 Gate                                    Enable driven by                    Loads  Flops  Placed (ps)  Routed (ps)
 ======================================  ==================================  =====  =====  ===========  ===========
-``u_line_buffer.u_pixel_gate``          ``u_pixel_in.pix_valid``            5      81     628.6        506.2
-``u_line_buffer.u_even_gate``           ``u_line_buffer.read_odd``          2      768    704.3        441.3
-``u_line_buffer.u_odd_gate``            ``u_line_buffer.capture_odd``       1      768    710.4        437.4
-``u_line_buffer.u_tail_gate``           logic                               22     192    362.0        295.8
-``u_line_buffer.assembly_byte[i]``      logic, for each of the 32 gates     1-22   8      364.9 to     280.3 to
-                                                                                          455.5        394.8
-``u_window.u_shift_gate``               ``u_line_buffer.column_valid``      2      369    678.3        484.9
-``u_score_pipe.u_stage1_gate``          ``u_window.window_valid``           2      147    705.1        516.0
-``u_score_pipe.u_stage2_gate``          ``u_score_pipe.stage1_valid``       2      197    649.0        498.9
-``u_score_pipe.u_stage3_gate``          ``u_score_pipe.stage2_valid``       2      128    703.4        546.5
-``u_score_pipe.u_stage4_gate``          ``u_score_pipe.stage3_valid``       2      32     707.6        482.7
+``u_line_buffer.u_pixel_gate``          ``u_pixel_in.pix_valid``            5      81     589.0        508.2
+``u_line_buffer.u_even_gate``           ``u_line_buffer.read_odd``          2      768    700.1        447.2
+``u_line_buffer.u_odd_gate``            ``u_line_buffer.capture_odd``       1      768    712.6        444.3
+``u_line_buffer.u_tail_gate``           logic                               22     192    390.0        215.2
+``u_line_buffer.assembly_byte[i]``      logic, for each of the 32 gates     1-22   8      349.9 to     322.3 to
+                                                                                          468.8        413.8
+``u_window.u_shift_gate``               ``u_line_buffer.column_valid``      2      369    704.2        472.9
+``u_score_pipe.u_stage1_gate``          ``u_window.window_valid``           2      147    703.9        556.2
+``u_score_pipe.u_stage2_gate``          ``u_score_pipe.stage1_valid``       2      197    699.6        549.5
+``u_score_pipe.u_stage3_gate``          ``u_score_pipe.stage2_valid``       2      128    706.5        497.0
+``u_score_pipe.u_stage4_gate``          ``u_score_pipe.stage3_valid``       2      32     702.1        571.7
 ======================================  ==================================  =====  =====  ===========  ===========
 
 At placement the clock is ideal, so the enables lose slack once the gates'
@@ -378,27 +394,32 @@ clock arrives early in the routed tree.
 Results
 -------
 
-The figures come from the whole sign-off run of run ``hold_margin`` (layout of
-commit e7627ab), which ended open on the testbench's mutants item alone. Paths
-through the RAMs, power and IR drop rest on the fakeram models, whose Liberty
-is typical only, so those figures are estimates.
+The figures come from the sign-off run with ``--record`` on run ``closure``
+(layout of commit f140daa), which did not run the testbench, coverage,
+mutant, gate-level simulation and antenna items. It ended open on three
+checks: ``drc`` and ``lvs``, because the flow's GDS is that of an earlier
+layout (see Hand-off views), and ``goals``, because without the testbench it
+measured no pixel rate. Paths through the RAMs, power and IR drop rest on the
+fakeram models, whose Liberty is typical only, so those figures are
+estimates.
 
-===============================  ======================
+===============================  =======================================
 Figure                           Value
-===============================  ======================
-setup slack, func at SS          12.1 ps
-hold slack, func at FF           4.9 ps
-hold slack, func at SS           13.7 ps
-setup slack, shift at SS         2,479 ps
-clock latency at SS              436 ps
-clock skew                       146.6 ps
-placed cells                     74,842
-cell area                        12,380 um2
-utilization (cells and RAMs)     61.6%
-router violations and DRC        0 and 0
-power on the workload at TT      29.0 mW (RAMs 23.4 mW)
-static IR drop                   2.08% (14.5 mV)
-===============================  ======================
+===============================  =======================================
+setup slack, func at SS          26.4 ps
+hold slack, func at FF           8.7 ps
+hold slack, func at SS           25.3 ps
+setup slack, shift at SS         2,549 ps
+clock latency at SS              365 ps
+clock skew                       58.2 ps
+placed cells                     55,976
+cell area                        10,711 um2
+utilization (cells and RAMs)     58.3%
+router violations                0
+DRC and LVS                      failed on the GDS of an earlier layout
+power on the workload at TT      28.7 mW (RAMs 23.4 mW), estimate
+static IR drop                   1.71% (12.0 mV), estimate
+===============================  =======================================
 
 Hand-off views
 --------------
@@ -410,12 +431,19 @@ same layout. ``make signoff`` runs both after the sign-off command.
 and another output folder. The views are built files and are not kept in the
 repository.
 
+The GDS of run ``closure`` has not been written yet. ``make views`` copies the
+flow's ``6_final.gds``, which is still that of an earlier layout of the same
+outline, so sign-off's DRC and LVS of run ``closure`` found 1,185,284 shapes
+of the database missing from it and traced no connections. ``make gds`` must
+be run on the closure layout before the views are handed over. The other
+views are written from the closure database and are current.
+
 =================================================  ==================================================
 File                                               Contents
 =================================================  ==================================================
 ``gme.gds``                                        the layout merged with the RAMs' layouts, as the
                                                    flow writes it
-``gme.lef``                                        abstract: the outline (290.304 x 183.060 um), the
+``gme.lef``                                        abstract: the outline (290.736 x 183.330 um), the
                                                    signal pins on their edges and layers, M1 to M7
                                                    blocked over the whole die, ``VDD`` and ``VSS``
                                                    pins on the M8 and M9 straps
@@ -481,21 +509,21 @@ longer than OpenSTA (see the tool notes, Hand-off views). The check also
 fails when the abstract lacks a pin for a port, or ``VDD`` or ``VSS`` on M8
 and M9.
 
-The views of run ``routed_repair`` pass. The table gives the largest
-differences (model less flat) of the 1,544 figures of each corner.
+The views of run ``closure`` pass. The table gives the largest differences
+(model less flat) of the 1,544 figures of each corner.
 
 ======  ==================  ==================  ==================  ==================
 Corner  Setup, optimistic   Hold, optimistic    Setup, pessimistic  Hold, pessimistic
         (ps)                (ps)                (ps)                (ps)
 ======  ==================  ==================  ==================  ==================
-SS      -0.14               -0.20               +6.16               +5.68
-TT      -0.14               -0.00               +1.91               +3.11
-FF      -0.10               -0.02               +0.99               +2.50
+SS      -0.19               -0.08               +7.69               +4.33
+TT      -0.11               -0.10               +5.01               +2.88
+FF      -0.10               -0.08               +3.63               +2.12
 ======  ==================  ==================  ==================  ==================
 
 The largest pessimistic setup and hold figures are at ``m_axis_match_tready``
 and ``m_axi_fs_arready`` at every corner. The clock-to-output figures differ
-by 0.84 ps at most, and by 0.29 ps at most on the optimistic side.
+by 0.75 ps at most, and by 0.33 ps at most on the optimistic side.
 
 Nineteen ports have no timing arc, on either side: ``m_axi_fs_rlast``, which
 is not read, ``scan_en``, which is held in the functional mode, and the
@@ -504,7 +532,6 @@ is not read, ``scan_en``, which is held in the functional mode, and the
 
 The check was seen to fail on a bad input: a model figure edited 5.9 ps to
 the optimistic side, or 11 ps to the pessimistic side, fails it.
-With the SS model against flat timing whose constraints kept the drivers, every
-clock-to-output figure differed by 24.7 to 28.6 ps, the delay of the clock's
-driver, which the model leaves out, and 1,085 of the 1,128 setup and hold
-figures by more than 5 ps.
+Against flat timing whose constraints keep the port drivers, every
+clock-to-output figure of a model differs by the delay of the clock's driver,
+which the model leaves out, and most setup and hold figures by more than 5 ps.
