@@ -33,6 +33,8 @@ $(VIEW_INPUTS):
 # the flow's gds, merged with the rams' layouts; its own rule would start the flow
 $(VIEWS)/gme.gds: $(RESULTS)/6_final.odb
 	@test -s $(RESULTS)/6_final.gds || { echo "views: $(RESULTS)/6_final.gds is missing"; exit 1; }
+	@test $(RESULTS)/6_final.gds -nt $(RESULTS)/6_final.def || \
+		{ echo "views: $(RESULTS)/6_final.gds is older than the final DEF; make gds writes it"; exit 1; }
 	mkdir -p $(@D)
 	cp $(RESULTS)/6_final.gds $@
 
