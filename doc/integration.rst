@@ -8,7 +8,9 @@ chip needs to place, connect, supply, clock and time the macro.
 
 The figures come from run ``closure``, the routed layout of commit f140daa
 with the RTL of commit 6a52549, unless a table names another run. Its
-sign-off figures are from the sign-off run with ``--record`` on that layout.
+sign-off figures are from the sign-off run with ``--record`` on that layout,
+which the release run (``make signoff`` on a clean checkout of commit fd946f6)
+rebuilt byte for byte and reproduced.
 The RAMs have a typical-only timing view and abstract power figures, so every
 figure that rests on them is marked as an estimate.
 
@@ -394,14 +396,11 @@ clock arrives early in the routed tree.
 Results
 -------
 
-The figures come from the sign-off run with ``--record`` on run ``closure``
-(layout of commit f140daa), which did not run the testbench, coverage,
-mutant, gate-level simulation and antenna items. It ended open on three
-checks: ``drc`` and ``lvs``, because the flow's GDS is that of an earlier
-layout (see Hand-off views), and ``goals``, because without the testbench it
-measured no pixel rate. Paths through the RAMs, power and IR drop rest on the
-fakeram models, whose Liberty is typical only, so those figures are
-estimates.
+The figures come from the release run (``release_1_0``), ``make signoff`` on a
+clean checkout of commit fd946f6, which rebuilt the layout of run ``closure``
+byte for byte and ended SIGNOFF PASS, every own check passing. Paths through
+the RAMs, power and IR drop rest on the fakeram models, whose Liberty is
+typical only, so those figures are estimates.
 
 ===============================  =======================================
 Figure                           Value
@@ -412,11 +411,12 @@ hold slack, func at SS           25.3 ps
 setup slack, shift at SS         2,549 ps
 clock latency at SS              365 ps
 clock skew                       58.2 ps
+skew at the port registers       27.0 ps
 placed cells                     55,976
 cell area                        10,711 um2
 utilization (cells and RAMs)     58.3%
-router violations                0
-DRC and LVS                      failed on the GDS of an earlier layout
+router violations and DRC        0 and 0 (DRC on 114 of 570 windows)
+LVS                              passes (metal and vias traced to pins)
 power on the workload at TT      28.7 mW (RAMs 23.4 mW), estimate
 static IR drop                   1.71% (12.0 mV), estimate
 ===============================  =======================================
@@ -431,12 +431,10 @@ same layout. ``make signoff`` runs both after the sign-off command.
 and another output folder. The views are built files and are not kept in the
 repository.
 
-The GDS of run ``closure`` has not been written yet. ``make views`` copies the
-flow's ``6_final.gds``, which is still that of an earlier layout of the same
-outline, so sign-off's DRC and LVS of run ``closure`` found 1,185,284 shapes
-of the database missing from it and traced no connections. ``make gds`` must
-be run on the closure layout before the views are handed over. The other
-views are written from the closure database and are current.
+``make views`` copies the flow's merged GDS only when it is newer than the
+final DEF, and stops otherwise, since a flow run that ends before the GDS step
+leaves the GDS of an earlier layout behind. The release run built the GDS of
+the closure layout with ``make gds`` and passed DRC and LVS on it.
 
 =================================================  ==================================================
 File                                               Contents

@@ -6,3 +6,5 @@ hold_causes,4b3c103,routed (flow only),11.3,0.0,10.1,,,51271,,58155
 ram_early,79dd65b,sign-off slack,23.1,0.0,-0.6,327,,51271,10724,54976
 routed_repair,b55346e,sign-off slack,23.9,0.0,8.1,360,,51271,10752,55382
 single_broadcast,b55346e,sign-off slack,39.8,0.0,7.5,327,,51271,10649,55766
+closure,f140daa,sign-off record run,26.4,0.0,8.7,203,,51271,10711,55976
+release_1_0,fd946f6,sign-off,26.4,0.0,8.7,203,0,51271,10711,55976
