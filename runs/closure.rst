@@ -87,6 +87,23 @@ routing and 533 in the rounds after detailed routing. Global routing left 203
 tracks over the adjusted capacity with no gcell edge short of tracks, and
 detailed routing no violation.
 
+Cells by class at each stage (``make cell-classes``; 5,566 taps, the fill and
+the RAMs left out):
+
+==============  =========  ==========  ==========  ==========  ======  =========
+Stage           registers  clock gates logic       clock tree  hold    other
+                                                                       repair
+==============  =========  ==========  ==========  ==========  ======  =========
+placed          17,808     262         27,699      0           0       4,576
+after the tree  17,808     262         27,648      1,164       665     4,599
+global route    17,808     262         27,648      1,164       3,959   4,602
+routed          17,808     262         27,648      1,164       4,492   4,602
+==============  =========  ==========  ==========  ==========  ======  =========
+
+The flow's last report reads +19.6 ps of setup at SS and +8.9 ps of hold at FF,
+against sign-off's +26.4 and +8.7 ps, so its setup figure is 6.8 ps
+pessimistic and its hold figure within 0.2 ps.
+
 Without the tree and the hold buffers the layout has 50,320 cells, within 1%
 of the plan's 50,000, so the lane count stays at 13 (see ``lanes``).
 Setup at SS has 26.4 ps to spare, over the 10 ps below which the lanes'
