@@ -9,34 +9,34 @@ specification.
 Ports
 -----
 
-=============================  =====  ===  ====  ===================================================
-Port                           Width  Dir  Edge  Function
-=============================  =====  ===  ====  ===================================================
-``clk``                        1      in   west  clock, rising edge
-``rst_n``                      1      in   west  synchronous reset, active low
-``s_axis_pix_tdata``           8      in   west  luma byte or configuration byte
-``s_axis_pix_tvalid``          1      in   west  transfer valid, no TREADY
-``s_axis_pix_tuser``           2      in   west  bit 0 frame start, bit 1 configuration byte
-``s_axis_pix_tlast``           1      in   west  last pixel of a line, last byte of a packet
-``scan_en``                    1      in   west  scan shift enable, 0 in functional operation
-``scan_in``                    8      in   west  scan chain inputs
-``scan_out``                   8      out  west  scan chain outputs
-``m_axi_fs_araddr``            32     out  north read address
-``m_axi_fs_arlen``             8      out  north burst length minus one (0 or 1)
-``m_axi_fs_arsize``            3      out  north always 5 (32 bytes)
-``m_axi_fs_arburst``           2      out  north always 1 (INCR)
-``m_axi_fs_arvalid``           1      out  north address valid
-``m_axi_fs_arready``           1      in   north address ready
-``m_axi_fs_rdata``             256    in   north read data
-``m_axi_fs_rresp``             2      in   north read response
-``m_axi_fs_rlast``             1      in   north last beat of a burst
-``m_axi_fs_rvalid``            1      in   north read valid
-``m_axi_fs_rready``            1      out  north read ready
-``m_axis_match_tdata``         64     out  east  result or trailer word
-``m_axis_match_tvalid``        1      out  east  word valid
-``m_axis_match_tready``        1      in   east  word ready
-``m_axis_match_tlast``         1      out  east  marks the trailer word
-=============================  =====  ===  ====  ===================================================
+=============================  =====  ===  =====  ===================================================
+Port                           Width  Dir  Edge   Function
+=============================  =====  ===  =====  ===================================================
+``clk``                        1      in   west   clock, rising edge
+``rst_n``                      1      in   west   synchronous reset, active low
+``s_axis_pix_tdata``           8      in   west   luma byte or configuration byte
+``s_axis_pix_tvalid``          1      in   west   transfer valid, no TREADY
+``s_axis_pix_tuser``           2      in   west   bit 0 frame start, bit 1 configuration byte
+``s_axis_pix_tlast``           1      in   west   last pixel of a line, last byte of a packet
+``scan_en``                    1      in   west   scan shift enable, 0 in functional operation
+``scan_in``                    8      in   west   scan chain inputs
+``scan_out``                   8      out  west   scan chain outputs
+``m_axi_fs_araddr``            32     out  north  read address
+``m_axi_fs_arlen``             8      out  north  burst length minus one (0 or 1)
+``m_axi_fs_arsize``            3      out  north  always 5 (32 bytes)
+``m_axi_fs_arburst``           2      out  north  always 1 (INCR)
+``m_axi_fs_arvalid``           1      out  north  address valid
+``m_axi_fs_arready``           1      in   north  address ready
+``m_axi_fs_rdata``             256    in   north  read data
+``m_axi_fs_rresp``             2      in   north  read response
+``m_axi_fs_rlast``             1      in   north  last beat of a burst
+``m_axi_fs_rvalid``            1      in   north  read valid
+``m_axi_fs_rready``            1      out  north  read ready
+``m_axis_match_tdata``         64     out  east   result or trailer word
+``m_axis_match_tvalid``        1      out  east   word valid
+``m_axis_match_tready``        1      in   east   word ready
+``m_axis_match_tlast``         1      out  east   marks the trailer word
+=============================  =====  ===  =====  ===================================================
 
 Every input is captured by a flop right after its pin, except ``m_axi_fs_arready``
 and ``m_axis_match_tready``, which reach their first flops through a few gates of

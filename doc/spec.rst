@@ -55,17 +55,17 @@ Every frame is preceded by a configuration packet of exactly 13 bytes on the
 pixel stream, each with ``tuser[1]`` set and the last with ``tlast`` set.
 Multi-byte fields are little-endian.
 
-=====  ==================  ==========================================================
-Byte   Field               Rule
-=====  ==================  ==========================================================
-0      ``fast_threshold``  FAST threshold t, 0 to 255
-1      ``score_threshold`` least score code that is kept, 0 to 255
-2, 3   ``width``           W, a multiple of 32 from 64 to 3840
-4, 5   ``height``          H, from 64 to 2160
-6..9   ``base``            byte address of pixel (0, 0) in the frame store, a multiple of 64
-10, 11 ``stride``          bytes from one row to the next, a multiple of 64, at least W
-12     ``ratio``           bits 3:0 are the match ratio numerator q, bits 7:4 must be 0
-=====  ==================  ==========================================================
+======  ===================  ==========================================================
+Byte    Field                Rule
+======  ===================  ==========================================================
+0       ``fast_threshold``   FAST threshold t, 0 to 255
+1       ``score_threshold``  least score code that is kept, 0 to 255
+2, 3    ``width``            W, a multiple of 32 from 64 to 3840
+4, 5    ``height``           H, from 64 to 2160
+6..9    ``base``             byte address of pixel (0, 0) in the frame store, a multiple of 64
+10, 11  ``stride``           bytes from one row to the next, a multiple of 64, at least W
+12      ``ratio``            bits 3:0 are the match ratio numerator q, bits 7:4 must be 0
+======  ===================  ==========================================================
 
 A packet is accepted only when it has exactly 13 bytes, ``tlast`` is set on byte
 12 and on no other byte, and every field keeps its rule. A packet that ends early
@@ -455,15 +455,15 @@ All nine macros are single-port (one read or one write a cycle) with a
 typical-only timing view, so every figure that rests on them is an estimate. A
 read returns the word on the cycle after its request.
 
-===================  ===============  ====================  =========================================
-Instance             Macro            Use                   Accesses
-===================  ===============  ====================  =========================================
-``u_line_ram0..2``   fakeram7_256x256 two lines each        2 reads and at most 1 write in 32 pixels
-``u_score_ram``      fakeram7_256x256 two score lines       2 reads and 1 write in 32 pixels
-``u_patch_ram``      fakeram7_64x256  two patches           32 writes and 32 reads a patch
-``u_desc_ram0..1``   fakeram7_256x256 descriptor lists      1 write a keypoint, 1 read a cycle matching
-``u_pos_ram0..1``    fakeram7_256x32  positions             1 write a keypoint, reads by match output
-===================  ===============  ====================  =========================================
+===================  ================  ====================  =========================================
+Instance             Macro             Use                   Accesses
+===================  ================  ====================  =========================================
+``u_line_ram0..2``   fakeram7_256x256  two lines each        2 reads and at most 1 write in 32 pixels
+``u_score_ram``      fakeram7_256x256  two score lines       2 reads and 1 write in 32 pixels
+``u_patch_ram``      fakeram7_64x256   two patches           32 writes and 32 reads a patch
+``u_desc_ram0..1``   fakeram7_256x256  descriptor lists      1 write a keypoint, 1 read a cycle matching
+``u_pos_ram0..1``    fakeram7_256x32   positions             1 write a keypoint, reads by match output
+===================  ================  ====================  =========================================
 
 Sizes and margins
 -----------------

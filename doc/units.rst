@@ -18,38 +18,38 @@ holds the four group clock gates and the reset clones.
 pixel_in
 --------
 
-=========================  =====  ===  ===================================================
-Signal                     Width  Dir  Meaning
-=========================  =====  ===  ===================================================
-``pix_valid_q`` etc.       8,2,1  in   registered pixel stream
-``slot_available``         1      in   frame table has a free slot
-``slot_tag``               2      in   index of the lowest free slot
-``alloc``                  1      out  take slot ``slot_tag`` for a new frame
-``alloc_base``             32     out  base of the new frame
-``alloc_stride``           16     out  stride of the new frame
-``alloc_ratio``            4      out  ratio of the new frame
-``alloc_tag``              2      out  the slot taken, echoed to the frame table
-``alloc_flags``            8      out  bits 4 and 5 collected since the last accepted frame,
-                                       and bit 0 for ``tlast`` on the first pixel
-``flag_set``               1      out  set ``flag_bits`` in slot ``flag_tag``
-``flag_tag``, ``flag_bits`` 2, 8  out  line and truncated flags of the current frame
-``pix_valid``              1      out  an accepted pixel of the current frame
-``pix_data``               8      out  its value
-``pix_x``, ``pix_y``       12     out  its position
-``pix_slot``               3      out  y mod 6
-``pix_inside``             1      out  centre (x-3, y-3) lies inside the border
-``line_words``             7      out  W/32 of the current frame
-``fast_threshold``         8      out  of the current frame
-``score_threshold``        8      out  of the current frame
-``frame_start``            1      out  pulse with the first pixel of an accepted frame
-``frame_tag``              2      out  tag of the current frame
-``band_release``           1      out  pulse: bands up to ``release_band`` of ``frame_tag``
-                                       are released
-``release_band``           4      out  band index
-``frame_end``              1      out  pulse: the current frame ended
-``frame_truncated``        1      out  with ``frame_end``: it ended early
-``busy``                   1      out  a packet or frame in progress
-=========================  =====  ===  ===================================================
+===========================  =====  ===  ===================================================
+Signal                       Width  Dir  Meaning
+===========================  =====  ===  ===================================================
+``pix_valid_q`` etc.         8,2,1  in   registered pixel stream
+``slot_available``           1      in   frame table has a free slot
+``slot_tag``                 2      in   index of the lowest free slot
+``alloc``                    1      out  take slot ``slot_tag`` for a new frame
+``alloc_base``               32     out  base of the new frame
+``alloc_stride``             16     out  stride of the new frame
+``alloc_ratio``              4      out  ratio of the new frame
+``alloc_tag``                2      out  the slot taken, echoed to the frame table
+``alloc_flags``              8      out  bits 4 and 5 collected since the last accepted frame,
+                                         and bit 0 for ``tlast`` on the first pixel
+``flag_set``                 1      out  set ``flag_bits`` in slot ``flag_tag``
+``flag_tag``, ``flag_bits``   2, 8  out  line and truncated flags of the current frame
+``pix_valid``                1      out  an accepted pixel of the current frame
+``pix_data``                 8      out  its value
+``pix_x``, ``pix_y``         12     out  its position
+``pix_slot``                 3      out  y mod 6
+``pix_inside``               1      out  centre (x-3, y-3) lies inside the border
+``line_words``               7      out  W/32 of the current frame
+``fast_threshold``           8      out  of the current frame
+``score_threshold``          8      out  of the current frame
+``frame_start``              1      out  pulse with the first pixel of an accepted frame
+``frame_tag``                2      out  tag of the current frame
+``band_release``             1      out  pulse: bands up to ``release_band`` of ``frame_tag``
+                                         are released
+``release_band``             4      out  band index
+``frame_end``                1      out  pulse: the current frame ended
+``frame_truncated``          1      out  with ``frame_end``: it ended early
+``busy``                     1      out  a packet or frame in progress
+===========================  =====  ===  ===================================================
 
 frame_table
 -----------

@@ -1,5 +1,5 @@
 Closure: the frozen outline, sized clock gates and the last sign-off
-==================================================================
+====================================================================
 
 Run ``closure`` is the layout of commit f140daa: the RTL of commit 6a52549 with
 every change since freeze, and the flow of the runs in ``hold_causes`` and
@@ -58,24 +58,24 @@ check that the layout moves; the record is in runs/signoff.csv), the rest
 from the flow's reports. Paths through the RAMs, power and IR drop rest on the
 RAMs' typical-only views and abstract powers, so they are estimates.
 
-=====================================  ==============  ==============
+=====================================  ===============  ==============
 Figure                                 ``hold_margin``  ``closure``
-=====================================  ==============  ==============
-setup WNS, func at SS (sign-off)       12.1 ps         26.4 ps
-hold WNS, func at FF (sign-off)        4.9 ps          8.7 ps
-hold WNS, func at SS (sign-off)        13.7 ps         25.3 ps
-setup WNS, shift at SS (sign-off)      2,479 ps        2,549 ps
-clock latency at SS (sign-off)         436 ps          365 ps
-clock skew (sign-off)                  146.6 ps        58.2 ps
-skew at the port registers, SS         not recorded    27.0 ps
-hold buffers                           19,982          4,492
-placed cells (no taps, fill, RAMs)     74,842          55,976
-the same without tree and hold         53,305          50,320
-cell area                              12,380 um2      10,711 um2
-wire length                            618,079 um      601,812 um
-power on the workload at TT            29.0 mW         28.7 mW
-static IR drop, VDD                    2.08%           1.71% (12.0 mV)
-=====================================  ==============  ==============
+=====================================  ===============  ==============
+setup WNS, func at SS (sign-off)       12.1 ps          26.4 ps
+hold WNS, func at FF (sign-off)        4.9 ps           8.7 ps
+hold WNS, func at SS (sign-off)        13.7 ps          25.3 ps
+setup WNS, shift at SS (sign-off)      2,479 ps         2,549 ps
+clock latency at SS (sign-off)         436 ps           365 ps
+clock skew (sign-off)                  146.6 ps         58.2 ps
+skew at the port registers, SS         not recorded     27.0 ps
+hold buffers                           19,982           4,492
+placed cells (no taps, fill, RAMs)     74,842           55,976
+the same without tree and hold         53,305           50,320
+cell area                              12,380 um2       10,711 um2
+wire length                            618,079 um       601,812 um
+power on the workload at TT            29.0 mW          28.7 mW
+static IR drop, VDD                    2.08%            1.71% (12.0 mV)
+=====================================  ===============  ==============
 
 Hold buffers by class in ``closure``: 560 on 224 RAM input pins (213 of them
 on ``u_desc_ram1``, whose clock stops one level short of its aim to keep 40 ps
@@ -90,15 +90,15 @@ detailed routing no violation.
 Cells by class at each stage (``make cell-classes``; 5,566 taps, the fill and
 the RAMs left out):
 
-==============  =========  ==========  ==========  ==========  ======  =========
-Stage           registers  clock gates logic       clock tree  hold    other
-                                                                       repair
-==============  =========  ==========  ==========  ==========  ======  =========
-placed          17,808     262         27,699      0           0       4,576
-after the tree  17,808     262         27,648      1,164       665     4,599
-global route    17,808     262         27,648      1,164       3,959   4,602
-routed          17,808     262         27,648      1,164       4,492   4,602
-==============  =========  ==========  ==========  ==========  ======  =========
+==============  =========  ===========  ==========  ==========  ======  =========
+Stage           registers  clock gates  logic       clock tree  hold    other
+                                                                        repair
+==============  =========  ===========  ==========  ==========  ======  =========
+placed          17,808     262          27,699      0           0       4,576
+after the tree  17,808     262          27,648      1,164       665     4,599
+global route    17,808     262          27,648      1,164       3,959   4,602
+routed          17,808     262          27,648      1,164       4,492   4,602
+==============  =========  ===========  ==========  ==========  ======  =========
 
 The flow's last report reads +19.6 ps of setup at SS and +8.9 ps of hold at FF,
 against sign-off's +26.4 and +8.7 ps, so its setup figure is 6.8 ps

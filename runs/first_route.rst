@@ -80,16 +80,16 @@ The repository's equivalence check (``make equivalence``) could not prove the
 placed netlist with the copies. Without copies the same netlist is proved in
 41 s. With copies every job ended without an answer:
 
-===========================================================  ===========  ==============
-Job                                                          Time         Verdict
-===========================================================  ===========  ==============
-RTL against placed netlist, one-way, as in ``make equivalence``  13 min       no answer
-the same, one settle tick                                    13 min       no answer
-RTL against placed netlist, settled                          14 min       no answer
-the same, with the netlist without copies as a middle step   14 min       no answer
-the same, both designs from a reset of four cycles           15 min       no answer
-placed netlist without copies against the one with them      3 min        no answer
-===========================================================  ===========  ==============
+=================================================================  ===========  ==============
+Job                                                                Time         Verdict
+=================================================================  ===========  ==============
+RTL against placed netlist, one-way, as in ``make equivalence``    13 min       no answer
+the same, one settle tick                                          13 min       no answer
+RTL against placed netlist, settled                                14 min       no answer
+the same, with the netlist without copies as a middle step         14 min       no answer
+the same, both designs from a reset of four cycles                 15 min       no answer
+placed netlist without copies against the one with them            3 min        no answer
+=================================================================  ===========  ==============
 
 The sign-off run's own equivalence check passed with the copies. The copies
 were also judged at placement in a later trial: eight of eleven registers kept

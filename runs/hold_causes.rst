@@ -138,14 +138,14 @@ was not examined.
 
 Cells by class (``make cell-classes``; taps, fill and RAMs left out):
 
-==============  ==============  ==============
-Stage           ``hold_margin``  ``routed_repair``
-==============  ==============  ==============
-placed          51,422          50,221
-after the tree  71,044          52,559
-global route    74,842          54,355
-routed          74,842          55,382
-==============  ==============  ==============
+==============  ===============  ==============
+Stage           ``hold_margin``   ``routed_repair``
+==============  ===============  ==============
+placed          51,422           50,221
+after the tree  71,044           52,559
+global route    74,842           54,355
+routed          74,842           55,382
+==============  ===============  ==============
 
 The routed layout of ``routed_repair`` holds 17,808 registers, 262 clock
 gates, 27,608 logic cells, 4,791 other repair buffers, 1,769 clock buffers and

@@ -34,20 +34,20 @@ Both layouts were built with the flow of commit b55346e and the RTL of commit
 6a52549; the trial ``single_broadcast`` sets ``BROADCAST_COPIES`` to 1 in a
 scratch copy of ``rtl/matcher.v``.
 
-=======================================  ==================  ==================
+=======================================  ====================  ==================
 Figure                                   ``single_broadcast``  ``routed_repair``
-                                         (one register)      (two copies)
-=======================================  ==================  ==================
-broadcast registers                      256                 512
-loads of a broadcast bit                 13                  7 and 6
-worst broadcast slack, placed (SS)       -0.8 ps             17.9 ps
-worst broadcast slack, routed (SS)       67.1 ps             65.9 ps
-flow's worst setup slack, routed         7.7 ps              17.7 ps
-sign-off setup slack, func at SS         39.8 ps             23.9 ps
-sign-off hold slack, func at FF          7.5 ps              8.1 ps
-hold buffers                             4,849               3,144
-cells (taps, fill and RAMs left out)     55,766              55,382
-=======================================  ==================  ==================
+                                         (one register)        (two copies)
+=======================================  ====================  ==================
+broadcast registers                      256                   512
+loads of a broadcast bit                 13                    7 and 6
+worst broadcast slack, placed (SS)       -0.8 ps               17.9 ps
+worst broadcast slack, routed (SS)       67.1 ps               65.9 ps
+flow's worst setup slack, routed         7.7 ps                17.7 ps
+sign-off setup slack, func at SS         39.8 ps               23.9 ps
+sign-off hold slack, func at FF          7.5 ps                8.1 ps
+hold buffers                             4,849                 3,144
+cells (taps, fill and RAMs left out)     55,766                55,382
+=======================================  ====================  ==================
 
 The copies take the broadcast bits from a miss to 17.9 ps at placement, which
 the clock tree and repair then no longer have to buy back. Once routed, the
