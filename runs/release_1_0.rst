@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit fd946f6 (tag ``v1.0``), which holds the layout of run
+Release 1.0 is commit fd946f6, which holds the layout of run
 ``closure`` and its sign-off record. ``make signoff`` was run on a clean
 checkout of that commit, with the installed tools alone and the locked limits
 beside it. It rebuilt the design from synthesis to the merged GDS, ran the
