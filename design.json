@@ -59,7 +59,8 @@
    "+test=slots",
    "+test=resets",
    "+test=packets",
-   "+test=bands"
+   "+test=bands",
+   "+test=longlist"
   ]
  },
  "spec": "doc/spec.rst",

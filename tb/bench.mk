@@ -1,6 +1,6 @@
 # testbench runs, from the project root
 
-BENCH_RUNS ?= workload stalls backtoback wake idlereset resetaxi lists slots resets packets bands
+BENCH_RUNS ?= workload stalls backtoback wake idlereset resetaxi lists slots resets packets bands longlist
 BENCH_DIR := build/sim
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -798,8 +798,45 @@ def full_size():
     run.end()
     return run
 
+
+def long_list():
+    run = Run("longlist", cycle_limit=5_000_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=24)
+    # Frame 1 fills 19 x 7 cells, so its list holds more than 128 descriptors
+    # and reaches bit 7 of the list addresses. It is the second frame after
+    # reset and takes list 1; it is matched as the current list against frame
+    # 0 and as the previous list by frame 2. Each frame takes slot 0, which
+    # the trailer before it has freed, and frame 1's ratio of 13 sets bit 3
+    # of the slot's ratio: against frame 0's few keypoints most distances lie
+    # near half the bits apart, so 8 * best < 13 * second passes them where
+    # a ratio of 5 would not. The texture has the same amplitude in every
+    # column, so frames 0 and 2 are parts of frame 1 (a move is a change of
+    # seed). Frame 2's cells are frame 1's cells of bands 5 and 6 and columns
+    # 14 to 18, whose keypoints are descriptors 109 to 113 and 128 to 132 of
+    # frame 1, less the 16 columns of frame 2's left border. Its last centre
+    # row is frame 1's, so those of its keypoints that lie off its border are
+    # frame 1's and match them exactly, descriptor 128 among them.
+    seed, amplitudes = 151, 0x88888888
+    frames = [
+        (run.texture(1024, 64, seed=seed, amplitudes=amplitudes), 7),
+        (run.texture(3488, 1176, seed=seed, amplitudes=amplitudes), 13),
+        (run.texture(800, 216, seed=moved_seed(seed, 14 * CELL, 5 * CELL), amplitudes=amplitudes), 9),
+    ]
+    for number, (index, ratio) in enumerate(frames):
+        run.packet(run.config(index, fast=10, score=0, ratio=ratio))
+        run.frame(index)
+        # frame 2 follows frame 1 without a wait, so its list waits for frame 1's trailer
+        if number == 0:
+            run.wait_done()
+    run.wait_done()
+    run.end()
+    return run
+
+
 RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, packets, bands,
-        full_size]
+        long_list, full_size]
 
 
 def main():
