@@ -16,7 +16,7 @@ PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
 ROUTE_SCRIPTS = flow/route_eco.tcl constraints/gme_shift.sdc
 
-.PHONY: synth floorplan place cts grt route finish gds signoff equivalence early check-floorplan picture picture-routed stage-report stage-report-routed cell-counts clean formal ci
+.PHONY: synth floorplan place cts grt route finish gds signoff release equivalence early check-floorplan picture picture-routed stage-report stage-report-routed cell-counts clean formal ci
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each key file is
@@ -127,13 +127,25 @@ include flow/views.mk
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
 SIGNOFF_CHECKS = views check-views scan-shift reset-check vt-mix idle-power check-floorplan stage-report-routed
 
-signoff:
-	$(MAKE) clean
-	$(MAKE) gds
-	signoff run signoff/gme.toml -j 12 --out build/signoff/gme.full; \
+SIGNOFF_JOBS ?= 12
+
+# sign-off with the given flags and folder, then every own check; fails if any fails
+define signoff_and_checks
+	signoff run signoff/gme.toml -j $(SIGNOFF_JOBS) $(1) --out $(2); \
 		status=$$?; \
 		for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 		exit $$status
+endef
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	$(call signoff_and_checks,,build/signoff/gme.full)
+
+# the release bars on the design as built (make gds): every check, with the
+# design's own bench alone counting for mutants and coverage, then the own checks
+release:
+	$(call signoff_and_checks,--release,build/signoff/gme.release)
 
 # equivalence of the placed netlist with the rtl, in the functional mode
 equivalence: $(BUILD)/equivalence/passed
