@@ -24,10 +24,18 @@ step() {
 
 mkdir -p build
 
+# The full-size run of the extra bench takes about ten minutes of one core. It
+# runs on its own beside the other steps, and the function checks judge the
+# design's own bench alone, as a release does: sign-off refuses --release with
+# --only, so they read a copy of the configuration without the extra bench.
+# make signoff and make release run the whole configuration.
+mkdir -p build/ci
+make sim-fullsize > build/ci/fullsize.log 2>&1 &
+fullsize=$!
+
 step model python3 model/test_model.py
-# the full-size run takes about five minutes of one core for each mutant that
-# reaches it, so the function checks get most of the machine
-step function signoff run signoff/gme.toml -j 14 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
+step own-bench-config python3 scripts/own_bench_config.py signoff/gme.toml build/ci/gme.toml
+step function signoff run build/ci/gme.toml -j 14 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
 step synthesis make synth
 step placement make place
 step equivalence make equivalence
@@ -35,6 +43,14 @@ step floorplan make check-floorplan
 step stages make stage-report
 step early make early
 step formal make formal
+
+fullsize_result() {
+    wait "$fullsize"
+    local status=$?
+    grep -E '^fullsize' build/ci/fullsize.log || tail -20 build/ci/fullsize.log
+    return $status
+}
+step fullsize fullsize_result
 
 if [ -n "$failures" ]; then
     echo "failed:$failures"
