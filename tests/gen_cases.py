@@ -804,6 +804,9 @@ def long_list():
     run.reset(8)
     run.idle(10)
     run.axi(latency=24)
+    # the result buffer fills while tready is low, so frame 1's passes are
+    # dropped and issued again
+    run.tready(128, period=3000, length=2000)
     # Frame 1 fills 19 x 7 cells, so its list holds more than 128 descriptors
     # and reaches bit 7 of the list addresses. It is the second frame after
     # reset and takes list 1; it is matched as the current list against frame
