@@ -142,6 +142,10 @@ bands          a 3840x210 texture frame with ``tvalid`` gaps (two bands       Gr
                released two rows apart, 40 keypoints), FAST and score         response, FAST test
                thresholds of 0, read latency 60 and ``rvalid`` high one
                cycle in twenty, followed at once by a 64x64 frame
+longlist       a 1024x64 texture frame, then a 3488x1176 frame of the same    Lists (133 descriptors, addresses past
+               texture (19 x 7 cells) with ratio 13, then at once a 800x216   127), Matching, Frame slots (ratio of
+               part of it with ratio 9, amplitude 8 bits in every column,     slot 0)
+               FAST threshold 10, score threshold 0, read latency 24
 fullsize       two 3840x2160 texture frames, the second moved by (3, 2) and   Grid selection (240 keypoints), Lists,
                sent after the first one's trailer, amplitudes of 5 to 8       Matching (passes dropped and issued
                bits, FAST threshold 10, score threshold 0, ratio 8, read      again)
@@ -168,9 +172,61 @@ and takes the row counter to 2,159. In Verilator the run takes 606 s of
 processor time in the ``make sim`` build and 285 s in the build of sign-off's
 mutants check, each on one thread.
 
-The gate-level simulations of sign-off repeat the design's eleven runs several
-times, so the full-size run is kept out of that list. Sign-off runs it as an
-extra bench of the same testbench, which counts for coverage and mutants only.
+The gate-level simulations of sign-off repeat the design's runs eight times,
+so the full-size run is kept out of that list. Sign-off runs it as an extra
+bench of the same testbench, which counts for coverage and mutants only, and
+not at a release.
+
+The long-list run is the design's own run past 128 keypoints. Its second frame
+is 3488x1176 pixels: 3,488 is the narrowest width, a multiple of 32, whose
+nineteenth cell column holds a scored centre (x = 3456 <= W - 17), and 1,176
+rows give the seventh band eight scored rows. Every one of its 133 cells keeps
+a keypoint. A frame of 129 cells needs at least about 4.08 million pixels in
+any shape, and this one has 4.10 million. As the second frame after reset it
+takes list 1, so descriptors and positions 128 to 132 use bit 7 of the
+addresses of ``u_desc_ram1`` and ``u_pos_ram1``. The list is used in both
+roles:
+
+* As the current list it is matched against the six keypoints of the first
+  frame, rows 0 to 63 and columns 0 to 1023 of the same texture. Each frame
+  takes slot 0, which the trailer before it has freed, and the frame's ratio of
+  13 sets bit 3 of the slot's ratio. One keypoint of the first frame is a
+  keypoint of the second; for the other 132 the best and second-best distances
+  among six descriptors lie close (margins of 0 to 127, 88 of them under 10),
+  so all 133 keypoints pass, where the model passes only the exact match with a
+  ratio of 5.
+* As the previous list it is broadcast, all 133 descriptors, to the third
+  frame, which follows the second at once and is the second's columns 2688 to
+  3487 and rows 960 to 1175 under another seed. Its cells are the second
+  frame's cells of bands 5 and 6 and columns 14 to 18, so its ten keypoints
+  give ten result words, of which seven match the second frame's keypoints
+  exactly: descriptors 110, 111 and 128 to 132 (best distance 0, margins of
+  94 to 101).
+
+The texture has an amplitude of 8 bits in every column, so a part of it is the
+same texture under another seed (``moved_seed``). ``tready`` is low for 2,000
+of every 3,000 cycles and random otherwise, so the result buffer fills during
+frame 1's eleven passes and passes are dropped and issued again, as in the
+full-size run. The run takes 4,343,868 cycles and checks 143 result words,
+three trailers and 4,806 read bursts. Its cost, from the release run of
+Release 1.0.1 unless named (run record Release 1.0.1):
+
+==========================================  =======================================
+Simulation                                  Processor time of the long-list run
+==========================================  =======================================
+``make sim`` build (Verilator, ``-O3``)     112 s, run alone
+sign-off's bench build                      71 s; the twelve runs 126 s
+sign-off's coverage build                   86 s
+sign-off's mutants build                    70 and 76 s without a mutant, 83 to
+                                            109 s for each of the 9 mutants
+                                            that pass it (2 more fail in it)
+gate level, synthesised netlist             185 to 248 s from each of 4 starts
+gate level, final netlist                   1,664 to 1,765 s from each of 4
+                                            starts
+==========================================  =======================================
+
+The final netlist's run is past gatesim's time-out of 20 minutes a run, so the
+sign-off configuration sets ``patience = 3`` (its comment gives the figures).
 
 The workload prints three figures. ``stream_pixels`` counts its pixels and
 ``stream_cycles`` the cycles from the first pixel to the acceptance of the last
@@ -180,38 +236,71 @@ the part of it after the last pixel.
 Coverage
 --------
 
-On the same commits, ``signoff run signoff/gme.toml --only coverage -j 6``
-covered all 1,245 lines and 531 of 532 branches (99.8%), where the eleven runs
-alone cover 99.6% of the branches. The branch not reached is the matcher
-waiting in phase DONE for the match output (``done_ready`` low). The full-size
-run takes 382 s in the coverage build.
+Sign-off counts coverage on the RTL of commit 6a52549. The design's own bench
+of commit f1a4537, the twelve runs that a release counts, covered all 1,245
+lines and 531 of 532 branches (99.8%) in the release run of Release 1.0.1. The
+branch not reached is the matcher waiting in phase DONE for the match output
+(``done_ready`` low). The long-list run's stalls of ``tready`` reach the
+dropped and reissued passes, which before it only the full-size run reached.
+With the full-size run as well, ``signoff run signoff/gme.toml --only coverage
+-j 8`` on the same commit covered the same 531 branches; the full-size run
+took 352 s in its coverage build.
 
 Mutants
 -------
 
 Sign-off draws its mutants from the text of the RTL, so a figure belongs to one
 RTL commit. On RTL commit 6a52549, with the testbench and cases of commit
-e90a46e, ``signoff run signoff/gme.toml --only mutants -j 6`` caught 26 of 30
-mutants over all modules (at least 26 needed) and 17 of 20 in control logic (at
-least 14 needed). One more was proved equivalent and one was set aside by rule.
-The full-size run alone caught two of the 26: address bit 7 of descriptor RAM
-1 held at 1, and bit 3 of frame slot 0's ratio held at 0. The eleven runs of
-the design's own bench catch 24 of 30, and a release counts those alone.
+f1a4537:
 
-No port shows what the seven survivors change.
+* The design's own bench, which is what a release counts, caught 26 of 30
+  mutants over all modules (at least 26 needed) and 17 of 20 in control logic
+  (at least 14 needed) in the release run of Release 1.0.1. One more was
+  proved equivalent and one set aside by rule, and 25 drawn mutants were set
+  aside by rule and replaced.
+* With the full-size run of the extra bench as well,
+  ``signoff run signoff/gme.toml --only mutants -j 3`` caught the same 26 of
+  30 and 17 of 20: the full-size run no longer catches a mutant that the
+  twelve runs miss.
+
+The long-list run catches the two that only the full-size run caught before:
+address bit 7 of descriptor RAM 1 held at 1 (the first result word of frame 1
+differs, since descriptor 128 overwrites descriptor 0), and bit 3 of frame
+slot 0's ratio held at 0 (frame 1's ratio of 13 becomes 5). On the cases of
+commit e90a46e the eleven runs before it caught 24 of 30.
+
+Sign-off counts an output in every cycle, valid or not. The four survivors of
+the draw over all modules were read again against that rule, in the RTL and
+the testbench, by reasoning and not by a proof; for none of them could a port
+show the change in any cycle, so no check was added for them.
 
 ======  =======  ==================================  ==========================================================
 Mutant  Draw     Change                              Reason
 ======  =======  ==================================  ==========================================================
-15      all      the match output's frame tag loads  the matcher holds its frame's tag from the done handshake
-                 on every cycle                      until the trailer is accepted, so every load gives the tag
-                                                     of the handshake
-17      all      ``reset_match_gate`` held at 0      the matcher's clock gate stays open, which costs power
-                                                     only
-19      all      the patch RAM's write enable held   each read also writes its row, after the row's one read,
-                 at 1 at the macro                   and every row is written again before it is read next
-20      all      position RAM 1's enable held at 1   the extra reads are never used, since a position is taken
-                 at the macro                        in the cycle after its own read
+15      all      the match output's frame tag loads  The tag drives no port: it only names the slot and list
+                 on every cycle                      released in the cycle after the trailer is accepted. It
+                                                     loads from the matcher's tag, which changes only on a
+                                                     list write of the next frame, and such writes wait until
+                                                     that trailer has been accepted. From the done handshake to
+                                                     the release every load gives the same tag.
+17      all      ``reset_match_gate`` held at 0      The matcher's clock gate is then open in every cycle. Its
+                                                     enable is high while the matcher is busy or a list write
+                                                     or release is due, so the extra edges fall only while it
+                                                     is idle. Its control registers then hold their values,
+                                                     and those that load on every edge (the shadow address and
+                                                     lane, among others) are read only under valid bits that
+                                                     are low. Power only.
+19      all      the patch RAM's write enable held   Each read also writes its row with the data bus. The
+                 at 1 at the macro                   macro returns the old word on a write, the row's one read
+                                                     is that read, and every row of a half is written again by
+                                                     the next patch before it is read next. The RAM's read data
+                                                     reaches no port but through the descriptor.
+20      all      position RAM 1's enable held at 1   The extra reads reach the port register only through the
+                 at the macro                        result word, which it takes only in the cycle after a
+                                                     result is taken, and that cycle's read data is the taken
+                                                     result's either way. In every other cycle the port
+                                                     register keeps its word or takes the trailer word or a
+                                                     queued word, none of which holds read data of that cycle.
 91      control  a freed patch half is allocated     only the timing of the read port changes, and no rule
                  one cycle later                     fixes it to the cycle
 100     control  grid selection's ``pixel_active``   no centre reaches grid selection outside a frame, and a
@@ -245,9 +334,10 @@ Running
 -------
 
 ``make cases`` runs the generator, ``make sim`` builds the testbench with
-Verilator in ``build/sim/`` and runs the design's eleven runs, ``make
+Verilator in ``build/sim/`` and runs the design's twelve runs, ``make
 sim-fullsize`` runs the full-size run with the same build, and ``make
-sim-four-state`` runs the eleven in the four-state simulator. Each prints a
+sim-four-state`` runs the twelve in the four-state simulator, where all twelve
+passed on commit f1a4537 (the long-list run in 155 s). Each prints a
 line a run with its result and wall time. A run takes ``+test=NAME``, and
 optionally ``+seed=N``, which moves the random stalls and gaps but not the
 expected words, and ``+period_ns=X`` (default 0.909). A run ends with the
