@@ -121,6 +121,12 @@ cycles), and from the final netlist's runs going 22% slower inside Release
 1.0's whole run. Inside this run they did not: the workload took 161 s here
 against 151 s alone. A patience of 2 would have left 36% of margin.
 
+The landing checks (``.ci/run``, then ``make ci``) on a clean clone of commit
+f1a4537 with an empty HOME passed 11 of 11 steps in 13 minutes 55 seconds:
+the function checks on the design's own bench took 573 s, and the full-size
+run (450 s) ran beside the other steps. The landing before, with the
+full-size run inside the function checks, took 30 minutes.
+
 What the run left out or judged only in part, as it reported:
 
 - The DRC deck ran on 114 of the die's 570 windows, which sign-off draws; it
