@@ -221,8 +221,21 @@ module line_buffer (
     always @(posedge pixel_clock) begin
         column_data   <= {pix_data, rows_above};
         column_x      <= pix_x;
-        column_y      <= pix_y;
         column_inside <= pix_inside;
+    end
+
+    // row number, clocked only when it changes
+    wire column_y_clock;
+
+    clock_gate u_column_y_gate (
+        .clk         (clk),
+        .enable      (pix_valid & (pix_y != column_y)),
+        .test_enable (test_enable),
+        .gated_clk   (column_y_clock)
+    );
+
+    always @(posedge column_y_clock) begin
+        column_y <= pix_y;
     end
 
     // access checks

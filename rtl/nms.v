@@ -117,8 +117,25 @@ module nms (
     always @(posedge a_clock) begin
         a_score <= score;
         a_x <= score_x + 12'd3;
-        a_y <= score_y + 12'd3;
     end
+
+    // row numbers, each clocked only when it changes
+    wire [11:0] next_a_y = score_y + 12'd3;
+    wire [11:0] next_centre_y = c_y - 12'd4;
+    wire        a_y_clock;
+    wire        b_y_clock;
+    wire        c_y_clock;
+    wire        centre_y_clock;
+
+    clock_gate u_a_y_gate      (.clk(clk), .enable(score_valid & (next_a_y != a_y)),           .test_enable(test_enable), .gated_clk(a_y_clock));
+    clock_gate u_b_y_gate      (.clk(clk), .enable(a_valid & (a_y != b_y)),                    .test_enable(test_enable), .gated_clk(b_y_clock));
+    clock_gate u_c_y_gate      (.clk(clk), .enable(b_valid & (b_y != c_y)),                    .test_enable(test_enable), .gated_clk(c_y_clock));
+    clock_gate u_centre_y_gate (.clk(clk), .enable(c_valid & (next_centre_y != centre_y)),     .test_enable(test_enable), .gated_clk(centre_y_clock));
+
+    always @(posedge a_y_clock)      a_y <= next_a_y;
+    always @(posedge b_y_clock)      b_y <= a_y;
+    always @(posedge c_y_clock)      c_y <= b_y;
+    always @(posedge centre_y_clock) centre_y <= next_centre_y;
 
     // ram requests
     assign a_lane      = a_x[4:0];
@@ -218,7 +235,6 @@ module nms (
     always @(posedge b_clock) begin
         b_score <= a_score;
         b_x <= a_x;
-        b_y <= a_y;
     end
 
     assign b_lane = b_x[4:0];
@@ -239,7 +255,6 @@ module nms (
 
     always @(posedge c_clock) begin
         c_x <= b_x;
-        c_y <= b_y;
         top0 <= top_new;
         top1 <= top0;
         top2 <= top1;
@@ -298,7 +313,6 @@ module nms (
     always @(posedge output_clock) begin
         centre_first <= c_x == 12'd0 && c_y == 12'd0;
         centre_x <= c_x - 12'd4;
-        centre_y <= c_y - 12'd4;
         centre_score <= survive ? middle1 : 8'd0;
     end
 

@@ -243,28 +243,57 @@ module pixel_in (
     always @(posedge clk) begin
         if (start_accepted) begin
             x <= 12'd1;
-            y <= 12'd0;
-            slot <= 3'd0;
-            band_row <= 8'd0;
-            band <= 4'd0;
         end else if (frame_pixel) begin
             if (last_x) begin
                 x <= 12'd0;
-                y <= y + 12'd1;
-                slot <= slot == 3'd5 ? 3'd0 : slot + 3'd1;
-                band_row <= band_row == 8'd191 ? 8'd0 : band_row + 8'd1;
-                band <= band + {3'd0, band_row == 8'd191};
             end else begin
                 x <= x + 12'd1;
             end
         end
     end
 
-    // pixel outputs
+    // row counters, clocked only where they load
+    wire row_clock;
+
+    clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (start_accepted | frame_pixel & last_x),
+        .test_enable (test_enable),
+        .gated_clk   (row_clock)
+    );
+
+    always @(posedge row_clock) begin
+        if (start_accepted) begin
+            y <= 12'd0;
+            slot <= 3'd0;
+            band_row <= 8'd0;
+            band <= 4'd0;
+        end else begin
+            y <= y + 12'd1;
+            slot <= slot == 3'd5 ? 3'd0 : slot + 3'd1;
+            band_row <= band_row == 8'd191 ? 8'd0 : band_row + 8'd1;
+            band <= band + {3'd0, band_row == 8'd191};
+        end
+    end
+
+    // row number of the pixel outputs, clocked only when it changes
+    wire [11:0] next_pix_y = start_accepted ? 12'd0 : y;
+    wire        pix_y_clock;
+
+    clock_gate u_pix_y_gate (
+        .clk         (clk),
+        .enable      (next_pix_y != pix_y),
+        .test_enable (test_enable),
+        .gated_clk   (pix_y_clock)
+    );
+
+    always @(posedge pix_y_clock) begin
+        pix_y <= next_pix_y;
+    end
+
     always @(posedge clk) begin
         pix_data <= pix_data_q;
         pix_x <= start_accepted ? 12'd0 : x;
-        pix_y <= start_accepted ? 12'd0 : y;
         pix_slot <= start_accepted ? 3'd0 : slot;
         pix_inside <= frame_pixel
                     && x >= 12'd19 && x <= pending_x_limit

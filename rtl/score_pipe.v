@@ -80,19 +80,16 @@ module score_pipe #(
     always @(posedge stage1_clock) begin
         stage1_keep <= fast_pass & window_inside;
         stage1_x    <= window_x;
-        stage1_y    <= window_y;
     end
 
     always @(posedge stage2_clock) begin
         stage2_keep <= stage1_keep;
         stage2_x    <= stage1_x;
-        stage2_y    <= stage1_y;
     end
 
     always @(posedge stage3_clock) begin
         stage3_keep <= stage2_keep;
         stage3_x    <= stage2_x;
-        stage3_y    <= stage2_y;
     end
 
     // output register
@@ -102,8 +99,23 @@ module score_pipe #(
     always @(posedge stage4_clock) begin
         stage4_score <= (stage3_keep & harris_above_threshold) ? harris_code : 8'd0;
         stage4_x     <= stage3_x;
-        stage4_y     <= stage3_y;
     end
+
+    // row numbers, each clocked only when it changes
+    wire stage1_y_clock;
+    wire stage2_y_clock;
+    wire stage3_y_clock;
+    wire stage4_y_clock;
+
+    clock_gate u_stage1_y_gate (.clk(clk), .enable(window_valid & (window_y != stage1_y)), .test_enable(test_enable), .gated_clk(stage1_y_clock));
+    clock_gate u_stage2_y_gate (.clk(clk), .enable(stage1_valid & (stage1_y != stage2_y)), .test_enable(test_enable), .gated_clk(stage2_y_clock));
+    clock_gate u_stage3_y_gate (.clk(clk), .enable(stage2_valid & (stage2_y != stage3_y)), .test_enable(test_enable), .gated_clk(stage3_y_clock));
+    clock_gate u_stage4_y_gate (.clk(clk), .enable(stage3_valid & (stage3_y != stage4_y)), .test_enable(test_enable), .gated_clk(stage4_y_clock));
+
+    always @(posedge stage1_y_clock) stage1_y <= window_y;
+    always @(posedge stage2_y_clock) stage2_y <= stage1_y;
+    always @(posedge stage3_y_clock) stage3_y <= stage2_y;
+    always @(posedge stage4_y_clock) stage4_y <= stage3_y;
 
     assign score   = stage4_score;
     assign score_x = stage4_x;

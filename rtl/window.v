@@ -40,8 +40,22 @@ module window (
             window_column[r][6] <= column_data[8*r +: 8];
         end
         window_x      <= column_x - 12'd3;
-        window_y      <= column_y - 12'd3;
         window_inside <= column_inside;
+    end
+
+    // row number, clocked only when it changes
+    wire [11:0] next_window_y = column_y - 12'd3;
+    wire        window_y_clock;
+
+    clock_gate u_window_y_gate (
+        .clk         (clk),
+        .enable      (column_valid & (next_window_y != window_y)),
+        .test_enable (test_enable),
+        .gated_clk   (window_y_clock)
+    );
+
+    always @(posedge window_y_clock) begin
+        window_y <= next_window_y;
     end
 
     genvar gr, gc;
