@@ -125,7 +125,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 include flow/views.mk
 
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
-SIGNOFF_CHECKS = views check-views scan-shift reset-check vt-mix idle-power check-floorplan stage-report-routed
+SIGNOFF_CHECKS = views check-views check-pins scan-shift reset-check vt-mix idle-power check-floorplan stage-report-routed
 
 SIGNOFF_JOBS ?= 12
 
@@ -146,6 +146,13 @@ signoff:
 # design's own bench alone counting for mutants and coverage, then the own checks
 release:
 	$(call signoff_and_checks,--release,build/signoff/gme.release)
+
+# the LEF abstract's outline and every pin shape, layer and position against the
+# list taken from Release 1.0.1's abstract, so that the block stays a drop-in
+PIN_REFERENCE ?= doc/lef_pins.txt
+.PHONY: check-pins
+check-pins: $(VIEWS)/gme.lef
+	python3 scripts/lef_pins.py check $(VIEWS)/gme.lef $(PIN_REFERENCE)
 
 # equivalence of the placed netlist with the rtl, in the functional mode
 equivalence: $(BUILD)/equivalence/passed
@@ -316,6 +323,21 @@ IDLE_FROM_CYCLE ?= 200
 IDLE_CYCLES ?= 5000
 POWER := $(CHECKS)/power
 POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=constraints/gme_func.sdc SPEF=$(SPEF)
+
+# each ram's clocked cycles against its enabled ones, over the whole workload
+# run and over the power window, from the rtl
+RAM_ENABLES := $(CHECKS)/ram_enables
+.PHONY: ram-enables
+ram-enables: $(BENCH_DIR)/files.f
+	mkdir -p $(RAM_ENABLES)
+	{ cat $(BENCH_DIR)/files.f; echo tests/power/ram_enable_tb.sv; } > $(RAM_ENABLES)/files.f
+	verilator --binary --timing -O3 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ram_enable_tb \
+		-Mdir $(RAM_ENABLES)/obj -f $(RAM_ENABLES)/files.f > $(RAM_ENABLES)/build.log 2>&1 \
+		|| { tail -20 $(RAM_ENABLES)/build.log; exit 1; }
+	$(RAM_ENABLES)/obj/Vram_enable_tb +test=workload +from_cycle=$(WORKLOAD_FROM_CYCLE) +cycles=$(WORKLOAD_CYCLES) \
+		> $(RAM_ENABLES)/workload.log 2>&1 || { tail -5 $(RAM_ENABLES)/workload.log; exit 1; }
+	sed -n '/^RAM ENABLES over/,/^RAM ENABLES/p' $(RAM_ENABLES)/workload.log
+	grep -q '^RAM ENABLES DONE' $(RAM_ENABLES)/workload.log
 
 idle-power: $(CELL_MODELS)
 	$(call need_file,$(NETLIST),idle-power)

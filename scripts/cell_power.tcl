@@ -28,5 +28,18 @@ set macro [lindex $power 19]
 puts [format "cells_mw %.4f" [expr {([lindex $power 3] - $macro) * 1e3}]]
 puts [format "sequential_mw %.4f" [expr {[lindex $power 7] * 1e3}]]
 puts [format "combinational_mw %.4f" [expr {[lindex $power 11] * 1e3}]]
+# the clock group holds the tree's buffers and the clock gates; the gates are
+# summed cell by cell and the tree is the rest
+set gates 0.0
+set gate_count 0
+foreach inst [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    set gates [expr {$gates + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+    incr gate_count
+}
+if {!$gate_count} {
+    error "no clock gates in the netlist"
+}
 puts [format "clock_mw %.4f" [expr {[lindex $power 15] * 1e3}]]
+puts [format "clock_tree_mw %.4f" [expr {([lindex $power 15] - $gates) * 1e3}]]
+puts [format "clock_gates_mw %.4f" [expr {$gates * 1e3}]]
 puts [format "rams_mw %.4f" [expr {$macro * 1e3}]]

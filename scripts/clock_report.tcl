@@ -1,7 +1,8 @@
 # insertion delay and skew of the clock tree by branch: the group gate at the
 # top of each branch, the rams' own clocks, and the clock buffers by size and
 # threshold. Arrivals are the late edge at ss and the early edge at ff, with
-# the tree propagated (STAGE: 4_cts on estimated wires, 6_final extracted).
+# the tree propagated (STAGE: 4_cts on placement estimates, 5_1_grt on global
+# routes, 6_final extracted).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,7 +17,11 @@ if {$stage eq "6_final"} {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
     }
 } else {
-    estimate_parasitics -placement
+    if {[string match 5_* $stage]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 set block [ord::get_db_block]
@@ -113,6 +118,25 @@ set ff_min [tcl::mathfunc::min {*}$all_early]
 set ff_max [tcl::mathfunc::max {*}$all_early]
 puts $report [format "%-30s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" all [llength $all_late] \
     $ss_min $ss_max [expr {$ss_max - $ss_min}] $ff_min $ff_max [expr {$ff_max - $ff_min}]]
+
+# the registers alone, with their mean arrival, which is the latency that the
+# port budgets count from
+set register_late {}
+set register_early {}
+dict for {group entries} $groups {
+    if {[string match "ram *" $group]} continue
+    lappend register_late {*}[column $entries 0]
+    lappend register_early {*}[column $entries 1]
+}
+set ss_min [tcl::mathfunc::min {*}$register_late]
+set ss_max [tcl::mathfunc::max {*}$register_late]
+set ff_min [tcl::mathfunc::min {*}$register_early]
+set ff_max [tcl::mathfunc::max {*}$register_early]
+puts $report [format "%-30s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" registers [llength $register_late] \
+    $ss_min $ss_max [expr {$ss_max - $ss_min}] $ff_min $ff_max [expr {$ff_max - $ff_min}]]
+puts $report [format "register mean: %.1f ps at ss, %.1f ps at ff" \
+    [expr {[tcl::mathop::+ {*}$register_late] / [llength $register_late]}] \
+    [expr {[tcl::mathop::+ {*}$register_early] / [llength $register_early]}]]
 
 # the tree's own cells
 set cells [dict create]

@@ -18,7 +18,11 @@ if {$stage eq "6_final"} {
     read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
     read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 } else {
-    estimate_parasitics -placement
+    if {[string match 5_* $stage]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 set block [ord::get_db_block]

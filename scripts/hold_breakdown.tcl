@@ -13,7 +13,11 @@ if {[string match 6_* $stage]} {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
     }
 } else {
-    estimate_parasitics -placement
+    if {[string match 5_* $stage]} {
+        estimate_parasitics -global_routing
+    } else {
+        estimate_parasitics -placement
+    }
 }
 
 set block [ord::get_db_block]
