@@ -83,13 +83,30 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
-# Each ram input needs 50 ps of hold at every corner, which its registers'
-# short paths don't give. The ram clock is moved up its branch, one level of
-# the tree at a time, until at ff it arrives RAM_CLOCK_EARLY before the
-# earliest register that launches into the ram, as long as setup into the ram
-# keeps RAM_SETUP_RESERVE at ss. Hold is then met by skew and not by buffers.
-set early $::env(RAM_CLOCK_EARLY)
+
+# Each RAM input asks 50 ps of hold at every corner, and each RAM output
+# gives its data a fixed 218 ps after the clock (typical view), which the
+# registers' clock, 1.8 times slower at SS than at FF, can overtake. So a RAM
+# clocked early spares hold buffers on its inputs at FF and costs them on its
+# outputs at SS; a RAM clocked late does the reverse, and takes setup from its
+# read paths. Each RAM clock is tried at every level of its branch, from the
+# feed of its nearest leaf up to the branch's gate. It is kept at the lowest
+# level where hold before repair reaches RAM_HOLD_AIM_IN into the RAM and
+# RAM_HOLD_AIM_OUT out of it, since a higher level loads the upper tree and
+# delays the branch. Where no level reaches both, it is kept where the worse
+# of the two shortfalls is least. Only levels that leave RAM_SETUP_RESERVE of
+# setup at SS into the RAM and out of it are taken. The aim into the RAM is
+# the larger, because the long wire from the tree to the RAM's own buffer
+# comes out slower once routed than on the placement's estimate.
 set reserve $::env(RAM_SETUP_RESERVE)
+set aim_in $::env(RAM_HOLD_AIM_IN)
+set aim_out $::env(RAM_HOLD_AIM_OUT)
+
+proc tap_level {buffer net} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+}
 
 # late arrival at ss and early arrival at ff
 proc clock_arrivals {pin_name} {
@@ -115,10 +132,11 @@ proc pin_name {pin} {
     return "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
 }
 
-proc worst_input_setup {ram_name} {
-    set worst {}
-    foreach pin [get_pins -of_objects [get_cells $ram_name] -filter "direction == input"] {
-        set slack [get_property $pin slack_max]
+# worst slack of the paths that the arguments select, or "" where none is timed
+proc worst_path_slack {args} {
+    set worst ""
+    foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
         if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
             set worst $slack
         }
@@ -126,73 +144,204 @@ proc worst_input_setup {ram_name} {
     return $worst
 }
 
+proc min_of {a b} {
+    if {$a eq ""} { return $b }
+    if {$b eq ""} { return $a }
+    expr {min($a, $b)}
+}
+
+# input and output slacks of a RAM: hold in and out over both corners, setup
+# in and out at ss
+proc ram_slacks {ram_name} {
+    set inputs [get_pins -of_objects [get_cells $ram_name] -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects [get_cells $ram_name] -filter "direction == output"]
+    set hold_in ""
+    set hold_out ""
+    foreach corner {fast slow} {
+        set hold_in [min_of $hold_in [worst_path_slack -path_delay min -corner $corner -to $inputs]]
+        set hold_out [min_of $hold_out [worst_path_slack -path_delay min -corner $corner -through $outputs]]
+    }
+    set setup_in [worst_path_slack -path_delay max -corner slow -to $inputs]
+    set setup_out [worst_path_slack -path_delay max -corner slow -through $outputs]
+    foreach value [list $hold_in $hold_out $setup_in $setup_out] {
+        if {$value eq ""} {
+            error "$ram_name: a path into or out of it is not timed"
+        }
+    }
+    return [list $hold_in $hold_out $setup_in $setup_out]
+}
+
 set report [open $::env(REPORTS_DIR)/ram_clocks.txt w]
-puts $report [format "%-20s %9s %9s %9s %9s %9s %9s  %s" ram launch_ff before_ff after_ff before_ss after_ss setup_ss feed]
+puts $report [format "%-20s %5s %8s %8s %8s %8s %8s %8s  %s" ram level ff_early ss_late hold_in hold_out setup_in setup_out net]
 foreach entry $::ram_clocks {
     set ram_name [lindex $entry 0]
     set buffer [$block findInst "${ram_name}_clock_buffer"]
     set feed [[$buffer findITerm A] getNet]
-    lassign [clock_arrivals "$ram_name/clk"] ram_late ram_early
-    set setup [worst_input_setup $ram_name]
 
-    # earliest launch into the ram at ff
-    set launch {}
-    set inputs [get_pins -of_objects [get_cells $ram_name] -filter "direction == input"]
-    foreach path [find_timing_paths -path_delay min -corner fast -to $inputs -group_path_count 2000 -endpoint_path_count 1] {
-        set start_cell [get_cells -of_objects [get_property $path startpoint]]
-        set clock_pins [get_pins -of_objects $start_cell -filter "is_clock"]
-        if {![llength $clock_pins]} continue
-        set arrival [lindex [clock_arrivals [get_full_name [lindex $clock_pins 0]]] 1]
-        if {$launch eq "" || $arrival < $launch} {
-            set launch $arrival
-        }
-    }
-    if {$launch eq "" || $setup eq ""} {
-        error "$ram_name: no timed path into it"
-    }
-
-    # up the branch
-    lassign [clock_arrivals [pin_name [driver_pin $feed]]] feed_late feed_early
-    set late_offset [expr {$ram_late - $feed_late}]
-    set early_offset [expr {$ram_early - $feed_early}]
-    # a level that passes the aim is taken only if it lands nearer to it than
-    # the level below, since a RAM clocked too early loses hold on its read data
-    set target [expr {$launch - $early}]
-    set chosen $feed
-    set chosen_early $ram_early
+    # the levels of the branch, from the feed up to the nearest clock gate
+    set levels [list $feed]
     set net $feed
     while {1} {
         set driver [driver_pin $net]
-        if {$driver eq "NULL"} break
-        lassign [clock_arrivals [pin_name $driver]] late early_arrival
-        set predicted_setup [expr {$setup + $late + $late_offset - $ram_late}]
-        if {$predicted_setup < $reserve} break
-        set predicted_early [expr {$early_arrival + $early_offset}]
-        if {$predicted_early <= $target} {
-            if {$target - $predicted_early < $chosen_early - $target} {
+        if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend levels $net
+    }
+
+    set best ""
+    set chosen $feed
+    set level 0
+    foreach net $levels {
+        tap_level $buffer $net
+        lassign [ram_slacks $ram_name] hold_in hold_out setup_in setup_out
+        lassign [clock_arrivals "$ram_name/clk"] late early
+        puts $report [format "%-20s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $ram_name $level $early $late \
+            $hold_in $hold_out $setup_in $setup_out [$net getName]]
+        if {$setup_in >= $reserve && $setup_out >= $reserve} {
+            set score [expr {min($hold_in - $aim_in, $hold_out - $aim_out)}]
+            if {$best eq "" || $score > $best} {
+                set best $score
                 set chosen $net
             }
-            break
+            if {$score >= 0} break
         }
-        set chosen $net
-        set chosen_early $predicted_early
-        if {![is_clock_buffer [$driver getInst]]} break
-        set net [[[$driver getInst] findITerm A] getNet]
+        incr level
     }
-    if {$chosen ne $feed} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $chosen
-        estimate_parasitics -placement
+    if {$best eq ""} {
+        error "$ram_name: no level of its branch leaves $reserve ps of setup"
     }
-    lassign [clock_arrivals "$ram_name/clk"] after_late after_early
-    puts $report [format "%-20s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f  %s" $ram_name $launch $ram_early \
-        $after_early $ram_late $after_late [worst_input_setup $ram_name] [$chosen getName]]
+    tap_level $buffer $chosen
+    puts $report "$ram_name: kept at [$chosen getName]"
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/ram_clocks.txt]
 
+# A copy register loaded from another register with no logic between them,
+# behind a clock gate of its own, takes hold buffers on every bit wherever its
+# gate's branch is clocked later than its source's. Each source gate named in
+# COPY_LAUNCH_GATES whose registers give less than COPY_HOLD_AIM of hold before
+# repair gets one buffer in front of its clock pin. The buffers of
+# COPY_DELAY_BUFFERS are tried from the first (fastest) on, and the first that
+# reaches the aim is kept, else the last, so that the registers are clocked no
+# later than they need. A buffer is not kept where setup out of the registers
+# would fall under COPY_SETUP_RESERVE at SS.
+
+# registers under a clock pin, through the tree's buffers
+proc leaf_registers {pin} {
+    set inst [$pin getInst]
+    if {[is_clock_buffer $inst]} {
+        set found {}
+        foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend found {*}[leaf_registers $sink]
+            }
+        }
+        return $found
+    }
+    if {[[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]]} {
+        return [list $inst]
+    }
+    return {}
+}
+
+proc register_clock_pins {gate} {
+    set pins {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        foreach leaf [leaf_registers $sink] {
+            lappend pins [get_pins "[$leaf getName]/CLK"]
+        }
+    }
+    return $pins
+}
+
+set copy_report [open $::env(REPORTS_DIR)/copy_gates.txt w]
+puts $copy_report [format "%-60s %-24s %8s %8s" gate delay hold setup]
+if {[info exists ::env(COPY_LAUNCH_GATES)] && [string trim $::env(COPY_LAUNCH_GATES)] ne ""} {
+    set aim $::env(COPY_HOLD_AIM)
+    set reserve $::env(COPY_SETUP_RESERVE)
+    set delay_masters {}
+    foreach name $::env(COPY_DELAY_BUFFERS) {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "COPY_DELAY_BUFFERS: $name not found"
+        }
+        lappend delay_masters $master
+    }
+    # data inputs only: scan links are timed in the shift mode
+    set data_ends [get_pins -of_objects [all_registers -edge_triggered] \
+        -filter "direction == input && is_clock == false && name != SI && name != SE"]
+    set gates 0
+    set inserted 0
+    foreach inst [$block getInsts] {
+        set matched 0
+        foreach pattern $::env(COPY_LAUNCH_GATES) {
+            if {[string match $pattern [$inst getName]]} {
+                set matched 1
+            }
+        }
+        if {!$matched} continue
+        incr gates
+        set clocks [register_clock_pins $inst]
+        if {![llength $clocks]} {
+            error "[$inst getName]: no registers behind it"
+        }
+        set hold [worst_path_slack -path_delay min -from $clocks -to $data_ends]
+        set setup [worst_path_slack -path_delay max -corner slow -from $clocks -to $data_ends]
+        puts $copy_report [format "%-60s %-24s %8.1f %8.1f" [$inst getName] none $hold $setup]
+        if {$hold eq "" || $hold >= $aim} continue
+
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        set name "[$inst getName]_delay"
+        set delayed [odb::dbNet_create $block "${name}_clock"]
+        $delayed setSigType CLOCK
+        $clock_pin disconnect
+        $clock_pin connect $delayed
+        lassign [$inst getLocation] x y
+        set kept ""
+        foreach master $delay_masters {
+            set buffer [odb::dbInst_create $block $master $name]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $delayed
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            estimate_parasitics -placement
+            set new_hold [worst_path_slack -path_delay min -from $clocks -to $data_ends]
+            set new_setup [worst_path_slack -path_delay max -corner slow -from $clocks -to $data_ends]
+            puts $copy_report [format "%-60s %-24s %8.1f %8.1f" [$inst getName] [$master getName] $new_hold $new_setup]
+            if {$new_setup ne "" && $new_setup < $reserve} {
+                odb::dbInst_destroy $buffer
+                puts $copy_report "  not kept: setup out of its registers [format %.1f $new_setup]"
+                break
+            }
+            set kept $master
+            if {$new_hold >= $aim || $master eq [lindex $delay_masters end]} break
+            odb::dbInst_destroy $buffer
+        }
+        if {$kept eq ""} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+            odb::dbNet_destroy $delayed
+            estimate_parasitics -placement
+        } else {
+            incr inserted
+        }
+    }
+    if {$inserted} {
+        global_connect
+    }
+    puts $copy_report "$gates source gates, $inserted delay buffers in all"
+    if {!$gates} {
+        error "COPY_LAUNCH_GATES matches no gate"
+    }
+}
+close $copy_report
+puts [exec cat $::env(REPORTS_DIR)/copy_gates.txt]
+
 # hold repair may take up to 40% of the instances
 repair_timing_helper -max_buffer_percent 40
+
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

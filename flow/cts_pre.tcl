@@ -14,10 +14,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "cts: [llength $::ram_clocks] ram clock pins taken off"
 
-# The clock gates are kept out of repair, so they are sized here. Every gate
-# becomes LVT, and the four group gates at the top of the tree, each of which
-# drives a whole group's tree, get a stronger drive: an ICGx2 there took up to
-# 121 ps at SS to drive the group's first buffer.
+# The clock gates are kept out of repair, so they are sized here
+# (CLOCK_GATE_CELL). The four group gates at the top of the tree, each of which
+# drives a whole group's tree, get a stronger drive (GROUP_CLOCK_GATE_CELL): an
+# ICGx2 there took up to 121 ps at SS to drive the group's first buffer.
 set db [ord::get_db]
 set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
 set group_master [$db findMaster $::env(GROUP_CLOCK_GATE_CELL)]
