@@ -5,7 +5,10 @@ The plan was reviewed twice before design work, by reviewers who had no part in
 it and saw only the requirements and the plan. Each finding below is a failing
 case that was worked through the plan, with the fix that the specification
 carries and the test or run that covers it. Findings R1 to R9 come from the first
-round and C1 to C6 from the second.
+round and C1 to C6 from the second. Findings A1 to A12 come from a third review,
+of the five RTL changes made after freeze (commits e45ea58, 3089c61, b92919e,
+6a52549 and 69962a1), read against the specification with its own simulation
+runs before the layout that uses the last of them.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +137,89 @@ round and C1 to C6 from the second.
        it has room. Only a band register needed again while still full drops
        keypoints.
      - bench run ``bands``
+   * - A1
+     - The row-number copies and row counters of commit 69962a1 load only when
+       the value changes (or, for the counters, where they load), in place of
+       every valid cycle. A register could differ from before at a frame start,
+       after a cut frame, at the first pixel after reset or from an unknown
+       start.
+     - note
+     - None needed: a load that would not change a register is the only one
+       dropped, so every register holds the same value in every cycle. The 15
+       registers were compared cycle by cycle against the RTL before the change
+       in 16 bench runs from unknown, all-ones and random starts, with
+       identical traces.
+     - locked testbench, twelve runs; the review's lockstep runs
+   * - A2
+     - The gating of commit 69962a1 rests on simulation. An equivalence check of
+       the new netlist against the RTL before the change ended without a proof,
+       with the new gates' latches unpaired.
+     - risk
+     - Open. The netlist is proved equal to the new RTL at every layout, and the
+       bench and mutants run on it, but no proof relates the two RTL versions.
+     - equivalence of the placed netlist; sign-off's RTL check
+   * - A3
+     - Twelve new gated branches add points where a scan chain crosses between
+       branches in shift.
+     - note
+     - Every new gate's test enable is ``scan_en``, and the register count and
+       chain lengths are unchanged.
+     - scan shift check and shift-mode hold on the release layout
+   * - A4
+     - The new gates' enables are 5 to 13 cells deep, against one for the stage
+       gates beside them, and are launched by the registers behind the same
+       gate.
+     - risk
+     - Setup at the 12 new enable pins is read at SS on the release layout.
+     - release record, setup at the enables
+   * - A5
+     - The specification said that every gate below the group gates follows a
+       stage valid or load enable, and the record of changes after freeze did
+       not list the new gating.
+     - fault
+     - The specification's clock gating section describes gating on a changed
+       value, and the record lists the change with its figures.
+     - this review
+   * - A6
+     - The RTL no longer matched the signed-off release, and the power gain of
+       the change was not measured.
+     - risk
+     - Release 1.1 is built and signed off from the new RTL, with the power
+       before and after on the same window.
+     - release run of 1.1
+   * - A7
+     - The out-of-range read fix (commit e45ea58) could change an in-range read.
+     - note
+     - None: in-range reads are unchanged. Two general unknown-value findings
+       of the equivalence reference, present at freeze, were not traced.
+     - bench runs
+   * - A8
+     - Dropping the score field (commit 3089c61) could change a port.
+     - note
+     - None: position words carry zero in bits 31:24, which no output uses.
+     - bench runs
+   * - A9
+     - Removing the reset pin's term from the matcher gate's enable (commit
+       b92919e) could lose an edge of the matcher's reset.
+     - note
+     - None: the registered reset terms keep the gate open on every edge the
+       matcher's reset needs.
+     - bench runs ``resets``, ``idlereset``, ``resetaxi``
+   * - A10
+     - The broadcast copies (commit 6a52549) could change the match result.
+     - note
+     - None: both copies load the same data under one gate.
+     - bench runs ``lists``, ``longlist``
+   * - A11
+     - A change after freeze could touch frame slot allocation, release or the
+       drop of a frame that finds no slot.
+     - note
+     - None: no change touches the frame table.
+     - bench runs ``slots``, ``backtoback``
+   * - A12
+     - From a random start, RTL assertions in the pixel input fire in the first
+       cycle, because the copied reset starts high. This predates the changes.
+     - note
+     - Open. Sign-off's RTL runs start from zero, and the netlist runs from
+       random starts have no assertions.
+     - none

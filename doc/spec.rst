@@ -437,7 +437,13 @@ table and the busy flags stay on the ungated trunk, and a gated group is entered
 only through an ungated register or a handshake, so no transfer is lost while a
 gate opens and the wake-up latency seen at the ports is zero cycles. Below the
 group gates, register banks have their own gates driven by their stage valid or
-load enable. Every gate's test enable is ``scan_en``.
+load enable. The row number that travels with each pixel through the front end
+changes once a row, so each of its copies (pixel input, line buffer, window,
+the four scoring stages and the four suppression stages) has a gate that opens
+only when the stage is valid and the value to be loaded differs from the one
+held, and the row counters of the pixel input have a gate that opens only where
+they load. Each such register holds the same value in every cycle as a register
+loaded with its stage. Every gate's test enable is ``scan_en``.
 
 With the block configured and no frame in flight, only the trunk, the port
 registers and leakage remain.
