@@ -12,7 +12,7 @@ FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl
+PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl doc/lef_pins.txt
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
 ROUTE_SCRIPTS = flow/route_eco.tcl constraints/gme_shift.sdc
 
@@ -125,7 +125,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 include flow/views.mk
 
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
-SIGNOFF_CHECKS = views check-views check-pins scan-shift reset-check vt-mix idle-power check-floorplan stage-report-routed
+SIGNOFF_CHECKS = views check-views check-pins scan-shift reset-check vt-mix idle-power ram-enables check-floorplan stage-report-routed
 
 SIGNOFF_JOBS ?= 12
 
@@ -143,9 +143,10 @@ signoff:
 	$(call signoff_and_checks,,build/signoff/gme.full)
 
 # the release bars on the design as built (make gds): every check, with the
-# design's own bench alone counting for mutants and coverage, then the own checks
+# design's own bench alone counting for mutants and coverage, then the own
+# checks; the run's figures are written to runs/signoff.csv
 release:
-	$(call signoff_and_checks,--release,build/signoff/gme.release)
+	$(call signoff_and_checks,--release --record,build/signoff/gme.release)
 
 # the LEF abstract's outline and every pin shape, layer and position against the
 # list taken from Release 1.0.1's abstract, so that the block stays a drop-in

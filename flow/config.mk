@@ -55,6 +55,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export PIN_LIST = $(ROOT_DIR)/doc/lef_pins.txt
 export PLACE_DENSITY = 0.62
 
 # registers with loads too many or too far apart for their slack are listed

@@ -1,57 +1,33 @@
-# pins by interface, on the edges that face their logic
+# pins at the places of the hand-off abstract of Release 1.0.1, so that the
+# block stays a drop-in for the chip (PIN_LIST, written by scripts/lef_pins.py
+# from that abstract). Those places came from regions on the edges that face
+# each interface's logic: west between the line rams of column a (clock, reset,
+# pixel stream, scan), north between the score and descriptor rams (read
+# port), east between the position rams (match stream).
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc ram_box {pattern} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-            set box [$inst getBBox]
-            return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-                [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
-        }
+set placed {}
+set list [open $::env(PIN_LIST)]
+while {[gets $list line] >= 0} {
+    if {![regexp {^PIN (\S+) \S+ SIGNAL (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x1 y1 x2 y2]} continue
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "pin list names $name, which the design does not have"
     }
-    error "no ram matches $pattern"
-}
-
-proc port_names {patterns} {
-    set names {}
-    foreach term [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$term getName]]} {
-                lappend names [$term getName]
-                break
-            }
-        }
+    if {$name in $placed} {
+        error "pin list gives $name more than one shape"
     }
-    return $names
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    lappend placed $name
 }
+close $list
 
-# west, in the gap between the line rams of column a, where wires pass on m4
-set west_bottom [expr {[lindex [ram_box u_line_ram0*] 3] + 0.5}]
-set west_top [expr {[lindex [ram_box u_line_ram1*] 1] - 0.5}]
-set west_ports [port_names {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $west_ports -region left:$west_bottom-$west_top
-
-# north, over the fetch logic between columns b and c
-set north_left [lindex [ram_box u_score_ram*] 2]
-set north_right [lindex [ram_box u_desc_ram1*] 0]
-set north_ports [port_names {m_axi_fs_*}]
-set_io_pin_constraint -pin_names $north_ports -region top:$north_left-$north_right
-
-# east, between the position rams
-set east_bottom [expr {[lindex [ram_box u_pos_ram1*] 3] + 0.5}]
-set east_top [expr {[lindex [ram_box u_pos_ram0*] 1] - 0.5}]
-set east_ports [port_names {m_axis_match_*}]
-set_io_pin_constraint -pin_names $east_ports -region right:$east_bottom-$east_top
-
-set sided [concat $west_ports $north_ports $east_ports]
 set missing [lmap term [$block getBTerms] {
-    if {[$term getName] in $sided || [$term getSigType] in {POWER GROUND}} continue
+    if {[$term getName] in $placed || [$term getSigType] in {POWER GROUND}} continue
     $term getName
 }]
 if {[llength $missing]} {
-    error "ports without an edge: $missing"
+    error "ports missing from the pin list: $missing"
 }
+puts "pins: [llength $placed] placed from $::env(PIN_LIST)"
