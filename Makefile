@@ -143,10 +143,16 @@ signoff:
 	$(call signoff_and_checks,,build/signoff/gme.full)
 
 # the release bars on the design as built (make gds): every check, with the
-# design's own bench alone counting for mutants and coverage, then the own
-# checks; the run's figures are written to runs/signoff.csv
+# design's own bench alone counting for mutants and coverage, then the own checks
 release:
-	$(call signoff_and_checks,--release --record,build/signoff/gme.release)
+	$(call signoff_and_checks,--release,build/signoff/gme.release)
+
+# the figures of the design as built, written to runs/signoff.csv, which every
+# later run compares with; the checks that only the tests move are left out
+RECORD_CHECKS = lock,design,bench,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+.PHONY: record
+record:
+	signoff run signoff/gme.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) --out build/signoff/gme.record
 
 # the LEF abstract's outline and every pin shape, layer and position against the
 # list taken from Release 1.0.1's abstract, so that the block stays a drop-in
