@@ -164,14 +164,15 @@ runs before the layout that uses the last of them.
      - note
      - Every new gate's test enable is ``scan_en``, and the register count and
        chain lengths are unchanged.
-     - scan shift check and shift-mode hold on the release layout
+     - ``make scan-shift`` and sign-off's shift mode on the release layout
    * - A4
      - The new gates' enables are 5 to 13 cells deep, against one for the stage
        gates beside them, and are launched by the registers behind the same
        gate.
      - risk
-     - Setup at the 12 new enable pins is read at SS on the release layout.
-     - release record, setup at the enables
+     - Setup at the 12 new enable pins was read at SS on the release layout:
+       148.2 ps at least, and hold 69.3 ps at least.
+     - record Power and area recovery (Worst paths)
    * - A5
      - The specification said that every gate below the group gates follows a
        stage valid or load enable, and the record of changes after freeze did
@@ -186,7 +187,7 @@ runs before the layout that uses the last of them.
      - risk
      - Release 1.1 is built and signed off from the new RTL, with the power
        before and after on the same window.
-     - release run of 1.1
+     - record Release 1.1; record Power and area recovery
    * - A7
      - The out-of-range read fix (commit e45ea58) could change an in-range read.
      - note

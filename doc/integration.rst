@@ -6,11 +6,11 @@ fakeram macros inside it. Its ports and their behaviour are given in the
 interface specification (GME block interface). This document gives what the
 chip needs to place, connect, supply, clock and time the macro.
 
-The figures come from run ``closure``, the routed layout of commit f140daa
-with the RTL of commit 6a52549, unless a table names another run. Its
-sign-off figures are from the sign-off run with ``--record`` on that layout,
-which the release run (``make signoff`` on a clean checkout of commit fd946f6)
-rebuilt byte for byte and reproduced.
+The figures come from run ``release_1_1``, the routed layout of commit
+66a5ef6, unless a table names another run. Its sign-off figures are from
+``make record`` on that layout (``signoff run --record``, runs/signoff.csv),
+which the release run on a clean checkout rebuilt byte for byte and
+reproduced.
 The RAMs have a typical-only timing view and abstract power figures, so every
 figure that rests on them is marked as an estimate.
 
@@ -104,7 +104,8 @@ the die with a ``VDD`` bump at its lower left, so the first column and row
 stand at half the remainder of the die's width and height over 25 um. A bump
 lands on the die when its centre lies inside the outline, and feeds its rail
 at one point, on the nearest M9 strap of its rail at the bump's height. No
-point is added at the die's edge. For the outline of run ``closure``,
+point is added at the die's edge. For the outline (the same in every run
+since ``closure``),
 ``scripts/power_sources.py`` gives these points, which are also the points
 under [power] in ``signoff/gme.toml``:
 
@@ -129,14 +130,14 @@ specification's limit of 3% per rail (21 mV) is the block's own share, from
 its M9 feed points down to its cells. The chip's own drop, from its supply to
 those points, adds to it and must be budgeted at the chip level.
 
-On the layout of run ``closure``, with the points above, sign-off's IR check
-gave these drops (estimates):
+On the layout of run ``release_1_1``, with the points above, sign-off's IR
+check gave these drops (estimates):
 
 =======  ======  ===============  ==========================================
 Rail     Points  Worst drop       Worst point
 =======  ======  ===============  ==========================================
-``VDD``  24      1.71% (12.0 mV)  ``clkbuf_0__019725_`` (80.46, 98.55 um)
-``VSS``  24      1.44% (10.1 mV)  ``clkbuf_0__019725_`` (80.46, 98.82 um)
+``VDD``  24      1.65% (11.5 mV)  ``clkbuf_0__019725_`` (80.24, 83.43 um)
+``VSS``  24      1.83% (12.8 mV)  ``clkbuf_0__019725_`` (80.24, 83.70 um)
 =======  ======  ===============  ==========================================
 
 Both rails drop most at the same cell, the first clock buffer below
@@ -146,104 +147,102 @@ Both rails drop most at the same cell, the first clock buffer below
 Clock
 -----
 
-``clk`` drives one tree, built of LVT buffers (``BUFx4f`` to ``BUFx24``,
-1,164 in run ``closure``) with its trunks on M5 to M7. Timing assumes
+``clk`` drives one tree, built of SLVT buffers (``BUFx4f`` to ``BUFx24``,
+1,102 in run ``release_1_1``) with its trunks on M5 to M7. Timing assumes
 ``BUFx4_ASAP7_75t_R`` driving the pin. The insertion delay is the arrival at
-the registers' clock pins, with the block's 5% OCV derates. The earliest and
-latest arrivals were measured with OpenSTA on the final netlist and the
-flow's SPEF of run ``closure``, and the mean and the port skew are sign-off's.
+the registers' clock pins as sign-off's timing check reads it in mode
+``func``, and the skew at the port registers is sign-off's.
 
-======  ============  ============  ======  ===================
-Corner  Earliest, ps  Latest, ps    Mean,   Skew at the port
-        (early)       (late)        ps      registers, ps
-======  ============  ============  ======  ===================
-SS      310.1         423.5         365.0   27.0
-TT      228.8         320.8         271.2   20.5
-FF      183.3         262.8         218.6   17.9
-======  ============  ============  ======  ===================
+======  ============  ============  ======
+Corner  Earliest, ps  Latest, ps    Mean,
+                                    ps
+======  ============  ============  ======
+SS      279.4         334.3         307.5
+TT      211.8         252.0         232.1
+FF      176.0         211.9         192.1
+======  ============  ============  ======
 
-The skew at the port registers is the largest distance of the 390 registers
-on port paths from the mean, against sign-off's limit of 5% of the period
-(45.5 ps). At every corner it is set by ``pix_last_q``, which the tree
-reaches ahead of the mean. Sign-off also reads 58.2 ps of skew over all
-registers at SS and a largest clock slew at a register of 37.0 ps at TT.
-Measured by interface at SS with OpenSTA, the port registers lie within
-26.1 ps (pixel stream and ``rst_n``, 16 registers), 12.9 ps (read port, 292),
-19.6 ps (match stream, 69) and 17.8 ps (scan, 16) of the mean.
+The skew at the port registers, the largest distance of the registers on
+port paths from the mean, is 23.9 ps at SS, against sign-off's limit of
+5% of the period (45.5 ps). Sign-off also reads 54.9 ps of skew over all
+registers at SS and a largest clock slew at a register of 34.3 ps at TT.
 
 Gated branches
 ~~~~~~~~~~~~~~
 
-The block has 262 clock gates, every one LVT. The four group gates
-(``u_front_gate``, ``u_describe_gate``, ``u_match_gate`` and
-``u_output_gate``) are ``ICGx5`` and the 258 unit gates (stage, bank and lane
-gates) ``ICGx2``. The gates are sized before the tree is built, because the
-tree's repair leaves them alone and an ``ICGx2`` at the top of a group took up
-to 121 ps at SS to drive the group's first buffer. The group gates are fed
-from the trunk, and the unit gates of each group sit below its group gate.
-Every gate's test enable is ``scan_en``. The frame table's slot gates, the
-port registers and the reset registers are on the ungated trunk.
+The block has 274 clock gates. The four group gates (``u_front_gate``,
+``u_describe_gate``, ``u_match_gate`` and ``u_output_gate``) are SLVT
+``ICGx5``, since every register's clock passes one of them, and the 270 unit
+gates (stage, bank, lane and row-number gates) are LVT ``ICGx2``. The gates
+are sized before the tree is built, because the tree's repair leaves them
+alone and an ``ICGx2`` at the top of a group took up to 121 ps at SS to drive
+the group's first buffer. The group gates are fed from the trunk, and the
+unit gates of each group sit below its group gate. Every gate's test enable is
+``scan_en``. The frame table's slot gates, the port registers and the reset
+registers are on the ungated trunk. Twelve of the unit gates, on the row
+numbers of the front end, open only when the value to be loaded differs from
+the one held.
 
 ======================  ============  ==========  ===========  ===================
 Branch                  Gate clock    Registers   Registers    Registers at FF,
                         pin, SS (ps)              at SS, late  early (ps)
                                                   (ps)
 ======================  ============  ==========  ===========  ===================
-``u_front_gate``        147.8         5,425       394.6 to     197.0 to 217.3
-                                                  417.4
-``u_describe_gate``     187.7         2,888       362.4 to     183.3 to 200.9
-                                                  388.3
-``u_match_gate``        154.7         9,009       365.5 to     187.7 to 226.6
-                                                  423.6
-``u_output_gate``       250.8         226         367.2 to     189.0 to 197.8
-                                                  383.9
-ungated, slot gates     none          260         359.2 to     186.5 to 195.4
-                                                  377.0
+``u_front_gate``        124.7         5,425       319.0 to     168.4 to 187.5
+                                                  348.5
+``u_describe_gate``     156.0         2,888       322.1 to     167.9 to 180.1
+                                                  338.4
+``u_match_gate``        132.7         9,009       312.1 to     168.7 to 195.7
+                                                  360.3
+``u_output_gate``       216.0         226         312.4 to     164.4 to 171.1
+                                                  320.5
+ungated, slot gates     none          260         300.0 to     165.2 to 171.3
+                                                  313.5
 ======================  ============  ==========  ===========  ===================
 
-The gate clock pins are late arrivals at SS from OpenSTA, and the register
-ranges come from ``make clock-report`` on run ``closure``. The widest branch
-is the matcher's (58.1 ps at SS). The front group's registers start latest
-(394.6 ps at SS), although its gate is reached first.
+The gate clock pins are late arrivals at SS from OpenSTA on the flow's SPEF,
+and the register ranges come from ``make clock-report`` on run
+``release_1_1``, with the 5% OCV derates. The widest branch is the matcher's
+(48.3 ps at SS). Its latest registers are the sources of the lanes' copies,
+whose gates are clocked one buffer later on purpose (below).
 
 RAM clocks
 ~~~~~~~~~~
 
-Each RAM is clocked ahead of the registers that write it, on purpose. After
-the tree is built, each RAM gets its own ``BUFx12f`` beside its clock pin, and
-its input is moved up its branch one level at a time toward an arrival at FF
-40 ps before the earliest register that writes the RAM. A level that passes
-this aim is taken only if it lands nearer the aim than the level below, since
-a RAM clocked too early loses hold on its read data. The move also stops where
-setup into the RAM would keep less than 40 ps at SS, which no RAM of run
-``closure`` reached. Each RAM input needs 50 ps of hold, and the early clock
-covers it in place of hold buffers (see the run record Hold buffers and clock
-skew at their causes).
+Each RAM input needs 50 ps of hold at every corner, and each RAM gives its
+read data a fixed 218 ps after its clock (typical view), while the registers'
+clock is about 1.8 times slower at SS than at FF. A RAM clocked early spares
+hold buffers on its inputs at FF and costs them on its outputs at SS. After
+the tree is built, each RAM gets its own ``BUFx12f`` beside its clock pin,
+and the buffer's input is tried at every level of the RAM's branch, from the
+feed of its nearest register leaf up to the branch's gate. It is kept at the
+lowest level where hold before repair reaches 30 ps into the RAM and 15 ps
+out of it, with 30 ps of setup kept into and out of the RAM at SS
+(``ram_clocks.txt`` in the flow's reports).
 
-=================  ==========  ==========  ==========  ======================
-RAM                Branch      SS, late    FF, early   Ahead of its earliest
-                               (ps)        (ps)        writer at FF (ps)
-=================  ==========  ==========  ==========  ======================
-``u_line_ram0``    front       292.3       150.1       50.4
-``u_line_ram1``    front       257.1       136.7       63.8
-``u_line_ram2``    front       325.0       166.4       34.1
-``u_score_ram``    front       299.0       155.8       43.7
-``u_patch_ram``    describe    305.3       163.5       19.8
-``u_desc_ram0``    match       298.1       161.2       33.2
-``u_desc_ram1``    match       308.9       169.9       24.5
-``u_pos_ram0``     match       367.2       204.3       -11.1
-``u_pos_ram1``     match       410.5       224.4       -31.2
-=================  ==========  ==========  ==========  ======================
+=================  ==========  ==========  ==========  ===========  =========  =========
+RAM                Branch      SS, late    FF, early   Ahead of     Hold in,   Hold out,
+                               (ps)        (ps)        its writers  FF or SS   FF or SS
+                                                       at FF (ps)   (ps)       (ps)
+=================  ==========  ==========  ==========  ===========  =========  =========
+``u_line_ram0``    front       256.2       136.0       38.6         42.7       94.1
+``u_line_ram1``    front       277.7       154.0       20.1         32.3       110.6
+``u_line_ram2``    front       253.3       134.0       39.3         38.4       90.8
+``u_score_ram``    front       223.3       121.7       54.4         52.6       47.4
+``u_patch_ram``    describe    233.0       125.0       43.9         46.3       75.2
+``u_desc_ram0``    match       264.5       144.5       29.9         32.2       112.7
+``u_desc_ram1``    match       253.9       141.3       33.1         56.8       107.2
+``u_pos_ram0``     match       364.1       198.9       -31.2        25.3       216.2
+``u_pos_ram1``     match       333.0       180.0       -12.3        36.7       209.7
+=================  ==========  ==========  ==========  ===========  =========  =========
 
-The arrivals come from OpenSTA on the final netlist and the flow's SPEF. The
-tree stage sets each RAM clock on estimated wires, so after routing the RAMs
-stand between 63.8 ps ahead of their writers and 31.2 ps behind, rather than
-at the aim. The position RAMs arrive after the descriptor registers that write
-them. Hold buffers remain on 224 write-data pins, 560 buffers in all: 213 pins
-of ``u_desc_ram1``, 8 of ``u_desc_ram0`` and 3 of ``u_pos_ram1``. The worst
-hold slack at a RAM input is 24.2 ps at FF (``u_pos_ram1``) and the worst
-setup slack 117.8 ps at SS (``u_desc_ram1``). These slacks are estimates,
-since they rest on the typical-only view.
+The arrivals and slacks come from OpenSTA on the final netlist and the flow's
+SPEF of run ``release_1_1``, with the hold buffers in place. Hold buffers
+remain on 245 RAM input pins, 350 buffers in all, 181 of the pins the write
+data of ``u_desc_ram1``, whose clock is held at its level by setup into its
+enable. The worst setup slack at a RAM input is 137.1 ps at SS
+(``u_desc_ram1``). These slacks are estimates, since they rest on the
+typical-only view.
 
 Shift clock
 ~~~~~~~~~~~
@@ -261,41 +260,40 @@ The constraints of each mode are in ``constraints/gme_func.sdc`` and
 mean clock arrival at the block's registers. The constraints source
 sign-off's helper ``at_mean_arrival``, which gives each delay the clock pin
 of the register whose arrival is nearest the mean at every corner as its
-reference pin (in run ``closure``, at SS,
-``u_matcher.lanes[1].u_lane.active_complement[162]``). A budget is the time
+reference pin (in run ``release_1_1``, at SS,
+``u_line_buffer.slot_word2[210]``). A budget is the time
 outside the block, so the block's own share of the 909 ps period is the
 period less the budget, from which the 25 ps of setup uncertainty is also
 taken. Timing assumes ``BUFx2_ASAP7_75t_R`` driving every input but ``clk``,
 and 4 fF on every output.
 
-Worst slack in run ``closure`` (sign-off, mode ``func``):
+Worst slack in run ``release_1_1`` (sign-off, mode ``func``):
 
 ==============================  ===========  =========  ===========  ===========
 Ports                           Budget,      Block's    Setup slack  Hold slack
                                 max / min    share      at SS (ps)   at FF (ps)
                                 (ps)         (ps)
 ==============================  ===========  =========  ===========  ===========
-pixel stream inputs             360 / 0      549        280.6        14.8
-``rst_n``                       360 / 0      549        98.1         44.6
-read port inputs                450 / 0      459        116.6        19.0
-read port outputs               450 / 0      459        204.0        59.2
-``m_axis_match_tready``         410 / 0      499        159.3        26.8
-match stream outputs            410 / 0      499        209.2        56.4
-``scan_in``                     360 / 0      549        224.7        30.0
-``scan_out``                    360 / 0      549        202.7        73.2
+pixel stream inputs             360 / 0      549        265.5        23.5
+``rst_n``                       360 / 0      549        95.0         35.5
+read port inputs                450 / 0      459        119.8        15.8
+read port outputs               450 / 0      459        201.2        54.3
+``m_axis_match_tready``         410 / 0      499        146.6        30.5
+match stream outputs            410 / 0      499        228.3        51.5
+``scan_in``                     360 / 0      549        197.4        36.1
+``scan_out``                    360 / 0      549        229.6        73.1
 ==============================  ===========  =========  ===========  ===========
 
 Every input is captured by a flop right after its pin and every output comes
 from a flop, except ``m_axi_fs_arready`` and ``m_axis_match_tready``, which
 pass a few gates of handshake logic. These two, and ``rst_n``, which also
 feeds the enables of the describe and output group gates, have the least
-setup slack of their interfaces. Hold is least at FF at every port. OpenSTA on
-the flow's SPEF gives the same worst ports, within 12 ps at SS.
+setup slack of their interfaces. Hold is least at FF at every port.
 No port path passes through a RAM.
 
 ``scan_en`` is held at 0 in the functional mode. In scan shift every port has
-a budget of 1,000 ps each way, and sign-off read 2,549.1 ps of setup slack at
-SS in that mode.
+a budget of 1,000 ps each way, and sign-off read 2,546.0 ps of setup slack at
+SS in that mode (run ``release_1_1``).
 
 Reset
 -----
@@ -331,12 +329,12 @@ Scan
 Every flop is a scan flop (``SDFH``), and eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``. They are stitched after the first
 placement, branch by branch of the clock tree from south to north, and split
-evenly. In run ``closure`` every chain holds 2,226 flops, 17,808 in all.
+evenly. In run ``release_1_1`` every chain holds 2,226 flops, 17,808 in all.
 
 An ``SDFH`` flop has only ``QN``, which drives the next flop's ``SI``, so a
 chain of odd length returns its data inverted. Every chain here has an even
 length and returns it as sent. ``make scan-shift`` on the routed netlist of
-run ``closure`` passed: each ``scan_out`` gave back its chain's
+run ``release_1_1`` passed: each ``scan_out`` gave back its chain's
 pseudo-random sequence, as sent, exactly 2,226 cycles later (2,738 cycles in
 all). Capture and the scan ports' timing at the tester are not simulated.
 
@@ -396,29 +394,28 @@ clock arrives early in the routed tree.
 Results
 -------
 
-The figures come from the release run (``release_1_0``), ``make signoff`` on a
-clean checkout of commit fd946f6, which rebuilt the layout of run ``closure``
-byte for byte and ended SIGNOFF PASS, every own check passing. Paths through
+The figures come from ``make record`` on the layout of run ``release_1_1``
+(commit 66a5ef6), which the release run rebuilt byte for byte. Paths through
 the RAMs, power and IR drop rest on the fakeram models, whose Liberty is
 typical only, so those figures are estimates.
 
 ===============================  =======================================
 Figure                           Value
 ===============================  =======================================
-setup slack, func at SS          26.4 ps
-hold slack, func at FF           8.7 ps
-hold slack, func at SS           25.3 ps
-setup slack, shift at SS         2,549 ps
-clock latency at SS              365 ps
-clock skew                       58.2 ps
-skew at the port registers       27.0 ps
-placed cells                     55,976
-cell area                        10,711 um2
-utilization (cells and RAMs)     58.3%
+setup slack, func at SS          32.2 ps
+hold slack, func at FF           8.6 ps
+hold slack, func at SS           22.2 ps
+setup slack, shift at SS         2,546 ps
+clock latency at SS              307.5 ps
+clock skew                       54.9 ps
+skew at the port registers       23.9 ps
+placed cells                     52,842
+cell area                        10,484 um2
+utilization (cells and RAMs)     57.9%
 router violations and DRC        0 and 0 (DRC on 114 of 570 windows)
 LVS                              passes (metal and vias traced to pins)
-power on the workload at TT      28.7 mW (RAMs 23.4 mW), estimate
-static IR drop                   1.71% (12.0 mV), estimate
+power on the workload at TT      28.5 mW (RAMs 23.4 mW), estimate
+static IR drop                   1.83% (12.8 mV) on VSS, estimate
 ===============================  =======================================
 
 Hand-off views
@@ -433,8 +430,8 @@ repository.
 
 ``make views`` copies the flow's merged GDS only when it is newer than the
 final DEF, and stops otherwise, since a flow run that ends before the GDS step
-leaves the GDS of an earlier layout behind. The release run built the GDS of
-the closure layout with ``make gds`` and passed DRC and LVS on it.
+leaves the GDS of an earlier layout behind. The release runs built the GDS of
+their layouts with ``make gds`` and passed DRC and LVS on it.
 
 =================================================  ==================================================
 File                                               Contents
@@ -453,6 +450,12 @@ File                                               Contents
                                                    layout, with the reference pin of the port budgets
                                                    written out
 =================================================  ==================================================
+
+The pins stand where Release 1.0.1 put them, so the abstract is a drop-in
+for the chip's earlier floorplan. The flow places every port at its shape in
+``doc/lef_pins.txt``, the list written by ``scripts/lef_pins.py`` from
+Release 1.0.1's abstract, and ``make check-pins`` compares the outline and all
+450 pin shapes of a new abstract with that list.
 
 The M8 straps are part of the supply pins as well as the M9 straps, so the
 chip's grid can land on either layer. ASAP7 has one set of extraction rules,
@@ -507,21 +510,21 @@ longer than OpenSTA (see the tool notes, Hand-off views). The check also
 fails when the abstract lacks a pin for a port, or ``VDD`` or ``VSS`` on M8
 and M9.
 
-The views of run ``closure`` pass. The table gives the largest differences
+The views of run ``release_1_1`` pass. The table gives the largest differences
 (model less flat) of the 1,544 figures of each corner.
 
 ======  ==================  ==================  ==================  ==================
 Corner  Setup, optimistic   Hold, optimistic    Setup, pessimistic  Hold, pessimistic
         (ps)                (ps)                (ps)                (ps)
 ======  ==================  ==================  ==================  ==================
-SS      -0.19               -0.08               +7.69               +4.33
-TT      -0.11               -0.10               +5.01               +2.88
-FF      -0.10               -0.08               +3.63               +2.12
+SS      -0.22               -0.12               +8.71               +5.89
+TT      -0.19               -0.06               +6.49               +3.99
+FF      -0.10               -0.05               +5.30               +2.58
 ======  ==================  ==================  ==================  ==================
 
-The largest pessimistic setup and hold figures are at ``m_axis_match_tready``
-and ``m_axi_fs_arready`` at every corner. The clock-to-output figures differ
-by 0.75 ps at most, and by 0.33 ps at most on the optimistic side.
+The largest pessimistic setup and hold figures are at ``m_axi_fs_arready`` at
+every corner. The clock-to-output figures differ by 0.67 ps at most, and by
+0.33 ps at most on the optimistic side.
 
 Nineteen ports have no timing arc, on either side: ``m_axi_fs_rlast``, which
 is not read, ``scan_en``, which is held in the functional mode, and the

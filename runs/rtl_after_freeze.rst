@@ -1,8 +1,9 @@
 RTL changes after freeze
 ========================
 
-Four changes were made to the RTL frozen at commit a495bab, each in a commit
-of its own that names its finding. The broadcast copies have their own record
+Five changes were made to the RTL frozen at commit a495bab, each in a commit
+of its own that names its finding. The first four are described here with the
+figures of their time; the fifth, for Release 1.1, follows them. The broadcast copies have their own record
 (run ``register_copies``). After all four, the testbench passed its 11 runs,
 coverage reached 100% of lines and 99.6% of branches
 (``signoff run --only design,bench,coverage``; the two uncovered branches, in
@@ -58,3 +59,37 @@ setup at SS stayed under 10 ps after the hold and copy fixes. Sign-off read
 23.9 ps of setup slack on the layout of run ``routed_repair``, with the worst
 paths in the Harris stages, not in the lanes, so the distance is not
 pipelined and the match cycle formula stands.
+
+Row numbers clocked only when they change (commit 69962a1)
+----------------------------------------------------------
+
+The power report of the Release 1.0.1 layout (record "Power and area recovery",
+section "Where the power goes") showed 1,464 registers clocked in every cycle of the workload's
+window, 1.5 uW each, and 492 of them holding their value throughout. The
+largest group that the RTL can gate on its own is the 12-bit row number that
+travels with each pixel through the front end. It changes once a row, yet its
+11 copies (pixel input, line buffer, window, the four scoring stages, the four
+suppression stages) were loaded with every valid pixel, and the pixel input's
+row counters (``y``, ``slot``, ``band_row``, ``band``) sat under the free
+front clock with a load enable. Each copy now has a gate that opens when its
+stage is valid and the value to be loaded differs from the one held, and the
+row counters have one that opens where they load: 159 flops behind 12 new
+gates. No register gained or lost a load that changes it, so every register
+holds the same value in every cycle as before, and no port changes.
+
+The change was read against the specification before the layout that uses it
+(design review, findings A1 to A12). The one fault found, that the
+specification's clock gating section did not cover gates on a changed value,
+is fixed in the text. The review compared the 15 registers cycle by cycle
+against the RTL before the change in 16 bench runs from unknown, all-ones and
+random starts, with identical traces, and found no proof that relates the two
+RTL versions (A2, open). The locked testbench passes its twelve runs on the
+new RTL. Sign-off's function checks on it (``signoff run --only
+bench,coverage,mutants``) caught 26 of 30 mutants over all modules and 17 of
+20 in control logic, every catch by one of the twelve runs, and the twelve runs
+covered 100% of lines and 99.8% of branches.
+
+On the first routed layout of the new RTL (trial ``y_gates`` of the record "Power and
+area recovery"), ``make idle-power`` read 4.796 mW against 5.093 mW on the workload's
+window, 0.203 mW less in the sequential group, and 0.358 mW idle (7.5%).
+
