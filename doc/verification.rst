@@ -236,32 +236,33 @@ the part of it after the last pixel.
 Coverage
 --------
 
-Sign-off counts coverage on the RTL of commit 6a52549. The design's own bench
-of commit f1a4537, the twelve runs that a release counts, covered all 1,245
-lines and 531 of 532 branches (99.8%) in the release run of Release 1.0.1. The
-branch not reached is the matcher waiting in phase DONE for the match output
+Sign-off counts coverage on the RTL of commit 69962a1. The design's own bench
+of commit 66a5ef6, the twelve runs that a release counts, covered all 1,252 lines
+and 533 of 534 branches (99.8%) in the release run of Release 1.1. The branch not
+reached is the matcher waiting in phase DONE for the match output
 (``done_ready`` low). The long-list run's stalls of ``tready`` reach the
 dropped and reissued passes, which before it only the full-size run reached.
-With the full-size run as well, ``signoff run signoff/gme.toml --only coverage
--j 8`` on the same commit covered the same 531 branches; the full-size run
-took 352 s in its coverage build.
+On the RTL of commit 6a52549, with the full-size run as well, ``signoff run
+signoff/gme.toml --only coverage -j 8`` covered the same branches as the
+twelve runs alone; the full-size run took 352 s in its coverage build.
 
 Mutants
 -------
 
 Sign-off draws its mutants from the text of the RTL, so a figure belongs to one
-RTL commit. On RTL commit 6a52549, with the testbench and cases of commit
-f1a4537:
+RTL commit. On RTL commit 69962a1, with the testbench and cases of commit
+66a5ef6:
 
 * The design's own bench, which is what a release counts, caught 26 of 30
-  mutants over all modules (at least 26 needed) and 17 of 20 in control logic
-  (at least 14 needed) in the release run of Release 1.0.1. One more was
-  proved equivalent and one set aside by rule, and 25 drawn mutants were set
-  aside by rule and replaced.
-* With the full-size run of the extra bench as well,
-  ``signoff run signoff/gme.toml --only mutants -j 3`` caught the same 26 of
-  30 and 17 of 20: the full-size run no longer catches a mutant that the
-  twelve runs miss.
+  mutants over all modules (at least 26 needed) and 17 of 20 in control
+  logic (at least 14 needed) in the release run of Release 1.1.
+* ``signoff run signoff/gme.toml --only bench,coverage,mutants -j 8``, with
+  the full-size run of the extra bench as well, caught 26 of 30 and 17 of 20,
+  every catch by one of the twelve runs. Against the draw on RTL commit
+  6a52549 one mutant is new: number 11 fell on bit 2 of the compare in the
+  enable of the new stage 2 row-number gate, was proved equivalent (a
+  power-saving enable) and was replaced. The other mutants are those of the
+  earlier draw, and the survivors are the same seven.
 
 The long-list run catches the two that only the full-size run caught before:
 address bit 7 of descriptor RAM 1 held at 1 (the first result word of frame 1

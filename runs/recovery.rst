@@ -26,6 +26,7 @@ standard-cell area                     10,710.7 um2         10,483.7 um2        
 setup at SS (sign-off)                 +26.4 ps             +32.2 ps             +15 ps
 hold at FF and SS (sign-off)           +8.7 and +25.3 ps    +8.6 and +22.2 ps    positive
 total power, sign-off (estimate)       28.66 mW             28.48 mW             none
+RAMs' share of it (estimate)           23.43 mW             23.44 mW             none
 =====================================  ===================  ===================  ==========
 
 Cells by class (``make cell-classes``; taps, fill and RAMs left out):

@@ -9,3 +9,5 @@ single_broadcast,b55346e,sign-off slack,39.8,0.0,7.5,327,,51271,10649,55766
 closure,f140daa,sign-off record run,26.4,0.0,8.7,203,,51271,10711,55976
 release_1_0,fd946f6,sign-off,26.4,0.0,8.7,203,0,51271,10711,55976
 release_1_0_1,f1a4537,sign-off with --release,26.4,0.0,8.7,203,0,51271,10711,55976
+record_1_1,66a5ef6,sign-off record run,32.2,0.0,8.6,164,0,51271,10484,52842
+release_1_1,66a5ef6,sign-off with --release,32.2,0.0,8.6,164,0,51271,10484,52842
