@@ -86,7 +86,8 @@ those that the RTL could gate on its own were the 12-bit row numbers that
 travel with each pixel, 156 registers in 13 copies.
 
 ``make ram-enables`` counts each RAM's clocked and enabled cycles in run
-``workload`` (RTL):
+``workload`` (RTL). It fails where the window sees no clock at the line RAMs,
+and was seen to fail on a window set past the run's end:
 
 ===============  ==========  ==========  ========  ==========================
 RAM              clocked     enabled     share     clocked in the window
