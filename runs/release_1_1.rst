@@ -98,6 +98,11 @@ the same seven (verification plan, Mutants). gatesim passed every run on the
 synthesised and the final netlist from three random starts and from all ones,
 in 3,588 s against 3,491 s in the release run of Release 1.0.1.
 
+The landing checks (``.ci/run``, then ``make ci``) on a clean clone of commit
+96c6dea, which adds only documents to 66a5ef6, with an empty HOME passed 11 of
+11 steps in 17 minutes 1 second. The function checks on the design's own
+bench took 669 s of it.
+
 What the run left out or judged only in part, as it reported:
 
 - The DRC deck ran on 114 of the die's 570 windows, which sign-off draws, and
