@@ -77,6 +77,13 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 -no_inverters \
 	-buf_list {$(foreach cell,$(CLOCK_BUFFERS),$(cell)_ASAP7_75t_SL)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+# spare groups for metal-only changes, about 2% of the standard-cell area, so
+# that every unit has each spare type within about 12 um. They take free sites
+# at the end of the tree step, which they would otherwise perturb: inserted
+# after placement, they left a tree with 16% more buffers and 0.1 mW more power.
+export SPARE_PITCH = 16
+export SPARE_MACRO_CLEARANCE = 3
+export SPARE_FLOP_EVERY = 4
 export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 # the four group gates, which every register's clock passes, are slvt: that

@@ -1,7 +1,7 @@
 # instances of a saved stage by class, with their area: rams, registers,
-# clock gates, logic, clock tree, hold buffers, other repair buffers, taps
-# and fill. The cell count leaves out the rams, taps and fill, and is also
-# given without the clock tree and the hold buffers.
+# clock gates, logic, clock tree, hold buffers, other repair buffers, spares,
+# taps and fill. The cell count leaves out the rams, spares, taps and fill, and
+# is also given without the clock tree and the hold buffers.
 
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 set block [ord::get_db_block]
@@ -32,6 +32,9 @@ proc class_of {inst} {
     if {[$master isBlock]} {
         return ram
     }
+    if {[string match spare_* $name]} {
+        return spare
+    }
     switch -glob -- [$master getType] {
         CORE_SPACER { return fill }
         CORE_ANTENNACELL { return fill }
@@ -60,7 +63,7 @@ proc class_of {inst} {
     return logic
 }
 
-set classes {ram register clock_gate logic clock_tree hold repair tap fill}
+set classes {ram register clock_gate logic clock_tree hold repair spare tap fill}
 foreach class $classes {
     set count($class) 0
     set area($class) 0.0
@@ -77,7 +80,7 @@ puts $report [format "%-12s %8s %12s" class cells area_um2]
 set cells 0
 foreach class $classes {
     puts $report [format "%-12s %8d %12.1f" $class $count($class) $area($class)]
-    if {$class ni {ram tap fill}} {
+    if {$class ni {ram spare tap fill}} {
         incr cells $count($class)
     }
 }

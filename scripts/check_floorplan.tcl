@@ -241,12 +241,33 @@ proc driven_by_port {net port} {
     return 0
 }
 set scan_flops [lmap inst [$block getInsts] { if {![is_scan_flop $inst]} continue; set inst }]
-set plain_flops [lmap inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^(DFF|DHL|DLL)} [$master getName]]} continue
-    set inst
-}]
-result [expr {[llength $plain_flops] == 0}] scan_flops "[llength $scan_flops] scan flops, [llength $plain_flops] without scan"
+# spare flops stay out of the chains, with every input on their group's tie
+proc is_tied_spare {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL"} { return 0 }
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} { return 0 }
+    }
+    return 1
+}
+set plain_flops {}
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    if {[is_tied_spare $inst]} {
+        lappend spare_flops $inst
+    } else {
+        lappend plain_flops $inst
+    }
+}
+result [expr {[llength $plain_flops] == 0}] scan_flops \
+    "[llength $scan_flops] scan flops, [llength $plain_flops] without scan, [llength $spare_flops] tied spares"
 set lengths {}
 set seen [dict create]
 set broken {}

@@ -70,6 +70,8 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] && ![$master isBlock]} continue
     if {[string match ICG* [$master getName]]} continue
+    # spare flops have their clock pins tied low
+    if {[string match spare_* [$inst getName]]} continue
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL"} {
         set pin [$inst findITerm clk]
