@@ -13,8 +13,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl doc/lef_pins.txt
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl flow/spares.tcl constraints/gme_func.sdc
-ROUTE_SCRIPTS = flow/route_eco.tcl constraints/gme_shift.sdc
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
+ROUTE_SCRIPTS = flow/route_eco.tcl flow/spares.tcl constraints/gme_shift.sdc
 
 .PHONY: synth floorplan place cts grt route finish gds signoff release equivalence early check-floorplan picture picture-routed stage-report stage-report-routed cell-counts clean formal ci
 .DELETE_ON_ERROR:

@@ -77,13 +77,6 @@ export CTS_ARGS = -repair_clock_nets -max_skew 30 -no_inverters \
 	-buf_list {$(foreach cell,$(CLOCK_BUFFERS),$(cell)_ASAP7_75t_SL)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
-# spare groups for metal-only changes, about 2% of the standard-cell area, so
-# that every unit has each spare type within about 12 um. They take free sites
-# at the end of the tree step, which they would otherwise perturb: inserted
-# after placement, they left a tree with 16% more buffers and 0.1 mW more power.
-export SPARE_PITCH = 16
-export SPARE_MACRO_CLEARANCE = 3
-export SPARE_FLOP_EVERY = 4
 export RAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
 # the four group gates, which every register's clock passes, are slvt: that
@@ -115,6 +108,15 @@ export SETUP_SLACK_MARGIN = 15
 # routing, and a last hold repair on the routed wires
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 export ROUTED_HOLD_MARGIN = 2
+
+# spare groups for metal-only changes, about 2% of the standard-cell area, so
+# that every unit has each spare type within about 12 um. They go into free
+# sites after routing (route_eco.tcl): inserted after placement they gave a
+# clock tree with 16% more buffers and 0.14 mW more power at TT, and after the
+# tree step 0.04 mW more.
+export SPARE_PITCH = 16
+export SPARE_MACRO_CLEARANCE = 3
+export SPARE_FLOP_EVERY = 4
 
 # reports
 export SKIP_REPORT_METRICS = 1

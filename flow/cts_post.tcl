@@ -346,8 +346,3 @@ detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-
-# spare groups take free sites once the tree and its repair are placed, so
-# that neither sees them
-source [file dirname [info script]]/spares.tcl
-check_placement -verbose

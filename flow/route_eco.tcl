@@ -31,3 +31,12 @@ proc repair_routed_hold {round mode} {
 repair_routed_hold 1 func
 repair_routed_hold 2 shift
 repair_routed_hold 3 func
+
+# Spare groups take free sites once routing and its hold repair are done, and
+# their ties are routed in place. Earlier in the flow they change what the tree
+# builder and the repairs do.
+global_route -start_incremental
+source [file dirname [info script]]/spares.tcl
+check_placement -verbose
+global_route -end_incremental
+detailed_route {*}$::all_args

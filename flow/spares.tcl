@@ -1,10 +1,10 @@
 # spare cells for later metal-only changes: one group at each point of a square
 # grid over the standard-cell area, inputs tied low by the group's own tie cell
-# and outputs left open. They go into free sites after detailed placement, as
-# near their grid point as the gaps allow, so that no placed cell moves. The
-# gates and ties are dont_touch, so that repair neither sizes nor removes them;
-# the flops are left free, since the tree builder stops on a dont_touch flop,
-# and their clock pins are tied low too.
+# and outputs left open. They go into free sites, as near their grid point as
+# the gaps allow, so that no placed cell moves. The gates and ties are
+# dont_touch, so that repair neither sizes nor removes them; the flops are left
+# free, since the tree builder stops on a dont_touch flop, and their clock pins
+# are tied low too.
 
 # shared with the procedures below, since the flow sources this inside one
 global rows taken row_height row_of_y dbu

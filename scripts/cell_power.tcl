@@ -43,3 +43,10 @@ puts [format "clock_mw %.4f" [expr {[lindex $power 15] * 1e3}]]
 puts [format "clock_tree_mw %.4f" [expr {([lindex $power 15] - $gates) * 1e3}]]
 puts [format "clock_gates_mw %.4f" [expr {$gates * 1e3}]]
 puts [format "rams_mw %.4f" [expr {$macro * 1e3}]]
+
+# the spare cells, used or not, within the groups above
+set spares 0.0
+foreach inst [get_cells -quiet spare_*] {
+    set spares [expr {$spares + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+}
+puts [format "spares_mw %.4f" [expr {$spares * 1e3}]]

@@ -14,7 +14,7 @@ proc figures {file} {
         }
     }
     close $report
-    foreach name {cells_mw sequential_mw combinational_mw clock_tree_mw clock_gates_mw rams_mw} {
+    foreach name {cells_mw sequential_mw combinational_mw clock_tree_mw clock_gates_mw spares_mw rams_mw} {
         if {![dict exists $figures $name]} {
             puts "IDLE POWER FAIL: no $name in $file"
             exit 1
@@ -27,7 +27,7 @@ set workload [figures $workload_file]
 set idle [figures $idle_file]
 
 puts [format "%-14s %9s %9s" "mW at TT" workload idle]
-foreach {name label} {sequential_mw sequential combinational_mw combinational clock_tree_mw "clock tree" clock_gates_mw "clock gates" cells_mw "cells" rams_mw "rams, left out"} {
+foreach {name label} {sequential_mw sequential combinational_mw combinational clock_tree_mw "clock tree" clock_gates_mw "clock gates" cells_mw "cells" spares_mw "spares, within" rams_mw "rams, left out"} {
     puts [format "%-14s %9.3f %9.3f" $label [dict get $workload $name] [dict get $idle $name]]
 }
 
