@@ -8,7 +8,12 @@ carries and the test or run that covers it. Findings R1 to R9 come from the firs
 round and C1 to C6 from the second. Findings A1 to A12 come from a third review,
 of the five RTL changes made after freeze (commits e45ea58, 3089c61, b92919e,
 6a52549 and 69962a1), read against the specification with its own simulation
-runs before the layout that uses the last of them.
+runs before the layout that uses the last of them. Findings Q1 to Q4 come from
+a fourth review, of the change of Release 1.2 in which a ratio numerator of
+zero turns the ratio test off (eco/ratio_off.patch), read against the
+specification from the commonest cases first, with its own simulation runs and
+a bench of its own around the matcher (192 runs, 972 resets in mid-frame,
+127,942 words checked, no error).
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +132,10 @@ runs before the layout that uses the last of them.
        start value, and with all ones every current keypoint matched the one
        previous point.
      - medium
-     - No match passes when n_prev < 2, and no pass is run.
-     - bench run ``lists``; reference model self-test
+     - No match passes when n_prev < 2, and no pass is run. Release 1.2 makes
+       one exception, q = 0, which runs a pass against one previous
+       descriptor (findings Q1 to Q3).
+     - bench runs ``lists``, ``ratiooff``; reference model self-test
    * - C6
      - A 3840x1746 frame released bands 8 and 9 two rows apart, 40 keypoints
        into a 32-entry queue, and slow memory overflowed it in legal traffic.
@@ -223,4 +230,41 @@ runs before the layout that uses the last of them.
      - note
      - Open. Sign-off's RTL runs start from zero, and the netlist runs from
        random starts have no assertions.
+     - none
+   * - Q1
+     - No run checked that the decision to run a pass against one previous
+       descriptor uses the q of the frame being matched. A mutant that reads
+       the ratio register, which still holds the previous frame's q at START,
+       passed all thirteen runs, because every frame of run ``ratiooff`` with
+       n_prev = 1 followed a frame whose q was zero or not zero alike.
+     - medium
+     - Run ``ratiooff`` now has an n_prev = 1 frame with q = 0 after a frame
+       with q = 7, and one with q = 7 after a frame with q = 0. The mutant
+       fails it at frame 1, word 0.
+     - bench run ``ratiooff``
+   * - Q2
+     - Neither new run dropped a pass in mid-frame: the first copy of a frame
+       always finds the result buffer empty, so only the end marker's copy was
+       dropped, and the replay path never ran with q = 0.
+     - medium
+     - Frame 1 of run ``ratiooff`` has 40 keypoints in four passes against one
+       previous descriptor with q = 0, under the stalled match stream. Its
+       third pass, which loads the shadows for the fourth, is dropped and
+       issued again (33 to 34 times in seeds 1 to 3). The verification
+       description says which copy each run drops.
+     - bench run ``ratiooff``
+   * - Q3
+     - The specification gave a wrong reason for the rule that no pass runs
+       against one previous descriptor when q is not zero (with second-best at
+       511, q of 5 or more would pass every descriptor). Read as given, it
+       invites dropping the rule.
+     - low
+     - The text states the rule as a rule, kept so that q of 1 to 15 behave
+       exactly as before.
+     - bench run ``ratiooff`` (a mutant without the rule fails it)
+   * - Q4
+     - The integration notes did not say that q = 0, which passed nothing in
+       Release 1.1, now gives a result word for every keypoint.
+     - low
+     - The README's Release 1.2 section and the interface description say it.
      - none

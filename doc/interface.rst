@@ -114,7 +114,11 @@ Match stream
 
 The match stream is an AXI4-Stream master of 64-bit words. For each accepted
 frame it sends the frame's result words and then its trailer with ``tlast``. The
-word layouts are in the specification, section Match output. ``tready`` may be
+word layouts are in the specification, section Match output. A result word is
+sent for each current keypoint that passes the ratio test with the q of the
+frame's packet (specification, section Matching). With q = 0 the test is off,
+so when the previous frame kept at least one keypoint every current keypoint
+gives a result word, and the trailer's result count equals n_cur. ``tready`` may be
 low for any number of cycles, and no word is lost. While it is low, matching
 stops when the N-entry result buffer is full, description stops when a frame's
 list is not yet free, and the keypoint queue fills. Frames that are still arriving
@@ -148,8 +152,10 @@ Quantity                                               Value
 =====================================================  ==============================
 scoring latency L (window column to score)             4 cycles
 wake-up latency after idle                             0 cycles (no transfer is lost)
-match time with ``tready`` high, n_prev >= 2           ceil(n_cur/N)*max(n_prev, N) + 2N + 11 cycles
-match time with ``tready`` high, n_prev < 2            2N + 11 cycles
+match time with ``tready`` high, passes run            ceil(n_cur/N)*max(n_prev, N) + 2N + 11 cycles
+                                                       (n_prev >= 2, or n_prev = 1 with q = 0)
+match time with ``tready`` high, no pass               2N + 11 cycles (n_prev = 0, or n_prev = 1
+                                                       with q from 1 to 15)
 lanes N                                                13
 =====================================================  ==============================
 

@@ -64,7 +64,8 @@ Byte    Field                Rule
 4, 5    ``height``           H, from 64 to 2160
 6..9    ``base``             byte address of pixel (0, 0) in the frame store, a multiple of 64
 10, 11  ``stride``           bytes from one row to the next, a multiple of 64, at least W
-12      ``ratio``            bits 3:0 are the match ratio numerator q, bits 7:4 must be 0
+12      ``ratio``            bits 3:0 are the match ratio numerator q (0 turns the ratio
+                             test off), bits 7:4 must be 0
 ======  ===================  ==========================================================
 
 A packet is accepted only when it has exactly 13 bytes, ``tlast`` is set on byte
@@ -328,16 +329,28 @@ Once the frame-end entry of frame f has passed description, frame f is matched.
 n_cur is the number of its descriptors and n_prev the number of the frame before
 it (0 for the first frame after reset). With N lanes (parameter ``LANES``, 13 in this design):
 
-* When n_prev < 2 there is no second-best distance, and no match passes. No pass
-  is run and only the trailer is sent.
-* Otherwise pass p (from 0 to ceil(n_cur/N)-1) loads current descriptors pN to
+* Passes are run when n_prev >= 2, or when n_prev = 1 and q = 0. For any other
+  frame no pass is run, no descriptor passes and only the trailer is sent.
+  With n_prev = 1 and q from 1 to 15 this is a rule and not an outcome of the
+  ratio test, which would pass many descriptors against a second-best distance
+  of 511 (all of them when q >= 5). The rule is kept from Release 1.1, so that
+  q = 1 to 15 give the same results as there.
+* Pass p (from 0 to ceil(n_cur/N)-1) loads current descriptors pN to
   pN+N-1 into the lanes, and the previous descriptors are broadcast in index
   order j = 0 to n_prev-1. Each lane computes the Hamming distance d of its
   descriptor and descriptor j, and updates its best distance, second-best distance
   and best index, which start at 511, 511 and 0: when d < best, the old best
   becomes second, best becomes d and the index j; otherwise, when d < second,
   second becomes d. Ties thus go to the lowest index.
-* Current descriptor i passes when 8*best < q*second, with q the frame's ratio.
+* Current descriptor i passes when 8*best < q*second, with q from 1 to 15 the
+  frame's ratio. With q = 0 the ratio test is off, and every current descriptor
+  of a frame whose passes are run passes with its best distance and best index.
+
+With n_prev = 1 and q = 0 one pass is run for each group of N current
+descriptors, as for a longer list, and lasts N cycles. Each descriptor's best
+distance is its distance to previous descriptor 0, its best index is 0 and its
+second-best distance keeps the start value of 511. Its result word therefore
+holds 127, the limit, in bits 63:57 (511 minus best is at least 255).
 
 Lane loads for the next pass go into shadow registers during the broadcast. A
 pass lasts max(n_prev, N) cycles, because the N shadow loads and the N result
@@ -354,8 +367,9 @@ registers, and they stay in the netlist because synthesis keeps every register.
 
 With ``tready`` held high, the trailer of frame f is first valid on the port
 ceil(n_cur/N) * max(n_prev, N) + D_match cycles after the edge at which the
-matcher takes the frame's end entry, for n_prev >= 2, and D_match cycles after it
-otherwise, with D_match = 2N + 11 (37 at N = 13). D_match is made of one cycle to
+matcher takes the frame's end entry when its passes are run (n_prev >= 2, or
+n_prev = 1 with q = 0), and D_match cycles after it otherwise, with
+D_match = 2N + 11 (37 at N = 13). D_match is made of one cycle to
 latch the ratio, N cycles to load the first pass's shadow registers, six cycles
 for the end marker to pass the RAM, broadcast, count and distance stages, N + 2
 cycles to drain the result buffer, and two for the handshake and the port

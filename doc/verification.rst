@@ -146,22 +146,33 @@ longlist       a 1024x64 texture frame, then a 3488x1176 frame of the same    Li
                texture (19 x 7 cells) with ratio 13, then at once a 800x216   127), Matching, Frame slots (ratio of
                part of it with ratio 9, amplitude 8 bits in every column,     slot 0)
                FAST threshold 10, score threshold 0, read latency 24
+ratiooff       ten background frames in three groups sent back to back, one   Matching (q = 0 with n_prev 0, 1, 2, 14 and
+               of 3840x209 and nine of 64 rows, q of 0 or 7 changing between  40, n_prev 1 with q = 7, q of the frame
+               frames, n_prev of 0, 1, 40, 1, 2, 14, 14, 14, 0 and 1, forty   being matched, a pass dropped in mid-frame
+               keypoints against one, fourteen against two and fourteen, a    against one, end markers dropped),
+               frame with no keypoint, ``tready`` low for 1,500 of every      Configuration packet (ratio)
+               3,000 cycles and random otherwise
 fullsize       two 3840x2160 texture frames, the second moved by (3, 2) and   Grid selection (240 keypoints), Lists,
                sent after the first one's trailer, amplitudes of 5 to 8       Matching (passes dropped and issued
                bits, FAST threshold 10, score threshold 0, ratio 8, read      again)
                latency 24, ``tready`` low for 2,000 of every 3,000 cycles
                and random otherwise
+ratiofull      a 3680x2129 texture frame (240 keypoints) with q = 7, then at  Matching (q = 0 against the full list of
+               once a 1376x216 part of it with q = 0, FAST threshold 10,      240, end marker dropped and issued again),
+               score threshold 0, read latency 24, ``tready`` high about one  Lists
+               cycle in 32
 =============  =============================================================  ============================================
 
 The full-size run fills every one of the 20 x 12 cells in both frames, so both
 lists hold 240 descriptors and positions, and each of the 19 passes of the
 second frame broadcasts 240 previous descriptors. While ``tready`` is low the
 result buffer stays full, so passes in mid-frame are dropped and issued again
-with real results behind them. No other run has more than two passes, so none
-does this. A ratio of 8 passes every keypoint whose best and second-best
-distances differ, so 230 of the 240 keypoints give result words, 109 of them
-past index 127 and 102 with a previous keypoint past index 127. Their best
-distances run from 0 to 105 and their margins from 1 to 102.
+with real results behind them. The long-list run and frame 1 of the ratio-off
+run do the same with passes of N cycles. A ratio of 8 passes every keypoint
+whose best and second-best distances differ, so 230 of the 240 keypoints give
+result words, 109 of them past index 127 and 102 with a previous keypoint past
+index 127. Their best distances run from 0 to 105 and their margins from 1 to
+102.
 
 The run takes 16,604,539 cycles: two frames of 8,294,400 pixels and their
 packets, the description and trailer of the first frame before the second
@@ -227,6 +238,56 @@ gate level, final netlist                   1,664 to 1,765 s from each of 4
 
 The final netlist's run is past gatesim's time-out of 20 minutes a run, so the
 sign-off configuration sets ``patience = 3`` (its comment gives the figures).
+
+The ratio-off run covers q = 0, which turns the ratio test off. Its frames are
+background bytes from one region at a stride of 4,096, each moved down by a
+few rows, so their descriptors lie close and q = 7 passes some of them and not
+others. Frame 1 is 3,840 x 209 pixels and the others have 64 rows. The matcher
+meets these cases:
+
+* n_prev = 0 with q = 7 after the reset (frame 0), and with q = 0 after a frame
+  without keypoints (frame 8). Only the trailer is sent.
+* n_prev = 1 with q = 0. Frame 1 matches 40 keypoints against one in four
+  passes of N cycles, and all 40 result words carry best index 0 and a margin
+  of 127. Frame 9 does the same with one keypoint.
+* n_prev = 1 with q = 7 (frame 3). No pass is run and only the trailer is sent.
+* n_prev = 1 after a frame with the other kind of q. Frame 1 (q = 0) follows
+  frame 0 (q = 7), and frame 3 (q = 7) follows frame 2 (q = 0). The matcher
+  decides whether to run passes at an edge where its ratio register still
+  holds the q of the frame before, so a decision taken from that register
+  fails one of the two frames.
+* n_prev = 40 with q = 0 (frame 2). Its one keypoint has best and second-best
+  distances of 0, which no q from 1 to 15 passes.
+* n_prev = 2, 14 and 14 with q = 0, 7 and 0, in frames 4 to 6 sent back to
+  back. Every keypoint of frames 4 and 6 passes, and 5 of the 14 of frame 5.
+* n_cur = 0 with q = 0 and n_prev = 14 (frame 7). Only the trailer is sent.
+
+The stalls of ``tready`` keep the result buffer full. The first copy of a frame
+into the buffer always finds it empty, because the trailer of the frame before
+is sent only once the buffer has drained, so a frame of two passes can only
+have its end marker dropped and issued again. Frames 4 and 6 do this against
+two and fourteen previous descriptors. Frame 1 has 20 keypoints in each of two
+bands, and 3,840 x 209 is the least frame that holds 40 (209 rows give the
+second band one scored row). Its four passes let a pass be dropped in mid-frame
+against one previous descriptor. The third pass is dropped while it loads the
+shadow registers for the fourth, and each new issue requests those loads again
+and leaves the lanes' active registers as the first issue loaded them. With
+seed 1 the third pass is dropped 33 times, the fourth once and the end markers
+of frames 1, 4 and 6 four times, once and once. The run takes 1,326,125 cycles,
+checks 75 result words, ten trailers and 2,816 read bursts, and takes 39 s in
+the ``make sim`` build.
+
+The full-list run matches with q = 0 against 240 previous descriptors. A frame
+of 3,680 x 2,129 pixels is the least that reaches the twentieth cell column and
+the twelfth band, so the run takes 8,133,921 cycles and 321 s in the ``make
+sim`` build, and it stays out of the main list as the full-size run does. Its
+second frame is the first frame's columns 2,304 to 3,679 and rows 1,728 to
+1,943 under another seed (``moved_seed``) and follows it at once. Its 16
+keypoints take two passes of 240 cycles and all pass. The eight of its first
+band are the first frame's descriptors 192 to 199 exactly (best distance 0),
+and the best indices of the others reach 219. With ``tready`` high about one
+cycle in 32, the results of the first pass are still held when the second
+ends, so the end marker is dropped and issued again (13 times with seed 1).
 
 The workload prints three figures. ``stream_pixels`` counts its pixels and
 ``stream_cycles`` the cycles from the first pixel to the acceptance of the last
@@ -334,13 +395,24 @@ The opcodes are listed at the top of the generator and of the testbench.
 Running
 -------
 
-``make cases`` runs the generator, ``make sim`` builds the testbench with
-Verilator in ``build/sim/`` and runs the design's twelve runs, ``make
-sim-fullsize`` runs the full-size run with the same build, and ``make
-sim-four-state`` runs the twelve in the four-state simulator, where all twelve
-passed on commit f1a4537 (the long-list run in 155 s). Each prints a
-line a run with its result and wall time. A run takes ``+test=NAME``, and
-optionally ``+seed=N``, which moves the random stalls and gaps but not the
-expected words, and ``+period_ns=X`` (default 0.909). A run ends with the
-line ``BENCH PASS``, or with ``BENCH FAIL`` and the count of errors, each of
-which was printed with its cycle and its expected and actual values.
+``make cases`` runs the generator, and ``make sim`` builds the testbench with
+Verilator in ``build/sim/`` and runs the design's twelve runs on the RTL of
+the metal-only revision, which ``make eco-rtl`` writes into
+``build/eco/rtl/`` (``BENCH_DESIGN=design.json`` runs them on the base's RTL
+instead). Sign-off takes at most twelve runs for the design's own bench, so
+the ratio-off run took the place of the long-list run, which joined the
+full-size and full-list runs in the extra bench. Sign-off runs the extra bench
+on the RTL alone, and counts none of it for mutants or coverage. ``make
+sim-fullsize`` runs the full-size run and ``make sim-extra`` all three with the
+same build, and ``make sim-four-state`` runs the twelve in the four-state
+simulator, where all twelve of Release 1.1 passed on commit f1a4537 (the
+long-list run in 155 s). Each prints a line a run with its result and wall
+time. A run takes ``+test=NAME``, and optionally ``+seed=N``, which moves the
+random stalls and gaps but not the expected words, and ``+period_ns=X``
+(default 0.909). A run ends with the line ``BENCH PASS``, or with ``BENCH
+FAIL`` and the count of errors, each of which was printed with its cycle and
+its expected and actual values.
+
+The RTL of Release 1.1 passes no descriptor with q = 0, so it fails the
+ratio-off, full-list and back-to-back runs at their first frame with q = 0 and
+a previous keypoint.

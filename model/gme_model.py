@@ -80,7 +80,8 @@ class FrameResult:
     The debug fields are filled only when the model runs with debug set: scores
     and survivors are (H, W) arrays indexed [y, x] (rows after the end of a
     truncated frame are scored from zeros), keypoints are in list order and
-    matches holds (best, second, best index) for each keypoint when n_prev >= 2.
+    matches holds (best, second, best index) for each keypoint when passes are
+    run (n_prev >= 2, or n_prev = 1 with q = 0).
     """
 
     number: int
@@ -262,9 +263,10 @@ class Block:
         previous = self.previous
         result.n_cur = len(keypoints)
         result.n_prev = len(previous)
-        result.match_cycles = matching.match_cycles(result.n_cur, result.n_prev, self.lanes)
+        result.match_cycles = matching.match_cycles(result.n_cur, result.n_prev, self.lanes,
+                                                    config.ratio)
         matches = matching.match_list([k.descriptor for k in keypoints],
-                                      [k.descriptor for k in previous], self.lanes)
+                                      [k.descriptor for k in previous], self.lanes, config.ratio)
         words = []
         for keypoint, (best, second, index) in zip(keypoints, matches):
             if matching.passes(best, second, config.ratio):

@@ -8,13 +8,23 @@ def distance(first, second):
     return (first ^ second).bit_count()
 
 
-def match_list(current, previous, lanes):
-    """(best, second, best index) of each current descriptor, none when n_prev < 2.
+def passes_run(n_cur, n_prev, ratio):
+    """Whether the frame's passes are run.
+
+    With one previous descriptor passes are run for q = 0 only. For q = 1 to 15
+    no pass is run, as in Release 1.1, although 8 * best < q * 511 holds for
+    every best distance when q >= 5.
+    """
+    return n_cur > 0 and (n_prev >= 2 or (n_prev == 1 and ratio == 0))
+
+
+def match_list(current, previous, lanes, ratio):
+    """(best, second, best index) of each current descriptor, none when no pass is run.
 
     Pass p holds current descriptors pN to pN+N-1 in the lanes while the previous
     descriptors go by in index order, so an equal distance never moves the index.
     """
-    if len(previous) < 2:
+    if not passes_run(len(current), len(previous), ratio):
         return []
     results = []
     for first in range(0, len(current), lanes):
@@ -35,15 +45,16 @@ def match_list(current, previous, lanes):
     return results
 
 
-def match_cycles(n_cur, n_prev, lanes):
+def match_cycles(n_cur, n_prev, lanes, ratio):
     """Broadcast cycles of a frame with tready high, without the constant D_match."""
-    if n_prev < 2:
+    if not passes_run(n_cur, n_prev, ratio):
         return 0
     return -(-n_cur // lanes) * max(n_prev, lanes)
 
 
 def passes(best, second, ratio):
-    return 8 * best < ratio * second
+    """The ratio test, off when q = 0."""
+    return ratio == 0 or 8 * best < ratio * second
 
 
 def result_word(current, previous, best, second):

@@ -320,7 +320,7 @@ def patch_addresses():
 @test
 def matching_tie():
     previous = [0b11111, 0b111, 0b111000, 0b1111]
-    assert matching.match_list([0], previous, 8) == [(3, 3, 1)]
+    assert matching.match_list([0], previous, 8, 7) == [(3, 3, 1)]
     assert not matching.passes(3, 3, 7)
     assert matching.passes(3, 3, 9)
     assert not matching.passes(0, 0, 15)
@@ -334,20 +334,93 @@ def matching_lanes_agree():
     current = [int.from_bytes(rng.bytes(32), "little") for _ in range(37)]
     previous = [int.from_bytes(rng.bytes(32), "little") for _ in range(23)]
     previous[7] = previous[3]
-    results = matching.match_list(current, previous, 1)
+    results = matching.match_list(current, previous, 1, 7)
     for lanes in (4, 8, 16):
-        assert matching.match_list(current, previous, lanes) == results
-    assert matching.match_cycles(37, 23, 8) == 5 * 23
-    assert matching.match_cycles(37, 3, 8) == 5 * 8
-    assert matching.match_cycles(240, 240, 8) == 7200
+        assert matching.match_list(current, previous, lanes, 7) == results
+    assert matching.match_cycles(37, 23, 8, 7) == 5 * 23
+    assert matching.match_cycles(37, 3, 8, 7) == 5 * 8
+    assert matching.match_cycles(240, 240, 8, 7) == 7200
 
 
 @test
 def matching_short_previous():
-    assert matching.match_list([5, 6], [], 8) == []
-    assert matching.match_list([5, 6], [5], 8) == []
-    assert matching.match_cycles(2, 1, 8) == 0
-    assert matching.match_list([5, 6], [5, 6], 8) == [(0, 2, 0), (0, 2, 1)]
+    for ratio in range(1, 16):
+        assert not matching.passes_run(2, 0, ratio)
+        assert not matching.passes_run(2, 1, ratio)
+        assert matching.match_list([5, 6], [], 8, ratio) == []
+        assert matching.match_list([5, 6], [5], 8, ratio) == []
+        assert matching.match_cycles(2, 1, 8, ratio) == 0
+        assert matching.match_list([5, 6], [5, 6], 8, ratio) == [(0, 2, 0), (0, 2, 1)]
+        assert matching.match_cycles(2, 2, 8, ratio) == 8
+
+
+@test
+def ratio_rule():
+    # 8 * best < q * second for q = 1 to 15
+    assert matching.passes(0, 1, 1)
+    assert not matching.passes(1, 8, 1)
+    assert matching.passes(1, 9, 1)
+    assert matching.passes(14, 8, 15)
+    assert not matching.passes(15, 8, 15)
+    for ratio in range(1, 16):
+        assert matching.passes(5, 5, ratio) == (ratio > 8)
+        assert not matching.passes(0, 0, ratio)
+        assert matching.passes(0, 1, ratio)
+
+    # q = 0 passes every pair
+    for best, second in ((0, 0), (3, 3), (7, 8), (256, 256), (255, 511), (0, 511)):
+        assert matching.passes(best, second, 0)
+
+
+@test
+def ratio_off_short_previous():
+    current = [0b1011, 0, (1 << 256) - 1]
+
+    # n_prev 0 and no current descriptor: no pass
+    assert not matching.passes_run(3, 0, 0)
+    assert matching.match_list(current, [], 8, 0) == []
+    assert matching.match_cycles(3, 0, 8, 0) == 0
+    assert not matching.passes_run(0, 1, 0)
+    assert not matching.passes_run(0, 5, 0)
+    assert matching.match_list([], [1], 8, 0) == []
+    assert matching.match_cycles(0, 1, 8, 0) == 0
+
+    # n_prev 1: the second-best distance keeps its start value and the index is 0
+    assert matching.passes_run(3, 1, 0)
+    assert matching.match_list(current, [0b1], 8, 0) == [(2, 511, 0), (1, 511, 0), (255, 511, 0)]
+    assert all(matching.passes(best, second, 0) for best, second, index in
+               matching.match_list(current, [0b1], 8, 0))
+    assert matching.match_cycles(3, 1, 8, 0) == 8
+    assert matching.match_cycles(20, 1, 8, 0) == 3 * 8
+    assert matching.match_cycles(20, 1, 13, 0) == 2 * 13
+    assert result_fields(matching.result_word((1, 2), (3, 4), 255, 511))["difference"] == 127
+    assert result_fields(matching.result_word((1, 2), (3, 4), 0, 511))["difference"] == 127
+
+    # n_prev 2, as for q = 1 to 15
+    assert matching.match_list([5, 6], [5, 6], 8, 0) == [(0, 2, 0), (0, 2, 1)]
+    assert matching.match_cycles(2, 2, 8, 0) == 8
+
+
+@test
+def ratio_off_full_list():
+    rng = np.random.default_rng(31)
+    current = [int.from_bytes(rng.bytes(32), "little") for _ in range(240)]
+    previous = [int.from_bytes(rng.bytes(32), "little") for _ in range(240)]
+    previous[200] = previous[17]
+    previous[239] = current[100]
+    current[5] = previous[17]
+    results = matching.match_list(current, previous, 13, 0)
+    assert len(results) == 240
+    assert results == matching.match_list(current, previous, 13, 9)
+    assert results[5][0] == 0 and results[5][2] == 17
+    assert results[100][0] == 0 and results[100][2] == 239
+    for descriptor, (best, second, index) in zip(current, results):
+        distances = [matching.distance(descriptor, other) for other in previous]
+        assert best == min(distances) and index == distances.index(best)
+        assert second == sorted(distances)[1]
+        assert matching.passes(best, second, 0)
+    assert matching.match_cycles(240, 240, 13, 0) == 19 * 240
+    assert matching.match_cycles(240, 240, 13, 0) == matching.match_cycles(240, 240, 13, 7)
 
 
 @test
@@ -387,6 +460,46 @@ def corner_frames_and_short_previous():
             "n_cur": 1, "n_prev": n_prev, "results": 0, "number": frame.number,
             "flags": 0, "zero": 0}
         assert frame.beats == [(frame.trailer, True)]
+
+
+@test
+def ratio_off_frames():
+    # one keypoint a frame, so n_prev is 0 and then 1
+    store = ArrayStore()
+    stream = []
+    for ratio in (0, 0, 7, 0, 15):
+        stream += one_frame(corner_image(), packet=good_packet(ratio=ratio), store=store)
+    frames = gme_model.run(stream, store.read, debug=True)
+    assert [f.n_prev for f in frames] == [0, 1, 1, 1, 1]
+    assert [len(f.words) for f in frames] == [1, 2, 1, 2, 1]
+    assert [f.match_cycles for f in frames] == [0, 8, 0, 8, 0]
+    for frame in (frames[1], frames[3]):
+        assert frame.matches == [(0, 511, 0)]
+        assert result_fields(frame.words[0]) == {"x": 32, "y": 32, "previous_x": 32,
+                                                 "previous_y": 32, "best": 0, "difference": 127}
+        assert trailer_fields(frame.trailer)["results"] == 1
+    for frame in (frames[0], frames[2], frames[4]):
+        assert frame.matches == []
+        assert trailer_fields(frame.trailer)["results"] == 0
+
+    # n_prev 2: q = 0 passes both keypoints, q = 1 to 15 as the ratio test gives
+    first = images.Frame(0x100000, 512, 384, 64, 5)
+    second = images.Frame(0x200000, 512, 384, 64, 5, 2, 1)
+    store = images.FrameStore([first, second])
+    for ratio, count in ((0, 2), (1, 0), (3, 1), (7, 2), (15, 2)):
+        transfers = images.frame_transfers(first, ratio=ratio) + images.frame_transfers(second, ratio=ratio)
+        old, new = gme_model.run(transfers, store.read, debug=True)
+        assert old.n_cur == 2 and new.n_prev == 2 and len(old.words) == 1
+        expected = []
+        for keypoint, (best, second_best, index) in zip(new.keypoints, new.matches):
+            if ratio == 0 or 8 * best < ratio * second_best:
+                match = old.keypoints[index]
+                expected.append({"x": keypoint.x, "y": keypoint.y, "previous_x": match.x,
+                                 "previous_y": match.y, "best": best,
+                                 "difference": min(second_best - best, 127)})
+        assert [result_fields(word) for word in new.words[:-1]] == expected
+        assert len(expected) == count
+        assert trailer_fields(new.trailer)["results"] == len(expected)
 
 
 @test

@@ -838,8 +838,72 @@ def long_list():
     return run
 
 
+def ratio_off():
+    run = Run("ratiooff", cycle_limit=3_000_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=16)
+    run.tready(128, period=3000, length=1500)
+
+    # q = 0 passes every descriptor once a pass is run, and with one previous
+    # descriptor a pass is run for q = 0 only. Frames run back to back in
+    # groups of three or four, so no frame finds the four slots taken: n_prev
+    # 0, 1, 40, 1, then 2, 14, 14, then 14, 0, 1.
+    #
+    # Frames 1 and 3 meet one previous descriptor after a frame with the other
+    # kind of q, so a pass decided from the q of the frame before is caught.
+    #
+    # The stalls hold the result buffer full, but the first copy of a frame
+    # always finds it empty, so frames of two passes can only have their end
+    # marker dropped. Frame 1 has 40 keypoints in two bands (209 rows give
+    # the second band one scored row), so its third pass, which loads the
+    # shadows for the fourth, is dropped and issued again.
+    groups = [
+        [(64, 64, 7, 60, 0), (3840, 209, 0, 60, 0), (64, 64, 0, 60, 7), (224, 64, 7, 60, 4)],
+        [(2528, 64, 0, 60, 2), (2528, 64, 7, 60, 6), (2528, 64, 0, 60, 3)],
+        [(64, 64, 0, 255, 5), (64, 64, 0, 60, 1), (64, 64, 0, 60, 7)],
+    ]
+    for group in groups:
+        for width, height, ratio, score, rows in group:
+            index = run.noise(width, height, stride=4096, region=1, rows=rows)
+            run.packet(run.config(index, score=score, ratio=ratio))
+            run.frame(index)
+        run.wait_done()
+    run.end()
+    return run
+
+
+def ratio_full():
+    run = Run("ratiofull", cycle_limit=12_000_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=24)
+    # tready is high about one cycle in 32, so the thirteen results of pass 0
+    # are still held when pass 1 ends, and the end marker is dropped and issued
+    # again until they have left
+    run.tready(8)
+
+    # 3680 x 2129 is the least frame that reaches the twentieth cell column and
+    # the twelfth band, so frame 0 keeps the full list of 240 descriptors.
+    # Frame 1 is its part from cell column 12 and band 9 on (a move is a
+    # change of seed) and follows it at once with q = 0, so all of its
+    # keypoints pass against the 240 in two passes of 240 cycles, those that
+    # are frame 0's exactly with best indices past 127.
+    seed, amplitudes = 171, 0x88888888
+    frames = [
+        (run.texture(3680, 2129, seed=seed, amplitudes=amplitudes), 7),
+        (run.texture(1376, 216, seed=moved_seed(seed, 12 * CELL, 9 * CELL), amplitudes=amplitudes), 0),
+    ]
+    for index, ratio in frames:
+        run.packet(run.config(index, fast=10, score=0, ratio=ratio))
+        run.frame(index)
+    run.wait_done()
+    run.end()
+    return run
+
+
 RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, packets, bands,
-        long_list, full_size]
+        long_list, ratio_off, full_size, ratio_full]
 
 
 def main():
