@@ -6,6 +6,12 @@ ROOT := $(CURDIR)
 BUILD := build/flow
 RESULTS := $(BUILD)/results/asap7/gme/base
 REPORTS := $(BUILD)/reports/asap7/gme/base
+# the layout that is handed off and signed off: the metal-only revision of the
+# base (eco/eco.mk)
+FINAL_VARIANT := eco
+ECO := build/eco
+FINAL_RESULTS := $(BUILD)/results/asap7/gme/$(FINAL_VARIANT)
+FINAL_REPORTS := $(BUILD)/reports/asap7/gme/$(FINAL_VARIANT)
 FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD)
 
@@ -105,7 +111,10 @@ $(RESULTS)/5_route.odb: $(BUILD)/route.key
 
 # final netlist, def and parasitics, then the merged gds
 finish: $(RESULTS)/6_final.def $(REPORTS)/6_final_timing.rpt
-gds: $(RESULTS)/6_final.gds
+base-gds: $(RESULTS)/6_final.gds
+
+# the base, then its revision with the synthesis of the changed rtl
+gds: $(RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds $(ECO)/synth/gme.v
 
 $(BUILD)/finish.key: $(RESULTS)/5_route.odb FORCE
 	$(call content_key,,$(BUILD)/route.key)
@@ -123,15 +132,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 
 # hand-off views of the final layout and their check
 include flow/views.mk
+include eco/eco.mk
 
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
 SIGNOFF_CHECKS = views check-views check-pins scan-shift reset-check vt-mix idle-power ram-enables check-floorplan stage-report-routed
 
 SIGNOFF_JOBS ?= 12
+# the revision's configuration: the base's checks, with [frozen] against the
+# base layout and the changed rtl's synthesis
+SIGNOFF_CONFIG ?= signoff/gme_eco.toml
 
 # sign-off with the given flags and folder, then every own check; fails if any fails
 define signoff_and_checks
-	signoff run signoff/gme.toml -j $(SIGNOFF_JOBS) $(1) --out $(2); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(1) --out $(2); \
 		status=$$?; \
 		for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 		exit $$status
@@ -149,10 +162,10 @@ release:
 
 # the figures of the design as built, written to runs/signoff.csv, which every
 # later run compares with; the checks that only the tests move are left out
-RECORD_CHECKS = lock,design,bench,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
+RECORD_CHECKS = lock,design,bench,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 .PHONY: record
 record:
-	signoff run signoff/gme.toml -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) --out build/signoff/gme.record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) --out build/signoff/gme.record
 
 # the LEF abstract's outline and every pin shape, layer and position against the
 # list taken from Release 1.0.1's abstract, so that the block stays a drop-in
@@ -185,20 +198,23 @@ early: $(RESULTS)/3_place.def
 # scoring stages against the floor of 55% of the period, on the placed design
 # or, with STAGE_REPORT=6_final, on the routed one with its extracted wires
 STAGE_REPORT ?= 3_place
-stage-report: $(RESULTS)/$(STAGE_REPORT).odb scripts/stage_report.tcl
-	rm -f $(REPORTS)/stage_report.txt
-	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/stage_report.tcl STAGE=$(STAGE_REPORT) \
+STAGE_VARIANT ?= base
+STAGE_REPORTS = $(BUILD)/reports/asap7/gme/$(STAGE_VARIANT)
+stage-report: $(BUILD)/results/asap7/gme/$(STAGE_VARIANT)/$(STAGE_REPORT).odb scripts/stage_report.tcl
+	rm -f $(STAGE_REPORTS)/stage_report.txt
+	$(FLOW) FLOW_VARIANT=$(STAGE_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/stage_report.tcl STAGE=$(STAGE_REPORT) \
 		RUN_LOG_NAME_STEM=$(STAGE_REPORT)_stages > $(BUILD)/stage_report.log 2>&1 || true
-	test -s $(REPORTS)/stage_report.txt || { tail -5 $(BUILD)/stage_report.log; exit 1; }
-	cat $(REPORTS)/stage_report.txt
-	tail -1 $(REPORTS)/stage_report.txt | grep -q ' 0 of '
+	test -s $(STAGE_REPORTS)/stage_report.txt || { tail -5 $(BUILD)/stage_report.log; exit 1; }
+	cat $(STAGE_REPORTS)/stage_report.txt
+	tail -1 $(STAGE_REPORTS)/stage_report.txt | grep -q ' 0 of '
 
 stage-report-routed:
-	$(MAKE) stage-report STAGE_REPORT=6_final
+	$(MAKE) stage-report STAGE_REPORT=6_final STAGE_VARIANT=$(FINAL_VARIANT)
 
 # hold buffers by endpoint class, clock arrivals by branch, and the broadcast
 # copies with the pipeline's stage gates, at a saved stage (REPORT_STAGE)
 REPORT_STAGE ?= 6_final
+REPORT_VARIANT ?= $(FINAL_VARIANT)
 LAYOUT_REPORTS = hold-report clock-report copies-report cell-classes
 hold-report_SCRIPT = hold_breakdown
 clock-report_SCRIPT = clock_report
@@ -206,8 +222,8 @@ copies-report_SCRIPT = copies_report
 cell-classes_SCRIPT = cell_classes
 .PHONY: $(LAYOUT_REPORTS)
 
-$(LAYOUT_REPORTS): %: $(RESULTS)/$(REPORT_STAGE).odb
-	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/$($@_SCRIPT).tcl STAGE=$(REPORT_STAGE) \
+$(LAYOUT_REPORTS): %: $(BUILD)/results/asap7/gme/$(REPORT_VARIANT)/$(REPORT_STAGE).odb
+	$(FLOW) FLOW_VARIANT=$(REPORT_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/$($@_SCRIPT).tcl STAGE=$(REPORT_STAGE) \
 		RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$($@_SCRIPT) > $(BUILD)/$($@_SCRIPT).log 2>&1 \
 		|| { tail -5 $(BUILD)/$($@_SCRIPT).log; exit 1; }
 
@@ -215,13 +231,22 @@ $(LAYOUT_REPORTS): %: $(RESULTS)/$(REPORT_STAGE).odb
 picture: $(BUILD)/gme_place.png
 picture-routed: $(BUILD)/gme_final.png
 
-$(BUILD)/gme_final.png: $(RESULTS)/6_final.def scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ \
+$(BUILD)/gme_final.png: $(FINAL_RESULTS)/6_final.def scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ \
 		openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/picture_final.log 2>&1 || { tail -5 $(BUILD)/picture_final.log; exit 1; }
 
 $(BUILD)/gme_place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ \
 		openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+
+# the spare cells of the final layout, those in use marked
+.PHONY: picture-spares
+picture-spares: $(BUILD)/gme_spares.png
+
+$(BUILD)/gme_spares.png: $(FINAL_RESULTS)/6_final.def scripts/picture_spares.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ WIDTH=1600 \
+		openroad -exit -no_splash -threads 1 scripts/picture_spares.tcl > $(BUILD)/picture_spares.log 2>&1 || { tail -5 $(BUILD)/picture_spares.log; exit 1; }
 
 # cells coloured by unit with the rams named, at placement and small from the final layout,
 # and the clock tree over the final placement
@@ -234,18 +259,18 @@ $(BUILD)/gme_units.png: $(RESULTS)/3_place.def scripts/picture_units.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ WIDTH=1600 \
 		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(BUILD)/picture_units.log 2>&1 || { tail -5 $(BUILD)/picture_units.log; exit 1; }
 
-$(BUILD)/gme_units_small.png: $(RESULTS)/6_final.def scripts/picture_units.tcl
+$(BUILD)/gme_units_small.png: $(FINAL_RESULTS)/6_final.def scripts/picture_units.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ WIDTH=600 \
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ WIDTH=600 \
 		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(BUILD)/picture_units_small.log 2>&1 || { tail -5 $(BUILD)/picture_units_small.log; exit 1; }
 
-$(BUILD)/gme_clock.png: $(RESULTS)/6_final.def scripts/picture_clock.tcl
+$(BUILD)/gme_clock.png: $(FINAL_RESULTS)/6_final.def scripts/picture_clock.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/6_final.def IMAGE=$@ WIDTH=1600 \
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ WIDTH=1600 \
 		openroad -exit -no_splash -threads 1 scripts/picture_clock.tcl > $(BUILD)/picture_clock.log 2>&1 || { tail -5 $(BUILD)/picture_clock.log; exit 1; }
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 # cells by module, from a synthesis that keeps the hierarchy
 cell-counts: $(BUILD)/counts/cells.rpt
@@ -265,10 +290,10 @@ ci:
 	bash scripts/ci.sh
 
 # checks of the newest netlist that sign-off does not make
-NETLIST ?= $(RESULTS)/6_final.v
-SPEF ?= $(RESULTS)/6_final.spef
+NETLIST ?= $(FINAL_RESULTS)/6_final.v
+SPEF ?= $(FINAL_RESULTS)/6_final.spef
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
-RESET_RTL ?= $(RTL_FILES)
+RESET_RTL ?= $(ECO_RTL_FILES)
 SLVT_LIMIT_PCT ?= 32
 CHECKS := build/checks
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
@@ -294,6 +319,7 @@ scan-shift: $(CELL_MODELS)
 	$(call need_file,$(SCAN_CHAIN_LIST),scan-shift)
 	mkdir -p $(CHECKS)/scan
 	tclsh scripts/scan_lengths.tcl $(NETLIST) $(SCAN_CHAIN_LIST) > $(CHECKS)/scan/lengths.txt
+	@echo "spare flops, outside the chains: $$(grep -cE '^ *DFF[A-Za-z0-9_]+ +spare_r[0-9]+_c[0-9]+_dff ' $(NETLIST))"
 	printf '%s\n' $(NETLIST) $(NETLIST_MODELS) tb/scan_shift_tb.sv > $(CHECKS)/scan/files.f
 	$(call simulate_netlist,$(CHECKS)/scan/files.f,scan_shift_tb) $$(cat $(CHECKS)/scan/lengths.txt) \
 		> $(CHECKS)/scan/sim.log 2>&1; \
@@ -301,7 +327,7 @@ scan-shift: $(CELL_MODELS)
 		grep -q '^SCAN SHIFT PASS' $(CHECKS)/scan/sim.log
 
 # control outputs known from the first reset edge and low during reset, on the rtl and the netlist
-reset-check: $(CELL_MODELS)
+reset-check: $(CELL_MODELS) $(ECO)/rtl/applied
 	$(call need_file,$(NETLIST),reset-check)
 	mkdir -p $(CHECKS)/reset
 	printf '%s\n' $(RESET_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS) tb/reset_check_tb.sv > $(CHECKS)/reset/rtl.f

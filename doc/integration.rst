@@ -391,6 +391,97 @@ Gate                                    Enable driven by                    Load
 At placement the clock is ideal, so the enables lose slack once the gates'
 clock arrives early in the routed tree.
 
+Spare cells
+-----------
+
+The base layers hold 117 spare groups for metal-only revisions, one at each
+point of a 16 um grid over the standard-cell area that lies more than 3 um
+from a RAM and outside the blockages between RAMs. Each group holds the cells
+below, every input on the group's own tie-low cell and every output open.
+The library has no mux cell, so an AO22 with one of the group's inverters on
+its select serves as one. Every fourth group also holds a flop, with its D and
+clock pins tied low.
+
+==============  ======================  ======  ==========
+Type            Cell                    Count   Area (um2)
+==============  ======================  ======  ==========
+NAND2           NAND2x1_ASAP7_75t_R        234        20.5
+NOR2            NOR2x1_ASAP7_75t_R         234        20.5
+AND2            AND2x2_ASAP7_75t_R         117        10.2
+OR2             OR2x2_ASAP7_75t_R          117        10.2
+inverter        INVx2_ASAP7_75t_R          234        13.6
+buffer          BUFx2_ASAP7_75t_R          117         8.5
+XOR2            XOR2x1_ASAP7_75t_R         117        20.5
+XNOR2           XNOR2x1_ASAP7_75t_R        117        20.5
+AOI21           AOI21x1_ASAP7_75t_R        117        13.6
+OAI21           OAI21x1_ASAP7_75t_R        117        13.6
+AOI22           AOI22x1_ASAP7_75t_R        117        17.1
+OAI22           OAI22x1_ASAP7_75t_R        117        17.1
+mux (AO22)      AO22x1_ASAP7_75t_R         117        15.4
+flop            DFFHQNx1_ASAP7_75t_R        30         8.7
+tie-low         TIELOx1_ASAP7_75t_R        117         5.1
+total                                    2,019       215.2
+==============  ======================  ======  ==========
+
+The spares take 2.05% of the standard-cell area (215.2 against
+10,483.7 um2), and are counted apart from it in every figure of this
+document. Every standard cell has a spare gate of each type within 17.3 um
+(XNOR2 13.8 um, mux 17.3 um), and a spare flop within 90 um. The spares are
+named ``spare_rRR_cCC_TYPE``, with RR and CC the grid row and column; the
+second NAND2, NOR2 and inverter of a group end in ``_1``. Gates and tie cells
+are dont_touch in the database, so that repair leaves them alone. The spare
+flops are outside the scan chains and have no clock; the scan check lists
+them apart.
+
+The spares go into free sites after routing and its hold repair, and only
+their tie nets are routed then. Inserted after placement or after the clock
+tree, they changed what the tree builder and the repairs did (16% more tree
+buffers, or 0.037 mW more at TT). Inserted last, every other cell class of the
+base equals Release 1.1's.
+
+Metal-only revisions
+--------------------
+
+A revision keeps the base layers and changes wiring and vias. Its RTL change
+is a patch in eco/, applied to a copy of rtl/ (``make eco-rtl``), because
+rtl/ stays the RTL from which make rebuilds the base. Its gate change is a
+script on the base's routed database, run by ``make eco-layout``, which
+writes the revision as flow variant ``eco``. The current revision is
+described under Release 1.2 in the README.
+
+A revision is made in these steps:
+
+#. Write the RTL change as a patch against rtl/ in eco/, and the
+   specification, model and cases that go with it. ``make eco-synth``
+   synthesizes the changed RTL, which sign-off's equivalence checks compare
+   with.
+#. Find the registers whose next state changes, in the synthesized netlists
+   of the base and the change, and the nets of the base that carry the terms
+   the change needs. Use names that synthesis gives (registers, and nets and
+   gates named ``_NNNNNN_``), because repair names differ between layouts.
+#. Write the script in eco/ on the pattern of eco/ratio_off.tcl. Its
+   ``spare_gate`` takes the free spare of a type nearest to the drivers of its
+   input nets (a free spare has every input on its tie and no output net),
+   connects the inputs and gives the output a new net. ``move_pin`` moves a
+   load pin to a new net. Every net whose pins change is routed again from
+   what is left of its wiring, new wiring within ``ECO_ROUTING_LAYERS`` (M2
+   to M3), and every other signal net is held as dont_touch. Where a touched
+   net's old wiring reaches M4, the router joins or trims it there.
+#. ``make eco-layout`` tries router seeds in turn until the wiring of the held
+   layers (``ECO_HELD_LAYERS``, M5 to M7, with the vias V4 to V6) is
+   unchanged, which scripts/wire_changes.py checks against the base DEF, and
+   writes the revision's final DEF, netlist and parasitics.
+   ``make eco-equivalence`` proves the revision's netlist equal to the
+   changed RTL.
+#. Time the changed paths early (``signoff run signoff/gme_eco.toml --only
+   slack``). A term that arrives late should enter as close to its register
+   as the spares allow.
+#. Sign off with signoff/gme_eco.toml, whose ``[frozen]`` table compares the
+   revision with the base DEF (base layers, placement, pins, outline, ports
+   and clock tree kept, M5 to M7 and the vias V4 to V6 unchanged) and whose
+   ``files.synth`` is the changed RTL's synthesis. Add the change's own
+   figures to runs/signoff.csv with ``make record`` before the release run.
+
 Results
 -------
 

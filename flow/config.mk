@@ -110,7 +110,7 @@ export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_eco.tcl
 export ROUTED_HOLD_MARGIN = 2
 
 # spare groups for metal-only changes, about 2% of the standard-cell area, so
-# that every unit has each spare type within about 12 um. They go into free
+# that every cell has a spare gate of each type within 18 um. They go into free
 # sites after routing (route_eco.tcl): inserted after placement they gave a
 # clock tree with 16% more buffers and 0.14 mW more power at TT, and after the
 # tree step 0.04 mW more.

@@ -1,5 +1,5 @@
-# hand-off views of the routed block: gds, lef abstract, timing models, netlist,
-# parasitics and the constraints of both modes
+# hand-off views of the final layout (FINAL_RESULTS): gds, lef abstract, timing
+# models, netlist, parasitics and the constraints of both modes
 
 VIEWS ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS)/work
@@ -14,13 +14,13 @@ view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_$(1)_nldm_220
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(VIEW_RAMS)
 
-VIEW_INPUTS = $(foreach file,odb v spef,$(RESULTS)/6_final.$(file))
+VIEW_INPUTS = $(foreach file,odb v spef,$(FINAL_RESULTS)/6_final.$(file))
 VIEW_FILES = $(addprefix $(VIEWS)/,gme.gds gme.lef gme.v gme_func.sdc gme_shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),gme_$(corner).lib gme_$(corner).spef))
 
 # a flow script on the final database: $(1) script, $(2) log, then the script's variables
 view_run = mkdir -p $(VIEWS_WORK) && echo "views: $(2)" && $(VIEWS_FLOW) run RUN_SCRIPT=$(ROOT)/flow/$(1) \
-	RUN_LOG_NAME_STEM=$(2) VIEW_ODB=$(ROOT)/$(RESULTS)/6_final.odb
+	RUN_LOG_NAME_STEM=$(2) VIEW_ODB=$(ROOT)/$(FINAL_RESULTS)/6_final.odb
 view_log = > $(VIEWS_WORK)/$(1).log 2>&1 || { tail -n 5 $(VIEWS_WORK)/$(1).log; exit 1; }
 
 .PHONY: views check-views
@@ -31,28 +31,28 @@ $(VIEW_INPUTS):
 	@test -s $@ || { echo "views: $@ is missing; the routed block comes from make gds"; exit 1; }
 
 # the flow's gds, merged with the rams' layouts; its own rule would start the flow
-$(VIEWS)/gme.gds: $(RESULTS)/6_final.odb
-	@test -s $(RESULTS)/6_final.gds || { echo "views: $(RESULTS)/6_final.gds is missing"; exit 1; }
-	@test $(RESULTS)/6_final.gds -nt $(RESULTS)/6_final.def || \
-		{ echo "views: $(RESULTS)/6_final.gds is older than the final DEF; make gds writes it"; exit 1; }
+$(VIEWS)/gme.gds: $(FINAL_RESULTS)/6_final.odb
+	@test -s $(FINAL_RESULTS)/6_final.gds || { echo "views: $(FINAL_RESULTS)/6_final.gds is missing"; exit 1; }
+	@test $(FINAL_RESULTS)/6_final.gds -nt $(FINAL_RESULTS)/6_final.def || \
+		{ echo "views: $(FINAL_RESULTS)/6_final.gds is older than the final DEF; make gds writes it"; exit 1; }
 	mkdir -p $(@D)
-	cp $(RESULTS)/6_final.gds $@
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
-$(VIEWS)/gme.v: $(RESULTS)/6_final.v
+$(VIEWS)/gme.v: $(FINAL_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
 # ASAP7 has one set of extraction rules, so every corner gets the flow's final extraction
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gme_$(corner).spef): $(RESULTS)/6_final.spef
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gme_$(corner).spef): $(FINAL_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/gme.lef: $(RESULTS)/6_final.odb flow/abstract.tcl
+$(VIEWS)/gme.lef: $(FINAL_RESULTS)/6_final.odb flow/abstract.tcl
 	@$(call view_run,abstract.tcl,abstract) VIEW_OUT=$(ROOT)/$(VIEWS) $(call view_log,abstract)
 
-$(VIEWS)/gme_%.sdc: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef constraints/gme_%.sdc flow/mode_sdc.tcl
+$(VIEWS)/gme_%.sdc: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef constraints/gme_%.sdc flow/mode_sdc.tcl
 	@$(call view_run,mode_sdc.tcl,sdc_$*) VIEW_OUT=$(ROOT)/$@ VIEW_SDC=$(ROOT)/constraints/gme_$*.sdc \
-		VIEW_SPEF=$(ROOT)/$(RESULTS)/6_final.spef 'VIEW_LIBS=$(call view_libs,SS)' $(call view_log,sdc_$*)
+		VIEW_SPEF=$(ROOT)/$(FINAL_RESULTS)/6_final.spef 'VIEW_LIBS=$(call view_libs,SS)' $(call view_log,sdc_$*)
 
 # The models are written without the drivers of the ports, since the chip
 # times its own drivers. With the clock's driver in the model, the chip would
@@ -61,9 +61,9 @@ $(VIEWS_WORK)/gme_views.sdc: constraints/gme_func.sdc
 	mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(VIEWS)/gme_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_WORK)/gme_views.sdc flow/views.tcl
+$(VIEWS)/gme_%.lib: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $(VIEWS_WORK)/gme_views.sdc flow/views.tcl
 	@$(call view_run,views.tcl,model_$*) VIEW_OUT=$(ROOT)/$(VIEWS) VIEW_CORNER=$* VIEW_SDC=$(ROOT)/$(VIEWS_WORK)/gme_views.sdc \
-		VIEW_SPEF=$(ROOT)/$(RESULTS)/6_final.spef 'VIEW_LIBS=$(call view_libs,$*)' $(call view_log,model_$*)
+		VIEW_SPEF=$(ROOT)/$(FINAL_RESULTS)/6_final.spef 'VIEW_LIBS=$(call view_libs,$*)' $(call view_log,model_$*)
 
 # Each corner's model is timed at its ports and compared with flat timing of
 # the routed netlist at the same corner. Inputs and clk switch in 20 ps and

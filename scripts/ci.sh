@@ -24,17 +24,19 @@ step() {
 
 mkdir -p build
 
-# The full-size run of the extra bench takes about ten minutes of one core. It
-# runs on its own beside the other steps, and the function checks judge the
-# design's own bench alone, as a release does: sign-off refuses --release with
-# --only, so they read a copy of the configuration without the extra bench.
-# make signoff and make release run the whole configuration.
+# The runs of the extra bench (fullsize, longlist and ratiofull) take about
+# eighteen minutes of one core. They run on their own beside the other steps,
+# and the function checks judge the design's own bench alone, as a release
+# does: sign-off refuses --release with --only, so they read a copy of the
+# configuration without the extra bench. make signoff and make release run the
+# whole configuration.
 mkdir -p build/ci
-make sim-fullsize > build/ci/fullsize.log 2>&1 &
-fullsize=$!
+step rtl-change make eco-rtl
+make sim-extra > build/ci/extra.log 2>&1 &
+extra=$!
 
 step model python3 model/test_model.py
-step own-bench-config python3 scripts/own_bench_config.py signoff/gme.toml build/ci/gme.toml
+step own-bench-config python3 scripts/own_bench_config.py signoff/gme_eco.toml build/ci/gme.toml
 step function signoff run build/ci/gme.toml -j 14 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
 step synthesis make synth
 step placement make place
@@ -44,13 +46,13 @@ step stages make stage-report
 step early make early
 step formal make formal
 
-fullsize_result() {
-    wait "$fullsize"
+extra_result() {
+    wait "$extra"
     local status=$?
-    grep -E '^fullsize' build/ci/fullsize.log || tail -20 build/ci/fullsize.log
+    grep -E '^(fullsize|longlist|ratiofull) ' build/ci/extra.log || tail -20 build/ci/extra.log
     return $status
 }
-step fullsize fullsize_result
+step extra-bench extra_result
 
 if [ -n "$failures" ]; then
     echo "failed:$failures"

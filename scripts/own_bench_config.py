@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of signoff/gme.toml without its [[extra_bench]] tables.
+"""Write a copy of a sign-off configuration without its [[extra_bench]] tables.
 
 The release bars count the design's own bench alone, and sign-off refuses
 --release together with --only, so the landing checks run the function

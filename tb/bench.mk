@@ -1,13 +1,14 @@
 # testbench runs, from the project root
 
-BENCH_RUNS ?= workload stalls backtoback wake idlereset resetaxi lists slots resets packets bands longlist
-BENCH_DIR := build/sim
-BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RUNS ?= workload stalls backtoback wake idlereset resetaxi lists slots resets packets bands ratiooff
+BENCH_DIR ?= build/sim
+BENCH_DESIGN ?= eco/design.json
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = tb/gme_tb.sv $(BENCH_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS)
 BENCH_CASES = $(wildcard tests/cases/*)
 
-.PHONY: sim sim-fullsize sim-four-state cases FORCE
+.PHONY: sim sim-fullsize sim-extra sim-four-state cases FORCE
 
 FORCE:
 
@@ -46,6 +47,11 @@ sim: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 # the full-size run takes minutes, so it stays out of the main list that the netlists repeat
 sim-fullsize: BENCH_RUNS = fullsize
 sim-fullsize: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
+	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
+
+# so do the full-size run and the two full lists, which sign-off runs on the rtl alone
+sim-extra: BENCH_RUNS = fullsize longlist ratiofull
+sim-extra: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
 
 # the four-state simulator's command line is simulate_four_state in tools/tools.mk
