@@ -400,9 +400,12 @@ Verilator in ``build/sim/`` and runs the design's twelve runs on the RTL of
 the metal-only revision, which ``make eco-rtl`` writes into
 ``build/eco/rtl/`` (``BENCH_DESIGN=design.json`` runs them on the base's RTL
 instead). Sign-off takes at most twelve runs for the design's own bench, so
-the ratio-off run took the place of the long-list run, which joined the
-full-size and full-list runs in the extra bench. Sign-off runs the extra bench
-on the RTL alone, and counts none of it for mutants or coverage. ``make
+the ratio-off run took the place of the reset run, which joined the full-size
+and full-list runs in the extra bench. Sign-off runs the extra bench on the
+RTL alone, and counts none of it for mutants or coverage. The long-list run
+was moved out first, and the mutant draw of the changed RTL then left two
+more survivors that only it catches (bit 7 of ``u_desc_ram1``'s address held
+at 1, and bit 3 of slot 0's ratio held at 0), so it stays. ``make
 sim-fullsize`` runs the full-size run and ``make sim-extra`` all three with the
 same build, and ``make sim-four-state`` runs the twelve in the four-state
 simulator, where all twelve of Release 1.1 passed on commit f1a4537 (the

@@ -57,9 +57,9 @@
    "+test=resetaxi",
    "+test=lists",
    "+test=slots",
-   "+test=resets",
    "+test=packets",
    "+test=bands",
+   "+test=longlist",
    "+test=ratiooff"
   ]
  },

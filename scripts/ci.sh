@@ -24,8 +24,8 @@ step() {
 
 mkdir -p build
 
-# The runs of the extra bench (fullsize, longlist and ratiofull) take about
-# eighteen minutes of one core. They run on their own beside the other steps,
+# The runs of the extra bench (fullsize, ratiofull and resets) take about
+# sixteen minutes of one core. They run on their own beside the other steps,
 # and the function checks judge the design's own bench alone, as a release
 # does: sign-off refuses --release with --only, so they read a copy of the
 # configuration without the extra bench. make signoff and make release run the
@@ -49,7 +49,7 @@ step formal make formal
 extra_result() {
     wait "$extra"
     local status=$?
-    grep -E '^(fullsize|longlist|ratiofull) ' build/ci/extra.log || tail -20 build/ci/extra.log
+    grep -E '^(fullsize|ratiofull|resets) ' build/ci/extra.log || tail -20 build/ci/extra.log
     return $status
 }
 step extra-bench extra_result

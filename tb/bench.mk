@@ -1,6 +1,6 @@
 # testbench runs, from the project root
 
-BENCH_RUNS ?= workload stalls backtoback wake idlereset resetaxi lists slots resets packets bands ratiooff
+BENCH_RUNS ?= workload stalls backtoback wake idlereset resetaxi lists slots packets bands longlist ratiooff
 BENCH_DIR ?= build/sim
 BENCH_DESIGN ?= eco/design.json
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
@@ -49,8 +49,9 @@ sim-fullsize: BENCH_RUNS = fullsize
 sim-fullsize: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
 
-# so do the full-size run and the two full lists, which sign-off runs on the rtl alone
-sim-extra: BENCH_RUNS = fullsize longlist ratiofull
+# so do the full-size run, the full list with q = 0 and the reset run, which
+# sign-off runs on the rtl alone
+sim-extra: BENCH_RUNS = fullsize ratiofull resets
 sim-extra: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
 
