@@ -12,6 +12,6 @@ gme,period_ns,0.909
 gme,pixel_rate,0.997489
 gme,power_mw,28.4797
 gme,setup_slack_ns,0.032219
-gme,synth_cells,45767
+gme,synth_cells,45822
 gme,timed_endpoints,75778
-gme,wire_length_um,617727
+gme,wire_length_um,617934
