@@ -311,8 +311,16 @@ Mutants
 -------
 
 Sign-off draws its mutants from the text of the RTL, so a figure belongs to one
-RTL commit. On RTL commit 69962a1, with the testbench and cases of commit
-66a5ef6:
+RTL commit. On the RTL of the metal-only revision (RTL commit 69962a1 with
+eco/ratio_off.patch), the design's own twelve runs with ``ratiooff`` in place
+of ``resets`` caught 26 of 30 mutants over all modules and 17 of 20 in control
+logic, with the same seven survivors as the draw below; with ``longlist`` out
+in place of ``resets`` they caught 24 of 30, and the two more survivors (bit 7
+of ``u_desc_ram1``'s address held at 1, bit 3 of slot 0's ratio held at 0) are
+caught by the long-list run alone. The same twelve runs covered all 1,252
+lines and 533 of 534 branches of that RTL.
+
+On RTL commit 69962a1, with the testbench and cases of commit 66a5ef6:
 
 * The design's own bench, which is what a release counts, caught 26 of 30
   mutants over all modules (at least 26 needed) and 17 of 20 in control

@@ -2,8 +2,9 @@ RTL changes after freeze
 ========================
 
 Five changes were made to the RTL frozen at commit a495bab, each in a commit
-of its own that names its finding. The first four are described here with the
-figures of their time; the fifth, for Release 1.1, follows them. The broadcast copies have their own record
+of its own that names its finding, and a sixth, for Release 1.2, is a patch in
+eco/ on top of them. The first four are described here with the figures of
+their time; the fifth, for Release 1.1, and the sixth follow them. The broadcast copies have their own record
 (run ``register_copies``). After all four, the testbench passed its 11 runs,
 coverage reached 100% of lines and 99.6% of branches
 (``signoff run --only design,bench,coverage``; the two uncovered branches, in
@@ -93,3 +94,31 @@ On the first routed layout of the new RTL (trial ``y_gates`` of the record "Powe
 area recovery"), ``make idle-power`` read 4.796 mW against 5.093 mW on the workload's
 window, 0.203 mW less in the sequential group, and 0.358 mW idle (7.5%).
 
+Ratio numerator zero turns the ratio test off (eco/ratio_off.patch)
+-------------------------------------------------------------------
+
+Byte 12 of the configuration packet holds the ratio numerator q. With q = 0
+no descriptor could pass (8*best < 0 never holds), so the setting was of no
+use, while the encoder's global-motion fit, which rejects outliers itself on
+some content, wants every nearest neighbour. With q = 0 the ratio test is now
+off: every current descriptor of a frame whose previous list is not empty
+passes, with its best index, and a pass is run against one previous
+descriptor too. q of 1 to 15 are unchanged. The change is two lines of
+``matcher.v``: ``run`` also loads 1 for n_prev = 1 when the frame's q is
+zero, and ``result_pass`` is forced high while the latched ratio is zero.
+
+Release 1.2 makes this change as a metal-only revision of a base that has
+spare cells, so rtl/ stays the RTL of the base and the change is a patch that
+``make eco-rtl`` applies to a copy. The change was read against the
+specification before its layout (design review, findings Q1 to Q4). It found
+no fault in the RTL and two gaps in the tests, both closed in run
+``ratiooff``. The locked testbench passes its runs on the changed RTL. Sign-off
+takes twelve runs at most for the design's own bench, so ``ratiooff`` took the
+reset run's place, which went to the extra bench. On the changed RTL the
+twelve runs caught 26 of 30 mutants over all modules and 17 of 20 in control
+logic (``signoff run --only lock,design,bench,coverage,mutants`` on the
+configuration without the extra bench), with the same seven survivors as
+Release 1.1's draw, and covered all 1,252 lines and 533 of 534 branches. With
+the long-list run moved out instead, they caught 24 of 30. ``make eco-equivalence`` proves the revision's netlist equal
+to the changed RTL, and sign-off's equiv and rtl checks judge it in the
+release run.

@@ -52,3 +52,24 @@ two SI swapped    6 of 8        fail
 
 A missing netlist or chain list stops the check with a message naming the
 file. Capture and the scan outputs' timing are not simulated.
+
+Spare flops
+-----------
+
+From Release 1.2 the layout holds 30 spare flops (``DFFHQNx1_ASAP7_75t_R``),
+one in every fourth spare group, with D and clock tied low and QN open. They
+are in no chain: the stitching runs before the spares go in, and
+``make scan-shift`` counts them apart from the chains' flops. On the layout
+of run ``release_1_2`` it printed ``spare flops, outside the chains: 30``
+before the eight chains of 2,226 scan flops passed; on run ``base_1_2``,
+whose Makefile did not count them yet, the same eight chains passed. The spare flops are ``spare_r00_c02_dff``, ``spare_r00_c08_dff``,
+``spare_r00_c14_dff``, ``spare_r01_c03_dff``, ``spare_r01_c09_dff``,
+``spare_r01_c15_dff``, ``spare_r02_c04_dff``, ``spare_r02_c10_dff``,
+``spare_r02_c16_dff``, ``spare_r03_c07_dff``, ``spare_r03_c11_dff``,
+``spare_r03_c17_dff``, ``spare_r04_c07_dff``, ``spare_r04_c11_dff``,
+``spare_r04_c17_dff``, ``spare_r05_c07_dff``, ``spare_r05_c11_dff``,
+``spare_r05_c17_dff``, ``spare_r06_c07_dff``, ``spare_r06_c11_dff``,
+``spare_r06_c17_dff``, ``spare_r07_c07_dff``, ``spare_r07_c11_dff``,
+``spare_r07_c17_dff``, ``spare_r08_c07_dff``, ``spare_r08_c16_dff``,
+``spare_r09_c07_dff``, ``spare_r09_c16_dff``, ``spare_r10_c07_dff`` and
+``spare_r10_c16_dff``.
