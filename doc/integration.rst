@@ -6,11 +6,13 @@ fakeram macros inside it. Its ports and their behaviour are given in the
 interface specification (GME block interface). This document gives what the
 chip needs to place, connect, supply, clock and time the macro.
 
-The figures come from run ``release_1_1``, the routed layout of commit
-66a5ef6, unless a table names another run. Its sign-off figures are from
+The figures come from run ``release_1_2``, the metal-only revision of commit
+c5410b0, unless a table names another run. Its sign-off figures are from
 ``make record`` on that layout (``signoff run --record``, runs/signoff.csv),
 which the release run on a clean checkout rebuilt byte for byte and
-reproduced.
+reproduced. The revision changes wiring alone, so every figure of the cells,
+the clock tree, the pins and the supplies is that of its base, run
+``base_1_2``.
 The RAMs have a typical-only timing view and abstract power figures, so every
 figure that rests on them is marked as an estimate.
 
@@ -485,8 +487,8 @@ A revision is made in these steps:
 Results
 -------
 
-The figures come from ``make record`` on the layout of run ``release_1_1``
-(commit 66a5ef6), which the release run rebuilt byte for byte. Paths through
+The figures come from ``make record`` on the layout of run ``release_1_2``
+(commit c5410b0), which the release run rebuilt byte for byte. Paths through
 the RAMs, power and IR drop rest on the fakeram models, whose Liberty is
 typical only, so those figures are estimates.
 
@@ -497,12 +499,12 @@ setup slack, func at SS          32.2 ps
 hold slack, func at FF           8.6 ps
 hold slack, func at SS           22.2 ps
 setup slack, shift at SS         2,546 ps
-clock latency at SS              307.5 ps
+clock latency at SS              307.6 ps
 clock skew                       54.9 ps
 skew at the port registers       23.9 ps
-placed cells                     52,842
-cell area                        10,484 um2
-utilization (cells and RAMs)     57.9%
+placed cells                     54,861, of which 2,019 spares
+cell area                        10,699 um2, of which 215 um2 spares
+utilization (cells and RAMs)     58.3%
 router violations and DRC        0 and 0 (DRC on 114 of 570 windows)
 LVS                              passes (metal and vias traced to pins)
 power on the workload at TT      28.5 mW (RAMs 23.4 mW), estimate
@@ -515,7 +517,7 @@ Hand-off views
 ``make views`` writes the views of the final layout into ``build/flow/views``,
 and ``make check-views`` checks the timing models against flat timing of the
 same layout. ``make signoff`` runs both after the sign-off command.
-``RESULTS`` and ``VIEWS`` on the make command line take another routed build
+``FINAL_RESULTS`` and ``VIEWS`` on the make command line take another routed build
 and another output folder. The views are built files and are not kept in the
 repository.
 
@@ -601,7 +603,7 @@ longer than OpenSTA (see the tool notes, Hand-off views). The check also
 fails when the abstract lacks a pin for a port, or ``VDD`` or ``VSS`` on M8
 and M9.
 
-The views of run ``release_1_1`` pass. The table gives the largest differences
+The views of run ``release_1_2`` pass. The table gives the largest differences
 (model less flat) of the 1,544 figures of each corner.
 
 ======  ==================  ==================  ==================  ==================
@@ -609,8 +611,8 @@ Corner  Setup, optimistic   Hold, optimistic    Setup, pessimistic  Hold, pessim
         (ps)                (ps)                (ps)                (ps)
 ======  ==================  ==================  ==================  ==================
 SS      -0.22               -0.12               +8.71               +5.89
-TT      -0.19               -0.06               +6.49               +3.99
-FF      -0.10               -0.05               +5.30               +2.58
+TT      -0.19               -0.07               +6.49               +3.99
+FF      -0.10               -0.05               +5.31               +2.58
 ======  ==================  ==================  ==================  ==================
 
 The largest pessimistic setup and hold figures are at ``m_axi_fs_arready`` at

@@ -11,3 +11,9 @@ release_1_0,fd946f6,sign-off,26.4,0.0,8.7,203,0,51271,10711,55976
 release_1_0_1,f1a4537,sign-off with --release,26.4,0.0,8.7,203,0,51271,10711,55976
 record_1_1,66a5ef6,sign-off record run,32.2,0.0,8.6,164,0,51271,10484,52842
 release_1_1,66a5ef6,sign-off with --release,32.2,0.0,8.6,164,0,51271,10484,52842
+spares_after_place,trial,sign-off slack check,10.0,0.0,7.7,,,51271,,
+record_base_1_2,eeabf98,sign-off record run,32.2,0.0,8.6,164,0,51271,10699,54861
+base_1_2,30b34d5,sign-off with --release,32.2,0.0,8.6,164,0,51271,10699,54861
+eco_ratio_inputs,trial,sign-off slack check,-26.8,-26.8,,,,51271,10699,54861
+record_1_2,4deab9c,sign-off record run,32.2,0.0,8.6,164,0,51271,10699,54861
+release_1_2,c5410b0,sign-off with --release,32.2,0.0,8.6,164,0,51271,10699,54861
