@@ -375,6 +375,16 @@ design's own twelve runs; coverage 1,252 of 1,252 lines and 533 of 534
 branches. The release ran while CI ran on the same machine, and its
 gate-level simulations took 64 minutes.
 
+Landing checks
+--------------
+
+On a clean clone of commit c5410b0, with an empty HOME and the locked limits
+beside it, ``.ci/run`` passed 12 of 12 steps in 22 minutes 36 seconds while
+the release run shared the machine. The function step (sign-off's lock,
+design, bench, coverage and mutants on the revision's RTL) took 973 s, and
+the extra bench ran beside it: ``fullsize`` 832 s, ``ratiofull`` 266 s and
+``resets`` 4 s.
+
 Not checked or open
 -------------------
 
