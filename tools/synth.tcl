@@ -1,4 +1,4 @@
-lassign $argv out_dir file_list by_module
+lassign $argv out_dir file_list sdc by_module
 set platform $env(FLOW_HOME)/platforms/asap7
 set threads [expr {[info exists env(NUM_CORES)] ? $env(NUM_CORES) : 8}]
 set_thread_count $threads
@@ -39,7 +39,7 @@ if {$by_module eq "by_module"} {
     set_keep_hierarchy -all
 }
 
-read_sdc -read_dir /opt/signoff constraints/gme_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # slvt counts 20% larger than its twins, which holds it near a fifth of the cells
 set_layout_estimate -figures {leak_price 0.2}

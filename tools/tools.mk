@@ -2,9 +2,9 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
-# synthesis: $(1) output folder, $(2) file list
+# synthesis: $(1) output folder, $(2) file list, $(3) functional constraints
 define synthesize
-	gatesyn tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E '^(Warning|Error|slvt|Note: \[FLOW-040)' $(1)/synth.log || true
 endef
 
@@ -30,9 +30,9 @@ define prove_equal
 		tail -5 eqcheck.log; exit $$status
 endef
 
-# cell counts by module: $(1) output folder, $(2) file list
+# cell counts by module: $(1) output folder, $(2) file list, $(3) functional constraints
 define count_cells
-	gatesyn tools/synth.tcl $(1) $(2) by_module > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl $(1) $(2) $(3) by_module > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 endef
 
 # four-state simulation: $(1) file list, $(2) top; plusargs follow the call
