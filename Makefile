@@ -1,25 +1,70 @@
 export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
-include tb/bench.mk
 
 ROOT := $(CURDIR)
 BUILD := build/flow
-RESULTS := $(BUILD)/results/asap7/gme/base
-REPORTS := $(BUILD)/reports/asap7/gme/base
-# the layout that is handed off and signed off: the metal-only revision of the
-# base (eco/eco.mk)
-FINAL_VARIANT := eco
 ECO := build/eco
+GRADE := build/grade
+
+# The part that the targets build. 1g1 is the 1.1 GHz part: the base layout
+# and its metal-only revision (eco/eco.mk), which is handed off and signed off.
+# 1g2 is the 1.2 GHz speed grade (grade/design.json): the revision's RTL in a
+# layout of its own.
+PART ?= 1g1
+ifeq ($(PART),1g1)
+VARIANT := base
+FINAL_VARIANT := eco
+LEVEL := gme
+DESIGN_JSON := design.json
+FLOW_CONFIG := flow/config.mk
+FUNC_SDC := constraints/gme_func.sdc
+SYNTH := $(BUILD)/synth
+KEYS := $(BUILD)
+RTL_READY :=
+FINAL_RTL_FILES = $(ECO_RTL_FILES)
+FINAL_RTL_READY = $(ECO)/rtl/applied
+SIGNOFF_CONFIG ?= signoff/gme_eco.toml
+EARLY_CONFIG := signoff/gme.toml
+else ifeq ($(PART),1g2)
+VARIANT := 1g2
+FINAL_VARIANT := 1g2
+LEVEL := gme_1g2
+DESIGN_JSON := grade/design.json
+FLOW_CONFIG := flow/config_1g2.mk
+FUNC_SDC := constraints/gme_1g2_func.sdc
+SYNTH := $(GRADE)/synth
+KEYS := $(GRADE)
+RTL_READY := $(ECO)/rtl/applied
+FINAL_RTL_FILES = $(RTL_FILES)
+FINAL_RTL_READY = $(ECO)/rtl/applied
+SIGNOFF_CONFIG ?= signoff/gme_1g2.toml
+EARLY_CONFIG := signoff/gme_1g2.toml
+VIEWS := $(GRADE)/views
+BENCH_DESIGN := grade/design.json
+BENCH_DIR := $(GRADE)/sim
+EXTRA_RUNS := fullsize ratiofull resetaxi
+else
+$(error PART is 1g1 or 1g2)
+endif
+
+RESULTS := $(BUILD)/results/asap7/gme/$(VARIANT)
+BASE_RESULTS := $(BUILD)/results/asap7/gme/base
+REPORTS := $(BUILD)/reports/asap7/gme/$(VARIANT)
 FINAL_RESULTS := $(BUILD)/results/asap7/gme/$(FINAL_VARIANT)
 FINAL_REPORTS := $(BUILD)/reports/asap7/gme/$(FINAL_VARIANT)
 FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(BUILD)
+	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(BUILD) $(if $(filter 1g2,$(PART)),FLOW_VARIANT=$(VARIANT))
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FLOW_SCRIPTS = flow/config.mk flow/rc.tcl tools/tools.mk
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
+RTL_FILES ?= $(call design_files,$(DESIGN_JSON))
+BASE_RTL_FILES := $(call design_files,design.json)
+PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+
+include tb/bench.mk
+FLOW_SCRIPTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl doc/lef_pins.txt
-CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl constraints/gme_func.sdc
+CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
 ROUTE_SCRIPTS = flow/route_eco.tcl flow/spares.tcl constraints/gme_shift.sdc
 
 .PHONY: synth floorplan place cts grt route finish gds signoff release equivalence early check-floorplan picture picture-routed stage-report stage-report-routed cell-counts clean formal ci
@@ -36,37 +81,37 @@ endef
 FORCE:
 
 # synthesis
-synth: $(BUILD)/synth/gme.v
+synth: $(SYNTH)/gme.v
 
-$(BUILD)/synth.key: FORCE
-	@test -n "$(RTL_FILES)" || { echo "no rtl files: design.json lists none"; exit 1; }
-	$(call content_key,$(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/gme_func.sdc)
+$(KEYS)/synth.key: $(RTL_READY) FORCE
+	@test -n "$(RTL_FILES)" || { echo "no rtl files: $(DESIGN_JSON) lists none"; exit 1; }
+	$(call content_key,$(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC))
 
-$(BUILD)/synth/gme.v: $(BUILD)/synth.key
-	rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
-	printf '%s\n' $(RTL_FILES) > $(BUILD)/synth/files.txt
-	$(call synthesize,$(BUILD)/synth,$(BUILD)/synth/files.txt)
+$(SYNTH)/gme.v: $(KEYS)/synth.key
+	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.txt
+	$(call synthesize,$(SYNTH),$(SYNTH)/files.txt,$(FUNC_SDC))
 
 # floorplan: outline, rams, taps and grid
 floorplan: $(RESULTS)/2_floorplan.def
 
-$(BUILD)/floorplan.key: $(BUILD)/synth/gme.v FORCE
-	$(call content_key,,$(BUILD)/synth/gme.v constraints/gme_func.sdc $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPTS))
+$(KEYS)/floorplan.key: $(SYNTH)/gme.v FORCE
+	$(call content_key,,$(SYNTH)/gme.v $(FUNC_SDC) $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPTS))
 
-$(RESULTS)/2_floorplan.def: $(BUILD)/floorplan.key
+$(RESULTS)/2_floorplan.def: $(KEYS)/floorplan.key
 	mkdir -p $(RESULTS)
-	cp $(BUILD)/synth/gme.v $(RESULTS)/1_2_yosys.v
-	cp constraints/gme_func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH)/gme.v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/write_def.tcl STAGE=2_floorplan
 
 # placement, with the scan chains stitched after the first global placement
 place: $(RESULTS)/3_place.def $(REPORTS)/3_place_timing.rpt
 
-$(BUILD)/place.key: $(RESULTS)/2_floorplan.def FORCE
-	$(call content_key,,$(BUILD)/floorplan.key $(FLOW_SCRIPTS) $(PLACE_SCRIPTS))
+$(KEYS)/place.key: $(RESULTS)/2_floorplan.def FORCE
+	$(call content_key,,$(KEYS)/floorplan.key $(FLOW_SCRIPTS) $(PLACE_SCRIPTS))
 
-$(RESULTS)/3_place.def: $(BUILD)/place.key
+$(RESULTS)/3_place.def: $(KEYS)/place.key
 	$(FLOW) do-place
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/write_def.tcl STAGE=3_place
 
@@ -77,10 +122,10 @@ $(REPORTS)/3_place_timing.rpt: $(RESULTS)/3_place.def flow/report_place.tcl
 # clock tree, with timing repair at both corners once the port budgets follow it
 cts: $(RESULTS)/4_cts.odb $(REPORTS)/4_cts_timing.rpt
 
-$(BUILD)/cts.key: $(RESULTS)/3_place.def FORCE
-	$(call content_key,,$(BUILD)/place.key $(CTS_SCRIPTS))
+$(KEYS)/cts.key: $(RESULTS)/3_place.def FORCE
+	$(call content_key,,$(KEYS)/place.key $(CTS_SCRIPTS))
 
-$(RESULTS)/4_cts.odb: $(BUILD)/cts.key
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key
 	$(FLOW) do-cts
 
 $(REPORTS)/4_cts_timing.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
@@ -90,10 +135,10 @@ $(REPORTS)/4_cts_timing.rpt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 # global route and its repair
 grt: $(RESULTS)/5_1_grt.odb $(REPORTS)/5_1_grt_timing.rpt
 
-$(BUILD)/grt.key: $(RESULTS)/4_cts.odb FORCE
-	$(call content_key,,$(BUILD)/cts.key)
+$(KEYS)/grt.key: $(RESULTS)/4_cts.odb FORCE
+	$(call content_key,,$(KEYS)/cts.key)
 
-$(RESULTS)/5_1_grt.odb: $(BUILD)/grt.key
+$(RESULTS)/5_1_grt.odb: $(KEYS)/grt.key
 	$(FLOW) do-5_1_grt
 
 $(REPORTS)/5_1_grt_timing.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
@@ -103,23 +148,28 @@ $(REPORTS)/5_1_grt_timing.rpt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
 # detailed route and filler cells
 route: $(RESULTS)/5_route.odb
 
-$(BUILD)/route.key: $(RESULTS)/5_1_grt.odb FORCE
-	$(call content_key,,$(BUILD)/grt.key $(ROUTE_SCRIPTS))
+$(KEYS)/route.key: $(RESULTS)/5_1_grt.odb FORCE
+	$(call content_key,,$(KEYS)/grt.key $(ROUTE_SCRIPTS))
 
-$(RESULTS)/5_route.odb: $(BUILD)/route.key
+$(RESULTS)/5_route.odb: $(KEYS)/route.key
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final netlist, def and parasitics, then the merged gds
 finish: $(RESULTS)/6_final.def $(REPORTS)/6_final_timing.rpt
 base-gds: $(RESULTS)/6_final.gds
 
-# the base, then its revision with the synthesis of the changed rtl
+# the base, then its revision with the synthesis of the changed rtl; or the
+# speed grade alone
+ifeq ($(PART),1g1)
 gds: $(RESULTS)/6_final.gds $(FINAL_RESULTS)/6_final.gds $(ECO)/synth/gme.v
+else
+gds: $(RESULTS)/6_final.gds
+endif
 
-$(BUILD)/finish.key: $(RESULTS)/5_route.odb FORCE
-	$(call content_key,,$(BUILD)/route.key)
+$(KEYS)/finish.key: $(RESULTS)/5_route.odb FORCE
+	$(call content_key,,$(KEYS)/route.key)
 
-$(RESULTS)/6_final.def: $(BUILD)/finish.key
+$(RESULTS)/6_final.def: $(KEYS)/finish.key
 	$(FLOW) do-finish
 
 $(REPORTS)/6_final_timing.rpt: $(RESULTS)/6_final.def flow/report_stage.tcl
@@ -153,19 +203,19 @@ endef
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
-	$(call signoff_and_checks,,build/signoff/gme.full)
+	$(call signoff_and_checks,,build/signoff/$(LEVEL).full)
 
 # the release bars on the design as built (make gds): every check, with the
 # design's own bench alone counting for mutants and coverage, then the own checks
 release:
-	$(call signoff_and_checks,--release,build/signoff/gme.release)
+	$(call signoff_and_checks,--release,build/signoff/$(LEVEL).release)
 
 # the figures of the design as built, written to runs/signoff.csv, which every
 # later run compares with; the checks that only the tests move are left out
 RECORD_CHECKS = lock,design,bench,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,goals
 .PHONY: record
 record:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) --out build/signoff/gme.record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --only $(RECORD_CHECKS) --out build/signoff/$(LEVEL).record
 
 # the LEF abstract's outline and every pin shape, layer and position against the
 # list taken from Release 1.0.1's abstract, so that the block stays a drop-in
@@ -175,14 +225,14 @@ check-pins: $(VIEWS)/gme.lef
 	python3 scripts/lef_pins.py check $(VIEWS)/gme.lef $(PIN_REFERENCE)
 
 # equivalence of the placed netlist with the rtl, in the functional mode
-equivalence: $(BUILD)/equivalence/passed
+equivalence: $(KEYS)/equivalence/passed
 
-$(BUILD)/equivalence/passed: $(RESULTS)/3_place.def flow/export_netlist.tcl $(EQUIVALENCE_JOB)
+$(KEYS)/equivalence/passed: $(RESULTS)/3_place.def flow/export_netlist.tcl $(EQUIVALENCE_JOB)
 	rm -f $@
 	$(FLOW) run RUN_SCRIPT=$(ROOT)/flow/export_netlist.tcl RUN_LOG_NAME_STEM=3_export
-	mkdir -p $(BUILD)/equivalence
-	cp $(BUILD)/synth/files.txt $(BUILD)/equivalence/files.txt
-	$(call prove_equal,$(BUILD)/equivalence,$(RESULTS)/3_place_equivalence.v,$(BUILD)/synth/stages)
+	mkdir -p $(KEYS)/equivalence
+	cp $(SYNTH)/files.txt $(KEYS)/equivalence/files.txt
+	$(call prove_equal,$(KEYS)/equivalence,$(RESULTS)/3_place_equivalence.v,$(SYNTH)/stages)
 	touch $@
 
 # floorplan and scan rules on the floorplan and the placed design
@@ -193,18 +243,18 @@ check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
 
 # sign-off's early checks of the constraints and taps on the placed design
 early: $(RESULTS)/3_place.def
-	signoff run signoff/gme.toml -j 8 --early $(RESULTS)/3_place.def --out build/signoff/gme.early
+	signoff run $(EARLY_CONFIG) -j 8 --early $(RESULTS)/3_place.def --out build/signoff/$(LEVEL).early
 
 # scoring stages against the floor of 55% of the period, on the placed design
 # or, with STAGE_REPORT=6_final, on the routed one with its extracted wires
 STAGE_REPORT ?= 3_place
-STAGE_VARIANT ?= base
+STAGE_VARIANT ?= $(VARIANT)
 STAGE_REPORTS = $(BUILD)/reports/asap7/gme/$(STAGE_VARIANT)
 stage-report: $(BUILD)/results/asap7/gme/$(STAGE_VARIANT)/$(STAGE_REPORT).odb scripts/stage_report.tcl
 	rm -f $(STAGE_REPORTS)/stage_report.txt
 	$(FLOW) FLOW_VARIANT=$(STAGE_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/stage_report.tcl STAGE=$(STAGE_REPORT) \
-		RUN_LOG_NAME_STEM=$(STAGE_REPORT)_stages > $(BUILD)/stage_report.log 2>&1 || true
-	test -s $(STAGE_REPORTS)/stage_report.txt || { tail -5 $(BUILD)/stage_report.log; exit 1; }
+		RUN_LOG_NAME_STEM=$(STAGE_REPORT)_stages > $(KEYS)/stage_report.log 2>&1 || true
+	test -s $(STAGE_REPORTS)/stage_report.txt || { tail -5 $(KEYS)/stage_report.log; exit 1; }
 	cat $(STAGE_REPORTS)/stage_report.txt
 	tail -1 $(STAGE_REPORTS)/stage_report.txt | grep -q ' 0 of '
 
@@ -224,61 +274,61 @@ cell-classes_SCRIPT = cell_classes
 
 $(LAYOUT_REPORTS): %: $(BUILD)/results/asap7/gme/$(REPORT_VARIANT)/$(REPORT_STAGE).odb
 	$(FLOW) FLOW_VARIANT=$(REPORT_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/$($@_SCRIPT).tcl STAGE=$(REPORT_STAGE) \
-		RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$($@_SCRIPT) > $(BUILD)/$($@_SCRIPT).log 2>&1 \
-		|| { tail -5 $(BUILD)/$($@_SCRIPT).log; exit 1; }
+		RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$($@_SCRIPT) > $(KEYS)/$($@_SCRIPT).log 2>&1 \
+		|| { tail -5 $(KEYS)/$($@_SCRIPT).log; exit 1; }
 
 # layout pictures of the placed and the routed design
-picture: $(BUILD)/gme_place.png
-picture-routed: $(BUILD)/gme_final.png
+picture: $(KEYS)/gme_place.png
+picture-routed: $(KEYS)/gme_final.png
 
-$(BUILD)/gme_final.png: $(FINAL_RESULTS)/6_final.def scripts/picture.tcl
+$(KEYS)/gme_final.png: $(FINAL_RESULTS)/6_final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ \
-		openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/picture_final.log 2>&1 || { tail -5 $(BUILD)/picture_final.log; exit 1; }
+		openroad -exit -no_splash scripts/picture.tcl > $(KEYS)/picture_final.log 2>&1 || { tail -5 $(KEYS)/picture_final.log; exit 1; }
 
-$(BUILD)/gme_place.png: $(RESULTS)/3_place.def scripts/picture.tcl
+$(KEYS)/gme_place.png: $(RESULTS)/3_place.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ \
-		openroad -exit -no_splash scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+		openroad -exit -no_splash scripts/picture.tcl > $(KEYS)/picture.log 2>&1 || { tail -5 $(KEYS)/picture.log; exit 1; }
 
 # the spare cells of the final layout, those in use marked
 .PHONY: picture-spares
-picture-spares: $(BUILD)/gme_spares.png
+picture-spares: $(KEYS)/gme_spares.png
 
-$(BUILD)/gme_spares.png: $(FINAL_RESULTS)/6_final.def scripts/picture_spares.tcl
+$(KEYS)/gme_spares.png: $(FINAL_RESULTS)/6_final.def scripts/picture_spares.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ WIDTH=1600 \
-		openroad -exit -no_splash -threads 1 scripts/picture_spares.tcl > $(BUILD)/picture_spares.log 2>&1 || { tail -5 $(BUILD)/picture_spares.log; exit 1; }
+		openroad -exit -no_splash -threads 1 scripts/picture_spares.tcl > $(KEYS)/picture_spares.log 2>&1 || { tail -5 $(KEYS)/picture_spares.log; exit 1; }
 
 # cells coloured by unit with the rams named, at placement and small from the final layout,
 # and the clock tree over the final placement
 .PHONY: picture-units picture-clock
-picture-units: $(BUILD)/gme_units.png $(BUILD)/gme_units_small.png
-picture-clock: $(BUILD)/gme_clock.png
+picture-units: $(KEYS)/gme_units.png $(KEYS)/gme_units_small.png
+picture-clock: $(KEYS)/gme_clock.png
 
-$(BUILD)/gme_units.png: $(RESULTS)/3_place.def scripts/picture_units.tcl
+$(KEYS)/gme_units.png: $(RESULTS)/3_place.def scripts/picture_units.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/3_place.def IMAGE=$@ WIDTH=1600 \
-		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(BUILD)/picture_units.log 2>&1 || { tail -5 $(BUILD)/picture_units.log; exit 1; }
+		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(KEYS)/picture_units.log 2>&1 || { tail -5 $(KEYS)/picture_units.log; exit 1; }
 
-$(BUILD)/gme_units_small.png: $(FINAL_RESULTS)/6_final.def scripts/picture_units.tcl
+$(KEYS)/gme_units_small.png: $(FINAL_RESULTS)/6_final.def scripts/picture_units.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ WIDTH=600 \
-		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(BUILD)/picture_units_small.log 2>&1 || { tail -5 $(BUILD)/picture_units_small.log; exit 1; }
+		openroad -exit -no_splash -threads 1 scripts/picture_units.tcl > $(KEYS)/picture_units_small.log 2>&1 || { tail -5 $(KEYS)/picture_units_small.log; exit 1; }
 
-$(BUILD)/gme_clock.png: $(FINAL_RESULTS)/6_final.def scripts/picture_clock.tcl
+$(KEYS)/gme_clock.png: $(FINAL_RESULTS)/6_final.def scripts/picture_clock.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ WIDTH=1600 \
-		openroad -exit -no_splash -threads 1 scripts/picture_clock.tcl > $(BUILD)/picture_clock.log 2>&1 || { tail -5 $(BUILD)/picture_clock.log; exit 1; }
+		openroad -exit -no_splash -threads 1 scripts/picture_clock.tcl > $(KEYS)/picture_clock.log 2>&1 || { tail -5 $(KEYS)/picture_clock.log; exit 1; }
 
 clean:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(GRADE)
 
 # cells by module, from a synthesis that keeps the hierarchy
-cell-counts: $(BUILD)/counts/cells.rpt
+cell-counts: $(KEYS)/counts/cells.rpt
 
-$(BUILD)/counts/cells.rpt: $(BUILD)/synth.key
-	rm -rf $(BUILD)/counts && mkdir -p $(BUILD)/counts
-	printf '%s\n' $(RTL_FILES) > $(BUILD)/counts/files.txt
-	$(call count_cells,$(BUILD)/counts,$(BUILD)/counts/files.txt)
+$(KEYS)/counts/cells.rpt: $(KEYS)/synth.key
+	rm -rf $(KEYS)/counts && mkdir -p $(KEYS)/counts
+	printf '%s\n' $(RTL_FILES) > $(KEYS)/counts/files.txt
+	$(call count_cells,$(KEYS)/counts,$(KEYS)/counts/files.txt,$(FUNC_SDC))
 	grep -E '^=== |cells$$' $@
 
 # line buffer access rules, proved by induction
@@ -293,9 +343,9 @@ ci:
 NETLIST ?= $(FINAL_RESULTS)/6_final.v
 SPEF ?= $(FINAL_RESULTS)/6_final.spef
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
-RESET_RTL ?= $(ECO_RTL_FILES)
+RESET_RTL ?= $(FINAL_RTL_FILES)
 SLVT_LIMIT_PCT ?= 32
-CHECKS := build/checks
+CHECKS := $(if $(filter 1g2,$(PART)),$(GRADE)/checks,build/checks)
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 NETLIST_MODELS = $(CELL_MODELS) tests/cells/asap7_icg.v $(wildcard tb/macros/*.v)
@@ -327,7 +377,7 @@ scan-shift: $(CELL_MODELS)
 		grep -q '^SCAN SHIFT PASS' $(CHECKS)/scan/sim.log
 
 # control outputs known from the first reset edge and low during reset, on the rtl and the netlist
-reset-check: $(CELL_MODELS) $(ECO)/rtl/applied
+reset-check: $(CELL_MODELS) $(FINAL_RTL_READY)
 	$(call need_file,$(NETLIST),reset-check)
 	mkdir -p $(CHECKS)/reset
 	printf '%s\n' $(RESET_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS) tb/reset_check_tb.sv > $(CHECKS)/reset/rtl.f
@@ -355,7 +405,7 @@ WORKLOAD_CYCLES ?= 5000
 IDLE_FROM_CYCLE ?= 200
 IDLE_CYCLES ?= 5000
 POWER := $(CHECKS)/power
-POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=constraints/gme_func.sdc SPEF=$(SPEF)
+POWER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) SPEF=$(SPEF)
 
 # each ram's clocked cycles against its enabled ones, over the whole workload
 # run and over the power window, from the rtl
@@ -378,9 +428,9 @@ idle-power: $(CELL_MODELS)
 	rm -rf $(POWER) && mkdir -p $(POWER)
 	printf '%s\n' $(NETLIST) $(NETLIST_MODELS) tb/gme_tb.sv tests/power/workload_activity_tb.sv > $(POWER)/workload.f
 	printf '%s\n' $(NETLIST) $(NETLIST_MODELS) $(IDLE_BENCH) > $(POWER)/idle.f
-	@$(call simulate_netlist,$(POWER)/workload.f,workload_activity_tb) +test=workload +activity=$(POWER)/workload.vcd \
+	@$(call simulate_netlist,$(POWER)/workload.f,workload_activity_tb) +test=workload +period_ns=$(PERIOD_NS) +activity=$(POWER)/workload.vcd \
 		+from_cycle=$(WORKLOAD_FROM_CYCLE) +cycles=$(WORKLOAD_CYCLES) > $(POWER)/workload_sim.log 2>&1 & workload=$$!; \
-	$(call simulate_netlist,$(POWER)/idle.f,idle_activity_tb) +activity=$(POWER)/idle.vcd \
+	$(call simulate_netlist,$(POWER)/idle.f,idle_activity_tb) +period_ns=$(PERIOD_NS) +activity=$(POWER)/idle.vcd \
 		+from_cycle=$(IDLE_FROM_CYCLE) +cycles=$(IDLE_CYCLES) > $(POWER)/idle_sim.log 2>&1; \
 	wait $$workload; \
 	for run in workload idle; do \

@@ -339,6 +339,51 @@ if {[info exists ::env(COPY_LAUNCH_GATES)] && [string trim $::env(COPY_LAUNCH_GA
 close $copy_report
 puts [exec cat $::env(REPORTS_DIR)/copy_gates.txt]
 
+# The registers that no clock gate clocks hang on short branches near the
+# root, which the tree builder leaves up to 35 ps ahead of the gated ones at
+# SS. Where UNGATED_DELAY_BUFFER is set, each net that clocks such registers
+# gets that buffer after its driver.
+proc behind_gate {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return 1
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+if {[info exists ::env(UNGATED_DELAY_BUFFER)]} {
+    set ungated_nets {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set net [$clock_pin getNet]
+        if {[behind_gate $net] || [$net getName] in $ungated_nets} continue
+        lappend ungated_nets [$net getName]
+    }
+    foreach net $ungated_nets {
+        insert_buffer -net $net -buffer_cell $::env(UNGATED_DELAY_BUFFER) -buffer_name ungated_delay -net_name ungated_clock
+    }
+    puts "cts: [llength $ungated_nets] clock nets of ungated registers behind $::env(UNGATED_DELAY_BUFFER)"
+    estimate_parasitics -placement
+}
+
 # hold repair may take up to 40% of the instances
 repair_timing_helper -max_buffer_percent 40
 

@@ -148,10 +148,30 @@ proc free_x {index x width reach} {
     return $best
 }
 
+# Where the rows near a grid point are full, the search widens: 6 um to each
+# side first, then 12 and 24.
 proc place_spare {inst x y} {
     global rows taken row_height row_of_y dbu
     set width [[$inst getMaster] getWidth]
-    set reach [expr {round(6 * $dbu)}]
+    foreach reach_um {6 12 24} {
+        set best [nearest_site $x $y $width [expr {round($reach_um * $dbu)}]]
+        if {$best ne ""} break
+    }
+    if {$best eq ""} {
+        error "spares: no free site for [$inst getName] near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    }
+    lassign $best cost index free
+    lassign [lindex $rows $index] row_y row_min row_max orient
+    $inst setOrient $orient
+    $inst setLocation $free $row_y
+    $inst setPlacementStatus PLACED
+    foreach other [dict get $row_of_y $row_y] {
+        set taken($other) [lsort -integer -index 0 [concat $taken($other) [list [list $free [expr {$free + $width}]]]]]
+    }
+}
+
+proc nearest_site {x y width reach} {
+    global rows taken row_height row_of_y dbu
     set best ""
     for {set step 0} {$step < 40} {incr step} {
         foreach sign {1 -1} {
@@ -168,17 +188,7 @@ proc place_spare {inst x y} {
         }
         if {$best ne "" && [lindex $best 0] < ($step + 1) * $row_height} break
     }
-    if {$best eq ""} {
-        error "spares: no free site for [$inst getName] near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
-    }
-    lassign $best cost index free
-    lassign [lindex $rows $index] row_y row_min row_max orient
-    $inst setOrient $orient
-    $inst setLocation $free $row_y
-    $inst setPlacementStatus PLACED
-    foreach other [dict get $row_of_y $row_y] {
-        set taken($other) [lsort -integer -index 0 [concat $taken($other) [list [list $free [expr {$free + $width}]]]]]
-    }
+    return $best
 }
 
 set group_count 0

@@ -6,7 +6,7 @@ VIEWS_WORK = $(VIEWS)/work
 VIEWS_THREADS ?= 4
 VIEW_CORNERS = SS TT FF
 VIEWS_FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ROOT)/$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS)
+	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS)
 
 # libraries of one corner; the rams have a typical view only, which stands in at every corner
 VIEW_RAMS = $(foreach ram,fakeram7_256x256 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
@@ -50,14 +50,19 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/gme_$(corner).spef): $(FINAL_RESULTS)/
 $(VIEWS)/gme.lef: $(FINAL_RESULTS)/6_final.odb flow/abstract.tcl
 	@$(call view_run,abstract.tcl,abstract) VIEW_OUT=$(ROOT)/$(VIEWS) $(call view_log,abstract)
 
-$(VIEWS)/gme_%.sdc: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef constraints/gme_%.sdc flow/mode_sdc.tcl
-	@$(call view_run,mode_sdc.tcl,sdc_$*) VIEW_OUT=$(ROOT)/$@ VIEW_SDC=$(ROOT)/constraints/gme_$*.sdc \
+# each mode's constraints as the part has them
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = constraints/gme_shift.sdc
+
+.SECONDEXPANSION:
+$(VIEWS)/gme_%.sdc: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $$(MODE_SDC_$$*) flow/mode_sdc.tcl
+	@$(call view_run,mode_sdc.tcl,sdc_$*) VIEW_OUT=$(ROOT)/$@ VIEW_SDC=$(ROOT)/$(MODE_SDC_$*) \
 		VIEW_SPEF=$(ROOT)/$(FINAL_RESULTS)/6_final.spef 'VIEW_LIBS=$(call view_libs,SS)' $(call view_log,sdc_$*)
 
 # The models are written without the drivers of the ports, since the chip
 # times its own drivers. With the clock's driver in the model, the chip would
 # count it twice.
-$(VIEWS_WORK)/gme_views.sdc: constraints/gme_func.sdc
+$(VIEWS_WORK)/gme_views.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
@@ -68,9 +73,12 @@ $(VIEWS)/gme_%.lib: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $
 # Each corner's model is timed at its ports and compared with flat timing of
 # the routed netlist at the same corner. Inputs and clk switch in 20 ps and
 # outputs drive 4 fF, on both sides.
-# A model may be at most 5 ps optimistic, and at most 10 ps pessimistic: the
-# router's timer, which writes the models, reads some cells' early delays up
-# to 6 ps longer than the sign-off timer that gives the flat figures.
+# A model may be at most 5 ps optimistic, and at most 10 ps pessimistic. The
+# router's timer, which writes the models, reads the early delay of some AO32x1
+# arcs shorter than the sign-off timer that gives the flat figures: 5.7 ps on
+# an RVT cell of the 1.1 GHz part, and up to 8.9 ps on an SLVT cell of the
+# 1.2 GHz grade, whose model at SS asks 8.5 ps more hold at
+# m_axis_match_tready than flat timing (10.2 ps on a trial layout that failed).
 VIEWS_TOLERANCE_PS ?= 5
 VIEWS_PESSIMISM_PS ?= 10
 VIEWS_CHECK = $(VIEWS_WORK)/check

@@ -1,8 +1,9 @@
 # testbench runs, from the project root
 
-BENCH_RUNS ?= workload stalls backtoback wake idlereset resetaxi lists slots packets bands longlist ratiooff
 BENCH_DIR ?= build/sim
 BENCH_DESIGN ?= eco/design.json
+BENCH_RUNS ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
+EXTRA_RUNS ?= fullsize ratiofull resets
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
 BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = tb/gme_tb.sv $(BENCH_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS)
@@ -49,9 +50,9 @@ sim-fullsize: BENCH_RUNS = fullsize
 sim-fullsize: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
 
-# so do the full-size run, the full list with q = 0 and the reset run, which
-# sign-off runs on the rtl alone
-sim-extra: BENCH_RUNS = fullsize ratiofull resets
+# so do the full-size run, the full list with q = 0 and the run that left the
+# design's own bench, which sign-off runs on the rtl alone
+sim-extra: BENCH_RUNS = $(EXTRA_RUNS)
 sim-extra: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 	$(call bench_runs,verilator,$(BENCH_DIR)/verilator/Vgme_tb)
 

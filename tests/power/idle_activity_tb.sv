@@ -20,9 +20,21 @@ module idle_activity_tb;
     wire         match_tvalid;
     wire         match_tlast;
 
-    always begin
-        #0.455 clk = 1'b1;
-        #0.454 clk = 1'b0;
+    // the clock of the part under test (+period_ns, 0.909 ns unless given),
+    // split as the testbench splits it
+    real period_ns = 0.909;
+    real half_low_ns;
+    real half_high_ns;
+
+    initial begin
+        if ($value$plusargs("period_ns=%f", period_ns)) begin
+        end
+        half_low_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+        half_high_ns = period_ns - half_low_ns;
+        forever begin
+            #(half_low_ns) clk = 1'b1;
+            #(half_high_ns) clk = 1'b0;
+        end
     end
 
     gme dut (
