@@ -132,6 +132,8 @@ slots          a 960x64 frame followed at once by 64x64 frames, then five     R7
 resets         resets in mid-frame, between the beats of a burst and in the   Reset
                middle of a result packet, each followed by a packet at
                E0 + 1
+resetsaxi      the stimulus of ``resetaxi``, 500 idle cycles, then that of    R5, Reset
+               ``resets`` from its first reset of 8 edges
 packets        zero and one feature, every packet rejection (one of 29        Configuration packet, Frame start, Grid
                bytes) alone and then before a frame start, each followed by   selection, flags 0, 1 and 4
                a frame cut after one row, packets cut by a pixel and by a
@@ -320,6 +322,14 @@ of ``u_desc_ram1``'s address held at 1, bit 3 of slot 0's ratio held at 0) are
 caught by the long-list run alone. The same twelve runs covered all 1,252
 lines and 533 of 534 branches of that RTL.
 
+On the same RTL, the twelve runs with ``resetsaxi`` in place of ``resetaxi``
+caught 26 of 30 mutants over all modules and 17 of 20 in control logic, with
+the same seven survivors, and covered the same 1,252 lines and 533 of 534
+branches. These figures come from ``signoff run --only
+lock,design,bench,coverage,mutants -j 6`` on a copy of the revision's
+configuration with no frozen layout and no extra bench, so they count the
+twelve runs alone.
+
 On RTL commit 69962a1, with the testbench and cases of commit 66a5ef6:
 
 * The design's own bench, which is what a release counts, caught 26 of 30
@@ -423,6 +433,17 @@ random stalls and gaps but not the expected words, and ``+period_ns=X``
 (default 0.909). A run ends with the line ``BENCH PASS``, or with ``BENCH
 FAIL`` and the count of errors, each of which was printed with its cycle and
 its expected and actual values.
+
+The 1.2 GHz speed grade (level ``gme_1g2``) simulates a reset run at gate
+level again, so its own twelve runs hold ``resetsaxi`` in place of
+``resetaxi``, and ``resetaxi`` moves to the extra bench of that level's
+sign-off configuration. The joined run repeats the stimulus of ``resetaxi``
+and then that of ``resets``, with 500 idle cycles between them, because a
+run's end checks that no word or read arrives in that time and the reset that
+follows would hide a late one. It takes 192,119 cycles against 73,017 for
+``resetaxi`` and 119,091 for ``resets``, and 5.5 to 6.7 s in the ``make sim``
+build against 1.7 to 2.5 s and 2.8 to 4.1 s (four runs of each on a shared
+machine).
 
 The RTL of Release 1.1 passes no descriptor with q = 0, so it fails the
 ratio-off, full-list and back-to-back runs at their first frame with q = 0 and

@@ -485,6 +485,12 @@ def idle_reset():
 
 def reset_axi():
     run = Run("resetaxi")
+    reset_axi_steps(run)
+    run.end()
+    return run
+
+
+def reset_axi_steps(run):
     run.reset(8)
     run.idle(10)
     run.axi(latency=12)
@@ -516,8 +522,6 @@ def reset_axi():
     run.packet(run.config(frames[4]))
     run.frame(frames[4])
     run.wait_done()
-    run.end()
-    return run
 
 
 def lists():
@@ -598,6 +602,12 @@ def slots():
 
 def resets():
     run = Run("resets")
+    resets_steps(run)
+    run.end()
+    return run
+
+
+def resets_steps(run):
     run.reset(8)
     run.idle(10)
     run.axi(latency=16)
@@ -643,6 +653,16 @@ def resets():
     run.packet(run.config(frames[1]))
     run.frame(frames[1])
     run.wait_done()
+
+
+def resets_axi():
+    run = Run("resetsaxi")
+    reset_axi_steps(run)
+
+    # a run's end waits 500 cycles for late words and reads, which the next
+    # reset would clear, so the first part ends with the same wait
+    run.idle(500)
+    resets_steps(run)
     run.end()
     return run
 
@@ -902,8 +922,8 @@ def ratio_full():
     return run
 
 
-RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, packets, bands,
-        long_list, ratio_off, full_size, ratio_full]
+RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, resets_axi, packets,
+        bands, long_list, ratio_off, full_size, ratio_full]
 
 
 def main():
