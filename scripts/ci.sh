@@ -22,34 +22,85 @@ step() {
     fi
 }
 
-mkdir -p build
+# steps of one part in order, logged to build/ci/NAME.log, each result a line
+# of build/ci/NAME.results
+chain() {
+    local name=$1
+    shift
+    : > "build/ci/$name.results"
+    local target
+    for target in "$@"; do
+        local start=$SECONDS
+        echo "=== $name $target" >> "build/ci/$name.log"
+        if make PART="$name" "$target" >> "build/ci/$name.log" 2>&1; then
+            echo "pass $target $((SECONDS - start))" >> "build/ci/$name.results"
+        else
+            echo "FAIL $target $((SECONDS - start))" >> "build/ci/$name.results"
+        fi
+    done
+}
 
-# The runs of the extra bench (fullsize, ratiofull and resets) take about
-# sixteen minutes of one core. They run on their own beside the other steps,
-# and the function checks judge the design's own bench alone, as a release
-# does: sign-off refuses --release with --only, so they read a copy of the
-# configuration without the extra bench. make signoff and make release run the
-# whole configuration.
+chain_steps() {
+    local name=$1
+    local result target seconds
+    while read -r result target seconds; do
+        if [ "$result" = pass ]; then
+            passed=$((passed + 1))
+            echo "=== $target ($name) passed in $seconds s"
+        else
+            failed=$((failed + 1))
+            failures="$failures $target($name)"
+            echo "=== $target ($name) FAILED in $seconds s"
+        fi
+    done < "build/ci/$name.results"
+    if [ "$(wc -l < "build/ci/$name.results")" -ne "$(wc -w <<< "$flow_steps")" ]; then
+        failed=$((failed + 1))
+        failures="$failures flow($name)"
+        echo "=== flow ($name) FAILED: not every step ran"
+    fi
+}
+
 mkdir -p build/ci
+rm -f build/ci/*.log build/ci/*.results
+
+# The runs of the extra bench take about twenty minutes of one core, so they
+# run on their own beside the other steps. Both parts have the same RTL, so
+# one simulator build runs the extra bench of each.
 step rtl-change make eco-rtl
-make sim-extra > build/ci/extra.log 2>&1 &
+make sim-extra EXTRA_RUNS="fullsize ratiofull resets resetaxi" > build/ci/extra.log 2>&1 &
 extra=$!
 
 step model python3 model/test_model.py
+
+# Sign-off refuses --release together with --only, so the function checks read
+# copies of the configurations without their extra bench, and judge the
+# design's own bench alone, as a release does. The mutant draw runs on the
+# 1.2 GHz grade's configuration; the 1.1 GHz part's bench, coverage and lock
+# run on its own.
 step own-bench-config python3 scripts/own_bench_config.py signoff/gme_eco.toml build/ci/gme.toml
-step function signoff run build/ci/gme.toml -j 14 --only lock,design,bench,coverage,mutants --out build/signoff/gme.function
-step synthesis make synth
-step placement make place
-step equivalence make equivalence
-step floorplan make check-floorplan
-step stages make stage-report
-step early make early
+step own-bench-config-1g2 python3 scripts/own_bench_config.py signoff/gme_1g2.toml build/ci/gme_1g2.toml
+step function-1g2 signoff run build/ci/gme_1g2.toml -j 14 --only lock,design,bench,coverage,mutants \
+    --out build/signoff/gme_1g2.function
+step function-1g1 signoff run build/ci/gme.toml -j 14 --only lock,design,bench,coverage \
+    --out build/signoff/gme.function
+
+# each part's flow through placement, side by side
+flow_steps="synth place equivalence check-floorplan stage-report early"
+chain 1g1 $flow_steps &
+flow_1g1=$!
+chain 1g2 $flow_steps &
+flow_1g2=$!
+wait "$flow_1g1" "$flow_1g2"
+chain_steps 1g1
+chain_steps 1g2
+grep -E '^(PASS|FAIL|floorplan check|stage|floor|SIGNOFF)' build/ci/1g1.log build/ci/1g2.log
+
 step formal make formal
 
 extra_result() {
     wait "$extra"
     local status=$?
-    grep -E '^(fullsize|ratiofull|resets) ' build/ci/extra.log || tail -20 build/ci/extra.log
+    grep -E '^(fullsize|ratiofull|resets|resetaxi) ' build/ci/extra.log || tail -20 build/ci/extra.log
     return $status
 }
 step extra-bench extra_result

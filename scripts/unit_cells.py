@@ -8,7 +8,8 @@ made do not. A gate counts for the unit whose registers most of its fanout
 reaches (scan inputs included), so repair and hold buffers count where they
 sit on a path, and gates that reach only RAM pins count as RAM inputs. Clock
 tree cells, spare cells and the gates that drive output ports alone are
-counted apart, and taps, fill and macros are left out.
+counted apart (with gates whose fanout reaches no register or RAM, as
+"output ports and the rest"), and taps, fill and macros are left out.
 """
 
 import collections
@@ -116,7 +117,7 @@ def main():
         elif category == 'gate':
             units = [net_unit(net) for net in outputs]
             units = [unit for unit in units if unit]
-            unit = units[0] if units else 'output ports and unloaded gates'
+            unit = units[0] if units else 'output ports and the rest'
         else:
             unit = category
         if master not in sizes:
