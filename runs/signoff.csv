@@ -15,3 +15,19 @@ gme,setup_slack_ns,0.032219
 gme,synth_cells,45822
 gme,timed_endpoints,75778
 gme,wire_length_um,617934
+gme_1g2,bench_match_cycles,902
+gme_1g2,bench_stream_cycles,369568
+gme_1g2,bench_stream_pixels,368640
+gme_1g2,cell_area_um2,10800.4
+gme_1g2,core_area_um2,51271.3
+gme_1g2,die_area_um2,53300.6
+gme_1g2,excepted_endpoints,0
+gme_1g2,exceptions,2
+gme_1g2,hold_slack_ns,0.009311
+gme_1g2,period_ns,0.833
+gme_1g2,pixel_rate,0.997489
+gme_1g2,power_mw,30.9814
+gme_1g2,setup_slack_ns,0.032282
+gme_1g2,synth_cells,45609
+gme_1g2,timed_endpoints,75778
+gme_1g2,wire_length_um,619783
