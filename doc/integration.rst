@@ -598,8 +598,10 @@ or gives an output later on its early edge or sooner on its late edge. The
 check fails when a figure is optimistic by more than 5 ps or pessimistic by
 more than 10 ps, when a port has a figure on one side only, or when a file is
 missing. A pessimistic model only costs the chip margin, and the router's
-timer, which writes the models, reads some cells' early delays up to 6 ps
-longer than OpenSTA (see the tool notes, Hand-off views). The check also
+timer, which writes the models, reads the early delay of some ``AO32x1`` arcs
+up to 6 ps (RVT, this part) and 9 ps (SLVT, the 1.2 GHz grade) shorter than
+OpenSTA, so that the model asks more hold than flat timing (see the tool
+notes, Hand-off views). The check also
 fails when the abstract lacks a pin for a port, or ``VDD`` or ``VSS`` on M8
 and M9.
 
@@ -629,3 +631,114 @@ the optimistic side, or 11 ps to the pessimistic side, fails it.
 Against flat timing whose constraints keep the port drivers, every
 clock-to-output figure of a model differs by the delay of the clock's driver,
 which the model leaves out, and most setup and hold figures by more than 5 ps.
+
+The 1.2 GHz speed grade
+-----------------------
+
+The grade ``gme_1g2`` is a second macro of the same function for the
+accelerator's faster bin. It runs ``clk`` at 0.833 ns (1.2 GHz), with no
+crossing, and drops into the place of the 1.1 GHz part: the same outline
+(290.736 x 183.330 um), the same 450 pin shapes (``make PART=1g2
+check-pins`` passes against ``doc/lef_pins.txt``), the same supplies, bump
+points, corners, uncertainties (25 ps setup, 8 ps hold) and port budgets
+(360, 450 and 410 ps). Its figures come from run ``release_1_3``
+(commit 0372a97, runs/ record Release 1.3); RAM paths, power and IR drop are
+estimates, as for the 1.1 GHz part.
+
+RTL and build
+~~~~~~~~~~~~~
+
+Both parts are built from the same committed RTL: rtl/ with the patch
+eco/ratio_off.patch applied (``make eco-rtl``), which is Release 1.2's
+function, q = 0 included. The 1.1 GHz part is Release 1.2's base layout
+(synthesised from rtl/ as it stands) with that change made by metal alone; the
+grade synthesises the patched RTL directly at 0.833 ns and is a new layout of
+all layers. ``make gds`` builds the 1.1 GHz part (base and revision), and
+``make PART=1g2 gds`` the grade, into ``build/flow/results/asap7/gme/1g2``;
+``make PART=1g2 views`` writes the grade's views into ``build/grade/views``
+with the same files and names as the 1.1 GHz part's.
+
+Clock and latency
+~~~~~~~~~~~~~~~~~
+
+Sign-off reads a mean clock arrival at the registers of 289.3 ps at SS,
+221.0 ps at TT and 185.2 ps at FF, 51.9 ps of skew over all registers and
+29.0 ps at the port registers at SS (limit 41.65 ps, 5% of the period), and a
+largest clock slew at a register of 35.5 ps at TT. The flow's clock report
+(late arrivals at SS, early at FF, with the derates) gives:
+
+======  ============  ============  ======
+Corner  Earliest, ps  Latest, ps    Mean,
+                                    ps
+======  ============  ============  ======
+SS      277.2         331.7         309.1
+FF      146.6         184.5         169.6
+======  ============  ============  ======
+
+The tree is built as for the 1.1 GHz part, with one difference: the 68
+registers that no clock gate clocks (the port and reset registers) get one
+``BUFx4f`` SLVT on each of their five clock nets after the tree, since they
+otherwise arrived about 37 ps before the register mean and left 60.6 ps of
+skew. The scoring latency is 4 cycles, as in the 1.1 GHz part, so the
+grade's ports behave cycle for cycle as the 1.1 GHz part's.
+
+Power, Vt and IR
+~~~~~~~~~~~~~~~~
+
+======================================  =====================  =====================
+Figure                                  1.1 GHz part           grade
+                                        (``release_1_2``)      (``release_1_3``)
+======================================  =====================  =====================
+standard-cell power, workload at TT     4.929 mW               5.352 mW
+idle power, share of the workload's     0.446 mW, 9.1%         0.414 mW, 7.7%
+total power, sign-off, workload at TT   28.5 mW (RAMs          30.98 mW (RAMs
+                                        23.4 mW), estimate     25.50 mW), estimate
+SLVT share of the cells                 8.4%                   11.4% of 55,744
+standard-cell area, spares apart        10,483.7 um2           10,585.2 um2
+static IR drop (estimate)               1.83% on VSS           1.72% (12.1 mV) on VDD,
+                                                               1.37% (9.6 mV) on VSS
+======================================  =====================  =====================
+
+The standard-cell figures are ``make idle-power`` (5,000-cycle windows of the
+workload and of idle at TT, at each part's period); the IR drop models each
+RAM at the grade's powers (1.64, 0.88 and 0.33 mW, the 1.1 GHz figures scaled
+by 1.2/1.1) with the same bump points. The chip's supply must carry about
+2.5 mW more at 1.2 GHz.
+
+What differs from the 1.1 GHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The clock period (0.833 ns) and the timing models: the grade's
+  ``gme_SS.lib``, ``gme_TT.lib`` and ``gme_FF.lib`` are its own, and its
+  ``gme_func.sdc`` carries 833 ps (scan shift stays at 4 ns).
+* The cells: all layers are new, so the grade's netlist, GDS, SPEF and
+  spares' places are its own; a metal-only revision of the 1.1 GHz part does
+  not apply to the grade, nor the reverse.
+* 11.4% SLVT against 8.4%, 1,489 hold buffers against 1,465, and 101.5 um2 more
+  standard-cell area.
+* The sign-off margins: setup +32.3 ps at SS (the 1.1 GHz part +32.2 ps at
+  909 ps), hold +9.3 ps at FF and +27.1 ps at SS.
+
+The views pass ``make PART=1g2 check-views`` with these largest differences
+between each model and flat timing (ps, model less flat):
+
+======  ==================  ================  ==================  =================
+Corner  Setup, optimistic   Hold, optimistic  Setup, pessimistic  Hold, pessimistic
+======  ==================  ================  ==================  =================
+SS      -0.19               -0.05             +6.89               +8.48
+TT      -0.11               -0.06             +4.14               +6.98
+FF      -0.06               -0.06             +3.67               +5.71
+======  ==================  ================  ==================  =================
+
+The largest pessimistic hold figure is at ``m_axis_match_tready`` at every
+corner.
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+The grade's base layers hold the same 117 spare groups on the same 16 um grid
+as the 1.1 GHz part, with the same cells (2,019 cells, 215.2 um2, 2.03% of the
+standard-cell area, 30 flops; table in section Spare cells) and the same names
+(``spare_rRR_cCC_TYPE``). Their places are the grade's own: each spare goes
+into the free site nearest its grid point, and where none is free within
+6 um the search widens to 12 and then 24 um. None is in use.

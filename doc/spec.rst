@@ -217,6 +217,17 @@ it, and a fifth stage would leave every stage under the 55% floor. L is the
 parameter ``LATENCY`` of ``score_pipe``, the RTL asserts it, and the equivalence
 proofs of every netlist keep it, since they compare register by register.
 
+The 1.2 GHz grade keeps L = 4, the same RTL and so the same latency in the RTL
+and every netlist. At 833 ps the floor is 458.2 ps. The grade's four routed
+stages take 724.0, 733.1, 723.1 and 714.7 ps at SS from launching edge to
+capture, 85.8% to 88.0% of the period, 2,894.9 ps in all (run ``release_1_3``).
+Split evenly into five stages, the same chain would give about 579 ps a stage,
+70% of the period and above the floor, so at 833 ps the floor no longer rules
+out a fifth stage; counted on the 2.3 ns of logic alone, five stages of 460 ps
+would lie 1.8 ps above it. A fifth stage is not needed, since four stages meet 833 ps
+with 25 to 43 ps of slack in the stage report and +32.3 ps at sign-off, and the
+grade keeps the 1.1 GHz part's latency of 4 cycles.
+
 Suppression and grid selection
 ------------------------------
 

@@ -445,6 +445,13 @@ follows would hide a late one. It takes 192,119 cycles against 73,017 for
 build against 1.7 to 2.5 s and 2.8 to 4.1 s (four runs of each on a shared
 machine).
 
+In the release run of the grade (run ``release_1_3``), sign-off drew the
+mutants on the grade's RTL and counted its twelve runs alone: 26 of 30 over
+all modules and 17 of 20 in control logic, with the same seven survivors as
+the table below, and 1,252 of 1,252 lines and 533 of 534 branches covered.
+Its gate-level simulations ran ``resetsaxi`` from each start on the
+synthesised and the final netlist and passed.
+
 The RTL of Release 1.1 passes no descriptor with q = 0, so it fails the
 ratio-off, full-list and back-to-back runs at their first frame with q = 0 and
 a previous keypoint.

@@ -122,3 +122,13 @@ Release 1.1's draw, and covered all 1,252 lines and 533 of 534 branches. With
 the long-list run moved out instead, they caught 24 of 30. ``make eco-equivalence`` proves the revision's netlist equal
 to the changed RTL, and sign-off's equiv and rtl checks judge it in the
 release run.
+
+The 1.2 GHz speed grade (Release 1.3)
+-------------------------------------
+
+The grade makes no RTL change. It is built from the same files as the 1.1 GHz
+part's revision, rtl/ with eco/ratio_off.patch applied, and the starting table
+of the record Release 1.3 (Release 1.2's layout timed at 833 ps, by unit)
+called for no retiming: every unit met 833 ps once synthesis and the layout
+worked against that period. None of the six changes above has had a second
+design review.

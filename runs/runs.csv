@@ -17,3 +17,9 @@ base_1_2,30b34d5,sign-off with --release,32.2,0.0,8.6,164,0,51271,10699,54861
 eco_ratio_inputs,trial,sign-off slack check,-26.8,-26.8,,,,51271,10699,54861
 record_1_2,4deab9c,sign-off record run,32.2,0.0,8.6,164,0,51271,10699,54861
 release_1_2,c5410b0,sign-off with --release,32.2,0.0,8.6,164,0,51271,10699,54861
+r12_at_833,c5410b0,sign-off slack check at 0.833 ns,-43.8,-3022.0,8.6,,,51271,10699,54861
+g12_copies1,trial,global route (flow),3.8,0.0,,,,51271,,
+g12_copies3,trial,global route (flow),23.7,0.0,,,,51271,,
+g12_noungated,trial,sign-off slack and clocks,32.3,0.0,9.3,,,51271,,
+record_1_3,0372a97,sign-off record run,32.3,0.0,9.3,,0,51271,10800,55744
+release_1_3,0372a97,sign-off with --release,32.3,0.0,9.3,,0,51271,10800,55744
