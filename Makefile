@@ -43,17 +43,53 @@ VIEWS := $(GRADE)/views
 BENCH_DESIGN := grade/design.json
 BENCH_DIR := $(GRADE)/sim
 EXTRA_RUNS := fullsize ratiofull resetaxi
+else ifeq ($(PART),square)
+# the derivative for the square slot of the next chip (square/design.json): the
+# revision's RTL at 1.1 GHz in an outline and pin sides of its own. ARRANGEMENT
+# names the macro arrangement; the one other than the part's own is a trial,
+# built in a folder of its own.
+ARRANGEMENT ?= columns
+VARIANT := square$(if $(filter columns,$(ARRANGEMENT)),,_$(ARRANGEMENT))
+FINAL_VARIANT := $(VARIANT)
+LEVEL := gme_square
+DESIGN_JSON := square/design.json
+FLOW_CONFIG := flow/config_square.mk
+FUNC_SDC := constraints/gme_func.sdc
+SQUARE := build/$(VARIANT)
+SYNTH := build/square/synth
+KEYS := $(SQUARE)
+RTL_READY := $(ECO)/rtl/applied
+FINAL_RTL_FILES = $(RTL_FILES)
+FINAL_RTL_READY = $(ECO)/rtl/applied
+SIGNOFF_CONFIG ?= signoff/gme_square.toml
+EARLY_CONFIG := signoff/gme_square.toml
+VIEWS := $(SQUARE)/views
+BENCH_DESIGN := square/design.json
+BENCH_DIR := $(SQUARE)/sim
+EXTRA_RUNS := fullsize ratiofull resetaxi
+PIN_REFERENCE ?= doc/lef_pins_square.txt
+# the floorplan check's figures of the slot
+CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=57.5 CHECK_ASPECT=1.0 CHECK_SLIVERS=0 \
+	CHECK_CORE_HEIGHT=219.0 'CHECK_PIN_SIDES=$(PIN_SIDES_square)'
 else
-$(error PART is 1g1 or 1g2)
+$(error PART is 1g1, 1g2 or square)
 endif
 
+# the floorplan check's pin sides: where each interface meets the edge
+PIN_SIDES_released = west {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*} north {m_axi_fs_*} east {m_axis_match_*}
+PIN_SIDES_square = south {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*} west {m_axi_fs_*} north {m_axis_match_*}
+CHECK_FLOORPLAN ?= CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=3 CHECK_CORE_HEIGHT=170.0 \
+	'CHECK_PIN_SIDES=$(PIN_SIDES_released)'
+
+# the synthesis is the part's, whatever the arrangement
+SYNTH_KEY := $(if $(filter square,$(PART)),build/square/synth.key,$(KEYS)/synth.key)
 RESULTS := $(BUILD)/results/asap7/gme/$(VARIANT)
 BASE_RESULTS := $(BUILD)/results/asap7/gme/base
 REPORTS := $(BUILD)/reports/asap7/gme/$(VARIANT)
 FINAL_RESULTS := $(BUILD)/results/asap7/gme/$(FINAL_VARIANT)
 FINAL_REPORTS := $(BUILD)/reports/asap7/gme/$(FINAL_VARIANT)
 FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(BUILD) $(if $(filter 1g2,$(PART)),FLOW_VARIANT=$(VARIANT))
+	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(BUILD) $(if $(filter-out 1g1,$(PART)),FLOW_VARIANT=$(VARIANT)) $(if $(filter square,$(PART)),MACRO_ARRANGEMENT=$(ARRANGEMENT))
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 RTL_FILES ?= $(call design_files,$(DESIGN_JSON))
@@ -61,11 +97,12 @@ BASE_RTL_FILES := $(call design_files,design.json)
 PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 include tb/bench.mk
-FLOW_SCRIPTS = $(sort flow/config.mk $(FLOW_CONFIG)) flow/rc.tcl tools/tools.mk
+FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
+FLOW_SCRIPTS = $(FLOW_CONFIGS) flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl doc/lef_pins.txt
+PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl flow/spare_flops.tcl flow/spare_grid.tcl doc/lef_pins.txt
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
-ROUTE_SCRIPTS = flow/route_eco.tcl flow/spares.tcl constraints/gme_shift.sdc
+ROUTE_SCRIPTS = flow/route_eco.tcl flow/spares.tcl flow/spare_grid.tcl constraints/gme_shift.sdc
 
 .PHONY: synth floorplan place cts grt route finish gds signoff release equivalence early check-floorplan picture picture-routed stage-report stage-report-routed cell-counts clean formal ci
 .DELETE_ON_ERROR:
@@ -83,11 +120,11 @@ FORCE:
 # synthesis
 synth: $(SYNTH)/gme.v
 
-$(KEYS)/synth.key: $(RTL_READY) FORCE
+$(SYNTH_KEY): $(RTL_READY) FORCE
 	@test -n "$(RTL_FILES)" || { echo "no rtl files: $(DESIGN_JSON) lists none"; exit 1; }
 	$(call content_key,$(RTL_FILES),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC))
 
-$(SYNTH)/gme.v: $(KEYS)/synth.key
+$(SYNTH)/gme.v: $(SYNTH_KEY)
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
 	printf '%s\n' $(RTL_FILES) > $(SYNTH)/files.txt
 	$(call synthesize,$(SYNTH),$(SYNTH)/files.txt,$(FUNC_SDC))
@@ -96,7 +133,7 @@ $(SYNTH)/gme.v: $(KEYS)/synth.key
 floorplan: $(RESULTS)/2_floorplan.def
 
 $(KEYS)/floorplan.key: $(SYNTH)/gme.v FORCE
-	$(call content_key,,$(SYNTH)/gme.v $(FUNC_SDC) $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPTS))
+	$(call content_key,$(if $(filter square,$(PART)),$(ARRANGEMENT)),$(SYNTH)/gme.v $(FUNC_SDC) $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPTS))
 
 $(RESULTS)/2_floorplan.def: $(KEYS)/floorplan.key
 	mkdir -p $(RESULTS)
@@ -237,7 +274,7 @@ $(KEYS)/equivalence/passed: $(RESULTS)/3_place.def flow/export_netlist.tcl $(EQU
 
 # floorplan and scan rules on the floorplan and the placed design
 check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
-	FLOW_CONFIG=flow/config.mk FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def \
+	FLOW_CONFIG='$(FLOW_CONFIGS)' FLOORPLAN_DEF=$(RESULTS)/2_floorplan.def PLACED_DEF=$(RESULTS)/3_place.def $(CHECK_FLOORPLAN) \
 		openroad -exit -no_splash scripts/check_floorplan.tcl > $(REPORTS)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|floorplan check)|rror' $(REPORTS)/check_floorplan.log; exit $$status
 
@@ -260,6 +297,16 @@ stage-report: $(BUILD)/results/asap7/gme/$(STAGE_VARIANT)/$(STAGE_REPORT).odb sc
 
 stage-report-routed:
 	$(MAKE) stage-report STAGE_REPORT=6_final STAGE_VARIANT=$(FINAL_VARIANT)
+
+# worst setup slack at ss of every endpoint of a saved stage (SLACK_STAGE), for
+# scripts/unit_slack.py, in build/<part>/slack/<stage>
+SLACK_STAGE ?= 3_place
+.PHONY: stage-slack
+stage-slack: $(RESULTS)/$(SLACK_STAGE).odb scripts/stage_slack.tcl
+	rm -rf $(KEYS)/slack/$(SLACK_STAGE) && mkdir -p $(KEYS)/slack/$(SLACK_STAGE)
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/stage_slack.tcl STAGE=$(SLACK_STAGE) SLACK_OUT=$(ROOT)/$(KEYS)/slack/$(SLACK_STAGE) \
+		RUN_LOG_NAME_STEM=$(SLACK_STAGE)_slack > $(KEYS)/slack/$(SLACK_STAGE).log 2>&1 || { tail -5 $(KEYS)/slack/$(SLACK_STAGE).log; exit 1; }
+	grep '^stage slack' $(KEYS)/slack/$(SLACK_STAGE).log
 
 # hold buffers by endpoint class, clock arrivals by branch, and the broadcast
 # copies with the pipeline's stage gates, at a saved stage (REPORT_STAGE)
@@ -320,12 +367,12 @@ $(KEYS)/gme_clock.png: $(FINAL_RESULTS)/6_final.def scripts/picture_clock.tcl
 		openroad -exit -no_splash -threads 1 scripts/picture_clock.tcl > $(KEYS)/picture_clock.log 2>&1 || { tail -5 $(KEYS)/picture_clock.log; exit 1; }
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(GRADE)
+	rm -rf $(BUILD) $(ECO) $(GRADE) build/square build/square_*
 
 # cells by module, from a synthesis that keeps the hierarchy
 cell-counts: $(KEYS)/counts/cells.rpt
 
-$(KEYS)/counts/cells.rpt: $(KEYS)/synth.key
+$(KEYS)/counts/cells.rpt: $(SYNTH_KEY)
 	rm -rf $(KEYS)/counts && mkdir -p $(KEYS)/counts
 	printf '%s\n' $(RTL_FILES) > $(KEYS)/counts/files.txt
 	$(call count_cells,$(KEYS)/counts,$(KEYS)/counts/files.txt,$(FUNC_SDC))
@@ -345,7 +392,7 @@ SPEF ?= $(FINAL_RESULTS)/6_final.spef
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
 RESET_RTL ?= $(FINAL_RTL_FILES)
 SLVT_LIMIT_PCT ?= 32
-CHECKS := $(if $(filter 1g2,$(PART)),$(GRADE)/checks,build/checks)
+CHECKS := $(if $(filter 1g2,$(PART)),$(GRADE)/checks,$(if $(filter square,$(PART)),$(SQUARE)/checks,build/checks))
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 NETLIST_MODELS = $(CELL_MODELS) tests/cells/asap7_icg.v $(wildcard tb/macros/*.v)

@@ -1,4 +1,8 @@
-# rams in three columns of two, with the patch ram and the position rams in the channels
+# ram placement. MACRO_ARRANGEMENT picks one of the arrangements below, each
+# written for the outline and the interface edges of its part: three_columns
+# (the default) is the 1.1 GHz part's and the grade's, columns and rows are the
+# square slot's. Every ram is found by its instance name, and every place is
+# reckoned from the core's edges and the rams' own sizes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,35 +57,138 @@ proc ram_width {role} {
     return [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# columns
-set column_a $core_left
-set column_b [expr {$core_left + 0.283 * $core_width}]
-set column_c [expr {$core_left + 0.671 * $core_width}]
-
-put_ram u_line_ram0 $column_a $core_bottom MY
-put_ram u_line_ram1 $column_a [expr {$core_top - [ram_height u_line_ram1]}] MY
-put_ram u_line_ram2 $column_b $core_bottom R0
-put_ram u_score_ram $column_b [expr {$core_top - [ram_height u_score_ram]}] MY
-put_ram u_desc_ram0 $column_c $core_bottom MY
-put_ram u_desc_ram1 $column_c [expr {$core_top - [ram_height u_desc_ram1]}] MY
-
-# patch ram under the read port, midway between columns b and c
-set channel_left [lindex [ram_box [find_ram u_score_ram]] 2]
-set channel_right [lindex [ram_box [find_ram u_desc_ram1]] 0]
-set patch_x [expr {($channel_left + $channel_right - [ram_width u_patch_ram]) / 2}]
-put_ram u_patch_ram $patch_x [expr {$core_top - [ram_height u_patch_ram]}] MY
-
-# position rams at the east edge, pins facing the match output logic
-set pos_x [expr {$core_right - [ram_width u_pos_ram0]}]
-put_ram u_pos_ram0 $pos_x [expr {$core_top - [ram_height u_pos_ram0]}] R0
-put_ram u_pos_ram1 $pos_x $core_bottom R0
-
-# the slivers between the rams of a column are too short for tapped rows
-foreach {south north} {u_line_ram0 u_line_ram1 u_line_ram2 u_score_ram u_desc_ram0 u_desc_ram1} {
-    lassign [ram_box [find_ram $south]] left bottom right top
-    set ceiling [lindex [ram_box [find_ram $north]] 1]
-    create_blockage -region [list $left $top $right $ceiling]
+# the slivers between stacked rams are too short for tapped rows
+proc block_slivers {pairs} {
+    foreach {south north} $pairs {
+        lassign [ram_box [find_ram $south]] left bottom right top
+        set ceiling [lindex [ram_box [find_ram $north]] 1]
+        create_blockage -region [list $left $top $right $ceiling]
+    }
 }
+
+# The square slot's arrangements follow the data flow of its edges: pixels in
+# at the south, the frame-store read port at the west, the match stream out at
+# the north. They stop on any other set of edges (PIN_EDGES, which the pin
+# script reads too).
+proc interface_edge {unit} {
+    if {![info exists ::env(PIN_EDGES)]} {
+        error "macros: the arrangement $::env(MACRO_ARRANGEMENT) needs PIN_EDGES"
+    }
+    foreach {edge layer anchor patterns} $::env(PIN_EDGES) {
+        if {$anchor eq $unit} {
+            return $edge
+        }
+    }
+    error "macros: PIN_EDGES names no edge for $unit"
+}
+proc require_edges {arrangement} {
+    foreach {unit edge} {u_pixel_in south u_patch_fetch west u_match_out north} {
+        if {[interface_edge $unit] ne $edge} {
+            error "macros: arrangement $arrangement wants the $unit interface on the $edge edge; PIN_EDGES puts it on the [interface_edge $unit] edge"
+        }
+    }
+}
+
+set arrangement three_columns
+if {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""} {
+    set arrangement $::env(MACRO_ARRANGEMENT)
+}
+# the channel in front of a pin edge that faces logic, in um
+set front_end 48.0
+set suppression 28.0
+set fetch 24.0
+set match_channel 24.0
+
+switch $arrangement {
+three_columns {
+    # rams in three columns of two, with the patch ram and the position rams in the channels
+    # columns
+    set column_a $core_left
+    set column_b [expr {$core_left + 0.283 * $core_width}]
+    set column_c [expr {$core_left + 0.671 * $core_width}]
+
+    put_ram u_line_ram0 $column_a $core_bottom MY
+    put_ram u_line_ram1 $column_a [expr {$core_top - [ram_height u_line_ram1]}] MY
+    put_ram u_line_ram2 $column_b $core_bottom R0
+    put_ram u_score_ram $column_b [expr {$core_top - [ram_height u_score_ram]}] MY
+    put_ram u_desc_ram0 $column_c $core_bottom MY
+    put_ram u_desc_ram1 $column_c [expr {$core_top - [ram_height u_desc_ram1]}] MY
+
+    # patch ram under the read port, midway between columns b and c
+    set channel_left [lindex [ram_box [find_ram u_score_ram]] 2]
+    set channel_right [lindex [ram_box [find_ram u_desc_ram1]] 0]
+    set patch_x [expr {($channel_left + $channel_right - [ram_width u_patch_ram]) / 2}]
+    put_ram u_patch_ram $patch_x [expr {$core_top - [ram_height u_patch_ram]}] MY
+
+    # position rams at the east edge, pins facing the match output logic
+    set pos_x [expr {$core_right - [ram_width u_pos_ram0]}]
+    put_ram u_pos_ram0 $pos_x [expr {$core_top - [ram_height u_pos_ram0]}] R0
+    put_ram u_pos_ram1 $pos_x $core_bottom R0
+
+
+    block_slivers {u_line_ram0 u_line_ram1 u_line_ram2 u_score_ram u_desc_ram0 u_desc_ram1}
+}
+columns {
+    # A: columns. The line rams stand at the west edge, facing east across
+    # the front-end channel to u_line_ram2, which faces west; the score ram
+    # stands on u_line_ram2 and faces east into the suppression and matching
+    # logic. The descriptor rams stand at the east edge facing west, so the
+    # lanes lie between the score ram and them. The patch ram stands over the
+    # score ram, facing west, so that the fetch logic and the descriptor's row
+    # register lie in the north-west band between it and the read port's pins,
+    # which opens south into the front-end channel. The position rams face
+    # each other across the match output logic in the north-east, under the
+    # match pins.
+    require_edges columns
+    set big [ram_height u_line_ram0]
+    set wide [ram_width u_line_ram0]
+    put_ram u_line_ram0 $core_left $core_bottom MY
+    put_ram u_line_ram1 $core_left [expr {$core_bottom + $big}] MY
+    set column_b [expr {$core_left + $wide + $front_end}]
+    put_ram u_line_ram2 $column_b $core_bottom R0
+    put_ram u_score_ram $column_b [expr {$core_bottom + $big}] MY
+    set column_c [expr {$core_right - [ram_width u_desc_ram0]}]
+    put_ram u_desc_ram0 $column_c $core_bottom R0
+    put_ram u_desc_ram1 $column_c [expr {$core_bottom + $big}] R0
+    put_ram u_patch_ram $column_b [expr {$core_top - [ram_height u_patch_ram]}] R0
+    set pos_width [ram_width u_pos_ram1]
+    set pos_y [expr {$core_top - [ram_height u_pos_ram1]}]
+    put_ram u_pos_ram1 [expr {$core_right - $pos_width}] $pos_y R0
+    put_ram u_pos_ram0 [expr {$core_right - 2 * $pos_width - $match_channel}] $pos_y MY
+}
+rows {
+    # B: rows. The south row holds the line rams and the score ram: u_line_ram0
+    # faces u_line_ram1 across the front-end channel over the pixel pins,
+    # u_line_ram2 stands back to back with u_line_ram1 and faces the score ram
+    # across the suppression channel. The patch ram stands off the west edge at
+    # mid-height, facing the fetch logic and the read port's pins. The north
+    # row holds the descriptor rams facing each other across the lanes, and
+    # the position rams at the north-east corner facing the match output logic
+    # beside the lanes' east end.
+    require_edges rows
+    set wide [ram_width u_line_ram0]
+    set big [ram_height u_line_ram0]
+    put_ram u_line_ram0 $core_left $core_bottom MY
+    set x [expr {$core_left + $wide + $front_end}]
+    put_ram u_line_ram1 $x $core_bottom R0
+    put_ram u_line_ram2 [expr {$x + $wide}] $core_bottom MY
+    put_ram u_score_ram [expr {$x + 2 * $wide + $suppression}] $core_bottom R0
+    set north [expr {$core_top - $big}]
+    set middle [expr {($core_bottom + $big + $north - [ram_height u_patch_ram]) / 2}]
+    put_ram u_patch_ram [expr {$core_left + $fetch}] $middle R0
+    set pos_width [ram_width u_pos_ram0]
+    set pos_x [expr {$core_right - $pos_width}]
+    put_ram u_pos_ram0 $pos_x [expr {$core_top - [ram_height u_pos_ram0]}] R0
+    put_ram u_pos_ram1 $pos_x [expr {$core_top - 2 * [ram_height u_pos_ram1]}] R0
+    set desc1_x [expr {$pos_x - $match_channel - $wide}]
+    put_ram u_desc_ram1 $desc1_x $north R0
+    put_ram u_desc_ram0 [expr {$core_left + $fetch + $wide}] $north MY
+}
+default {
+    error "macros: no arrangement $arrangement"
+}
+}
+puts "macros: arrangement $arrangement"
 
 # soft keep-outs at every pin edge: global placement leaves them to the pin wires,
 # and repair can still put the hold buffers of the ram inputs there

@@ -2,7 +2,7 @@
 # the flops are taken branch by branch (the clock gate or buffer that drives
 # their clock pin), the branches from south to north, and each branch in rows
 # that run east and west in turn. The chains then split that order evenly, and
-# start and end at the scan pins on the west edge.
+# start and end at the scan pins, which the pin step puts on their edge later.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)

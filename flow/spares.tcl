@@ -4,7 +4,8 @@
 # the gaps allow, so that no placed cell moves. The gates and ties are
 # dont_touch, so that repair neither sizes nor removes them; the flops are left
 # free, since the tree builder stops on a dont_touch flop, and their clock pins
-# are tied low too.
+# are tied low too, unless SPARE_FLOPS_CLOCKED has put them in the clock tree
+# (flow/spare_flops.tcl), where their ties are their own.
 
 # shared with the procedures below, since the flow sources this inside one
 global rows taken row_height row_of_y dbu
@@ -14,6 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set keep_out [expr {round($::env(SPARE_MACRO_CLEARANCE) * $dbu)}]
 set flop_every $::env(SPARE_FLOP_EVERY)
+# with SPARE_FLOPS_CLOCKED the flops stand in the tree already, each with its own tie
+set flops_clocked [expr {[info exists ::env(SPARE_FLOPS_CLOCKED)] && $::env(SPARE_FLOPS_CLOCKED)}]
 
 # group contents, name and master; the library has no mux cell, so an AO22
 # with the group's inverter on its select serves as one
@@ -46,47 +49,9 @@ proc find_master {name} {
     return $master
 }
 
-# standard-cell area: the core less each macro and its clearance, and less the
-# hard placement blockages between the macros
-set core [$block getCoreArea]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
-            [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]]
-    }
-}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        set box [$blockage getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
-proc in_keep_out {x y boxes} {
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# grid points, half a pitch in from the core's edges
-set columns [expr {([$core dx] - $pitch / 2) / $pitch + 1}]
-set rows [expr {([$core dy] - $pitch / 2) / $pitch + 1}]
-set points {}
-for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {[$core xMin] + $pitch / 2 + $column * $pitch}]
-        set y [expr {[$core yMin] + $pitch / 2 + $row * $pitch}]
-        if {$x > [$core xMax] - $dbu || $y > [$core yMax] - $dbu} continue
-        if {[in_keep_out $x $y $macro_boxes]} continue
-        lappend points [list $row $column $x $y]
-    }
-}
+# grid points over the standard-cell area (flow/spare_grid.tcl)
+source [file join [file dirname [info script]] spare_grid.tcl]
+set points [spare_grid_points $block $pitch $keep_out]
 
 # free sites, as sorted lists of taken intervals by row
 set rows {}
@@ -200,8 +165,17 @@ foreach point $points {
     set y [expr {[lindex $rows 0 0] + (($y - [lindex $rows 0 0]) / $row_height) * $row_height}]
     set prefix [format "spare_r%02d_c%02d" $row $column]
     set cells $group_cells
+    set clocked_flop ""
     if {$group_count % $flop_every == 0} {
-        lappend cells dff $flop_master
+        if {$flops_clocked} {
+            # placed before the clock tree by flow/spare_flops.tcl
+            set clocked_flop [$block findInst ${prefix}_dff]
+            if {$clocked_flop eq "NULL"} {
+                error "spares: no clocked spare flop ${prefix}_dff"
+            }
+        } else {
+            lappend cells dff $flop_master
+        }
     }
 
     set tie [odb::dbInst_create $block [find_master $tie_master] ${prefix}_tie]
@@ -221,6 +195,12 @@ foreach point $points {
         }
     }
 
+    if {$clocked_flop ne ""} {
+        set master [$clocked_flop getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        incr cell_count
+        incr flop_count
+    }
     foreach inst $group {
         place_spare $inst $x $y
         set master [$inst getMaster]

@@ -1,10 +1,20 @@
 # holds the floorplan and the placed design to the plan's outline, macro, pin, scan and layer rules
 
+# The part's own figures come from the Makefile: the most utilization at the
+# floorplan, the core's aspect (width over height), the least core height,
+# the least number of hard blockages between stacked rams, and each edge's
+# ports (CHECK_PIN_SIDES, edge and port patterns).
 set platform $::env(FLOW_HOME)/platforms/asap7
-set utilization_most 54.5
-set aspect_target 1.6
+foreach name {CHECK_UTILIZATION_MOST CHECK_ASPECT CHECK_CORE_HEIGHT CHECK_SLIVERS CHECK_PIN_SIDES} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "floorplan check: $name is not set"
+    }
+}
+set utilization_most $::env(CHECK_UTILIZATION_MOST)
+set aspect_target $::env(CHECK_ASPECT)
 set aspect_tolerance 0.01
-set least_core_height 170.0
+set least_core_height $::env(CHECK_CORE_HEIGHT)
+set least_slivers $::env(CHECK_SLIVERS)
 set least_channel 20.0
 set chain_count 8
 set top_signal_layer M7
@@ -36,15 +46,20 @@ foreach ram {fakeram7_256x256 fakeram7_64x256 fakeram7_256x32} {
     read_lef $platform/lef/$ram.lef
 }
 
-# flow settings
-set config [open $::env(FLOW_CONFIG)]
-set settings [read $config]
-close $config
-if {![regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> top_layer]} {
+# flow settings, from the part's configuration files in order; a later file's
+# setting wins
+foreach file $::env(FLOW_CONFIG) {
+    set config [open $file]
+    set settings [read $config]
+    close $config
+    regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $settings -> top_layer
+    regexp -line {^export FLOORPLAN_CORE\s*=\s*(\S+)\s+(\S+)} $settings -> frozen_width frozen_height
+}
+if {![info exists top_layer]} {
     error "no MAX_ROUTING_LAYER in $::env(FLOW_CONFIG)"
 }
 result [expr {$top_layer eq $top_signal_layer}] routing_layers "signals end at $top_layer"
-if {![regexp -line {^export FLOORPLAN_CORE\s*=\s*(\S+)\s+(\S+)} $settings -> frozen_width frozen_height]} {
+if {![info exists frozen_width]} {
     error "no FLOORPLAN_CORE in $::env(FLOW_CONFIG)"
 }
 
@@ -62,13 +77,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ($width * $height)}]
 set aspect [expr {$width / $height}]
-# the outline is the one fixed at RTL freeze from 54% at 1.6:1; a later netlist
-# may fill it less, but not more than the plan's start
+# the outline is the part's own (for the 1.1 GHz part, the one fixed at RTL
+# freeze from 54% at 1.6:1); a later netlist may fill it less, but not more
+# than the plan's start
 result [expr {abs($width - $frozen_width) < 0.001 && abs($height - $frozen_height) < 0.001}] outline \
     [format "core %.3f x %.3f um (frozen %.3f x %.3f)" $width $height $frozen_width $frozen_height]
 result [expr {$utilization <= $utilization_most}] utilization \
     [format "%.2f%% of the core (at most %.1f%%)" $utilization $utilization_most]
-result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] aspect [format "%.3f, wider than tall" $aspect]
+result [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] aspect [format "%.3f (width over height, %.2f wanted)" $aspect $aspect_target]
 result [expr {$height >= $least_core_height}] core_height [format "%.1f um (at least %.0f)" $height $least_core_height]
 odb::dbChip_destroy [[ord::get_db] getChip]
 
@@ -128,7 +144,7 @@ foreach inst $macros {
     }
     result $kept keep_out/$name "keep-out along the $side pin edge"
 }
-result [expr {[llength $hard] >= 3}] slivers "[llength $hard] hard blockages between stacked rams"
+result [expr {[llength $hard] >= $least_slivers}] slivers "[llength $hard] hard blockages between stacked rams (at least $least_slivers)"
 
 # pin sides
 proc side_of {term} {
@@ -145,11 +161,7 @@ proc side_of {term} {
     }
     lsort -unique $found
 }
-set sides {
-    west {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*}
-    north {m_axi_fs_*}
-    east {m_axis_match_*}
-}
+set sides $::env(CHECK_PIN_SIDES)
 set wrong {}
 set layers {}
 set port_count 0
@@ -241,13 +253,16 @@ proc driven_by_port {net port} {
     return 0
 }
 set scan_flops [lmap inst [$block getInsts] { if {![is_scan_flop $inst]} continue; set inst }]
-# spare flops stay out of the chains, with every input on their group's tie
+# spare flops stay out of the chains, with every input on a tie, except a
+# a clock pin that the clk port drives through repeaters (the square slot's
+# spare flops, which the clock tree takes in)
 proc is_tied_spare {inst} {
     if {![string match spare_* [$inst getName]]} { return 0 }
     foreach pin [$inst getITerms] {
         if {![$pin isInputSignal]} continue
         set net [$pin getNet]
         if {$net eq "NULL"} { return 0 }
+        if {[[$pin getMTerm] getName] eq "CLK" && [driven_by_port $net clk]} continue
         set tied 0
         foreach driver [$net getITerms] {
             if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} { set tied 1 }

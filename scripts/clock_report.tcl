@@ -57,6 +57,15 @@ proc clock_path {pin} {
     return [list $gates $buffers]
 }
 
+proc tied_low {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc group_name {gates} {
     if {![llength $gates]} {
         return ungated
@@ -70,13 +79,14 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] && ![$master isBlock]} continue
     if {[string match ICG* [$master getName]]} continue
-    # spare flops have their clock pins tied low
-    if {[string match spare_* [$inst getName]]} continue
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL"} {
         set pin [$inst findITerm clk]
     }
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    # spare flops whose clock pin is tied low have no arrival
+    set spare [string match spare_* [$inst getName]]
+    if {$spare && [tied_low [$pin getNet]]} continue
     set name "[$inst getName]/[[$pin getMTerm] getName]"
     set late [get_property [get_pins $name] arrival_max_rise]
     set early [get_property [get_pins $name] arrival_min_rise]
@@ -87,6 +97,9 @@ foreach inst [$block getInsts] {
     set group [group_name $gates]
     if {[$master isBlock]} {
         set group "ram [$inst getName]"
+    }
+    if {$spare} {
+        set group "spare flops"
     }
     dict lappend groups $group [list $late $early [llength $gates] $buffers]
 }
