@@ -13,7 +13,10 @@ a fourth review, of the change of Release 1.2 in which a ratio numerator of
 zero turns the ratio test off (eco/ratio_off.patch), read against the
 specification from the commonest cases first, with its own simulation runs and
 a bench of its own around the matcher (192 runs, 972 resets in mid-frame,
-127,942 words checked, no error).
+127,942 words checked, no error). Findings D1 to D5 come from a review of the
+plan's derivative for the square slot (level ``gme_square``), and S1 to S8 from
+a review of its floorplan as the specification gives it, worked against the
+area, pin, timing and IR budgets before the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +271,132 @@ a bench of its own around the matcher (192 runs, 972 resets in mid-frame,
      - low
      - The README's Release 1.2 section and the interface description say it.
      - none
+   * - D1
+     - The first arrangement put four 256x256 RAMs in the south half and a
+       168 um stack of descriptor RAMs at the east edge. Between y 51.7 and
+       84 um five RAMs stood side by side (166 um) with three channels of
+       20 um: 226 um against a core of 219.7 um.
+     - high
+     - An 84 um row holds at most four 256x256 RAMs with their channels
+       (177 um). Two arrangements that fit, columns and rows, are built and
+       compared at placement and global route.
+     - floorplan check of the part (``make PART=square check-floorplan``);
+       placement and global-route figures of both arrangements in the record
+       Release 1.4
+   * - D2
+     - 224 - 4.32 = 219.68 um is 813.6 rows and 4,068.1 sites, so the
+       floorplan script stops on an off-grid core. The plan kept the 54%
+       starting utilization, which the slot and the fixed netlist cannot give
+       (57.2%).
+     - medium
+     - Core 219.672 x 219.510 um, die 223.992 x 223.830 um (50,136 um2). The
+       starting utilization is the slot's (57.19%), and the part's floorplan
+       check holds its own aspect, utilization and pin sides.
+     - floorplan check of the part in CI; ``die_area_um2`` goal
+   * - D3
+     - Patch RAM pins faced east while the fetch logic sat west of it: 264
+       inputs would cross the RAM on M6 alone, about 42% of its free tracks.
+     - medium
+     - A RAM's inputs come from flops beside its pin edge, and any bus that
+       crosses a macro goes flop to flop on M6.
+     - global-route congestion picture and worst paths of the fetch logic at
+       placement (record Release 1.4)
+   * - D4
+     - The bump rule gives the square die 16 ``VSS`` feed points against 24,
+       with an edge strip that has no ``VSS`` point. Descriptor RAMs at the
+       east edge would be fed from one side, about 2.2 times the drop.
+     - medium
+     - Feed points come from the derivative's own outline by the bump rule,
+       and the IR drop is analysed at the first placement of both
+       arrangements. RAMs in the strips stay only where that shows margin.
+     - sign-off IR check at the first placement and at release
+   * - D5
+     - The plan gave the derivative the 1.1 GHz part's delay buffers on
+       ungated branches, which that part does not have; without them the grade
+       read 60.6 ps of skew against 58.2 ps.
+     - medium
+     - The derivative sets its own delay buffers from its clock report. The
+       released parts' settings stay as they are.
+     - sign-off clock skew at SS on the derivative; byte-for-byte rebuild of
+       the released DEFs
+   * - S1
+     - In arrangement A the patch RAM stood at the west edge over the line
+       RAMs, so the fetch channel between it and the read port was a closed
+       pocket of about 714 um2 for placement, against 766.5 um2 of
+       ``u_patch_fetch``. The descriptor's row register, which takes the RAM's
+       read word, could not sit there, so the 256-bit word would cross the
+       RAM on M6.
+     - high
+     - The patch RAM stands over the score RAM, facing west, so that the
+       fetch logic and the row register lie in the north-west band (about
+       80 x 50 um), which opens south into the front-end channel.
+     - placement worst slack of ``u_patch_fetch`` and ``u_descriptor``;
+       global-route congestion over the patch RAM (record Release 1.4)
+   * - S2
+     - In arrangement B one 256-bit assembly register writes all three line
+       RAMs, and ``u_line_ram2`` faces away from the front-end channel behind
+       ``u_line_ram1``. 266 inputs and the 256-bit read word cross 66.5 um of
+       RAM, up to 46% of the free M6 tracks there. The RTL cannot add
+       registers for the crossing.
+     - high
+     - The specification states both crossings. B is built as the plan gives
+       it and compared with A; it is kept only if its congestion and timing
+       at global route beat A's.
+     - global-route congestion over ``u_line_ram1`` and ``u_line_ram2``;
+       placement worst slack of ``u_line_buffer`` (record Release 1.4)
+   * - S3
+     - The ``VSS`` feed points lie on straps from x 27.8 to 179.0 um, so the
+       strip without a ``VSS`` point is 45.0 um on the east edge and 27.8 um
+       on the west. By area, 7.3 of the 10.4 mW of RAM power in A and 6.3 mW
+       in B lie outside the points' span, against 3.8 mW in the 1.1 GHz part.
+       A's 84 um rows are full, so its descriptor RAMs cannot leave the east
+       strip.
+     - medium
+     - The specification gives the strips from the feed points and every RAM
+       in them. The IR check runs at the first placement of both
+       arrangements; if A fails it, B or another arrangement takes its place.
+     - sign-off IR check at placement on both arrangements and at release
+   * - S4
+     - In arrangement B the lanes' channel holds 3,324 um2 outside the
+       keep-outs against the 5,030 um2 of the lanes and matcher, and the
+       front-end channel 2,013 um2 against 2,150 um2 of front-end cells.
+     - medium
+     - No change to B; the lanes spill into the middle band. The comparison
+       with A shows the cost.
+     - placement worst slack of the lanes and the broadcast copies in B
+       (record Release 1.4)
+   * - S5
+     - The clocked spare flops are sinks of the ungated trunk, so idle power
+       grows, and the clock report skipped every spare flop, so the report on
+       which the derivative's delay buffers rest would not see them.
+     - medium
+     - The clock report lists spare flops with a clock as a branch of their
+       own. The idle-power check runs on the derivative, and the record
+       gives the spare flops' cost.
+     - idle-power check and clock report on the derivative; sign-off clock
+       skew
+   * - S6
+     - The pin script clamped a row only for the corners, so in A the read
+       port's row could stand in front of the line RAMs, which are flush with
+       the west edge. The derivative had no pin list.
+     - medium
+     - The pin script keeps each row off every stretch of an edge that a RAM
+       within 10 um of it fronts (with its 2 um halo), and stops where no
+       stretch fits. The derivative's pin list is written from its abstract.
+     - ``make PART=square check-pins`` against doc/lef_pins_square.txt;
+       floorplan check of the pin sides
+   * - S7
+     - The derivative is square, starts at 57.2% and has pins on the south,
+       west and north edges, where the 1.1 GHz part's floorplan target is
+       1.6:1, 54% and west, north and east.
+     - medium
+     - The slot fixes the derivative's outline and pin sides. The README's
+       table of targets says which part each target is for.
+     - floorplan check of the part; README target table
+   * - S8
+     - The spare grid keeps 126 groups in A and 120 in B, not the 1.1 GHz
+       part's 117, and the specification gave 215 um2 of spares for both.
+     - low
+     - The specification and the record give each arrangement's groups,
+       flops and spare area.
+     - spares line of the route log (record Release 1.4)

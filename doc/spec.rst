@@ -545,3 +545,149 @@ match stream        410 ps each way, two-entry register slice at the port
 
 Every scoring stage's worst path must be at least 55% of the period (500 ps) at
 SS, so each stage holds 500 to 700 ps of logic.
+
+Floorplan of the square slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``gme_square`` is the same function (Release 1.2's RTL, the
+revision's) at the same clock, corners, uncertainties, port budgets and modes,
+in the square slot of 224 x 224 um that the next chip gives the block, with
+the scaler to the south, the memory fabric to the west and the global-motion
+fit to the north. Its flow configuration is ``flow/config_square.mk``
+(``make PART=square``).
+
+Outline. The slot fixes the outline. With the 2.16 um margin of the 1.1 GHz
+part and the core on the row and site grid (0.054 um sites, 0.270 um rows),
+the core is 4,068 sites by 813 rows, 219.672 x 219.510 um (48,220.2 um2), and
+the die 223.992 x 223.830 um (50,136.1 um2, within the slot's 50,176 um2 and
+5.9% under the 1.1 GHz part's 53,300.6 um2). The aspect is 1.00.
+
+Area. The nine RAMs take 19,016.3 um2, 39.4% of the core. The synthesised
+netlist of the revision's RTL at 909 ps (``make PART=square synth``) has
+8,560.1 um2 of cells at the floorplan, so the starting utilization is 57.19%,
+against the 54% of the 1.1 GHz part, which the slot cannot give. The core
+less the RAMs and their 2 um halos leaves 27,077.7 um2 in arrangement A
+(26,757.3 um2 in B), which the netlist fills to 31.6% at the start. The
+1.1 GHz part's final layout holds about 10,700 um2 of cells (hold buffers,
+tree and the 215 um2 of spares included); at that the core is about 61%
+used and the free area about 40%. The floorplan check of the part
+(``make PART=square check-floorplan``) holds the core to 219.672 x 219.510 um,
+the aspect to 1.00 and the starting utilization to at most 57.5%.
+
+Pins. Each interface sits on the edge that faces its neighbour, on every
+other track (0.096 um pitch), 0.024 x 0.084 um as in the 1.1 GHz part, at
+least 10 um from a corner, off every stretch of the edge that a RAM within
+10 um of it fronts (with its 2 um halo), and as near as that allows to the
+mean place of the registers of the unit behind it as the placement without
+pins leaves them (``flow/pins.tcl``). The pins'
+places are then fixed by the derivative's pin list, which is written from its
+LEF abstract.
+
+=======  ================================================  =====  =====  ==========================
+Edge     Ports                                             Pins   Layer  Centred on
+=======  ================================================  =====  =====  ==========================
+south    ``s_axis_pix_*``, ``clk``, ``rst_n``, ``scan_*``  31     M5     ``u_pixel_in`` registers
+west     ``m_axi_fs_*``                                    308    M4     ``u_patch_fetch`` registers
+north    ``m_axis_match_*``                                67     M5     ``u_match_out`` registers
+east     none                                              0
+=======  ================================================  =====  =====  ==========================
+
+The read port takes 29.5 um of the west edge, the match stream 6.3 um of the
+north edge and the south group 2.9 um. The supply pins are the M8 and M9
+straps at the 1.1 GHz part's pitch of 21.6 um (1.6 um wide), and the grid
+below them is the 1.1 GHz part's (``flow/pdn.tcl``), whose offsets count from
+the core's edges.
+
+Clock root. ``clk`` is on the south edge, beside the pixel stream, so the tree
+runs from south to north and the matcher's lanes and the match output are its
+farthest leaves. The tree has the 1.1 GHz part's idle and group gates; delay
+buffers on the ungated branches are set only if the derivative's own clock
+report calls for them.
+
+Macros. Every RAM is R0 (pins on its west edge) or MY (east), and each pin
+edge faces the logic that uses it across a channel of at least 20 um. Two
+arrangements are built (``flow/macros.tcl``, ``ARRANGEMENT=columns`` or
+``rows``); both are compared at placement and global route and one is kept.
+Lower left corners in um, die coordinates:
+
+=================  ====  ====================  ====  ====================
+RAM                A: columns                  B: rows
+-----------------  --------------------------  --------------------------
+\                  Or.   x, y                  Or.   x, y
+=================  ====  ====================  ====  ====================
+``u_line_ram0``    MY    2.160, 2.160          MY    2.160, 2.160
+``u_line_ram1``    MY    2.160, 86.160         R0    83.376, 2.160
+``u_line_ram2``    R0    83.376, 2.160         MY    116.640, 2.160
+``u_score_ram``    MY    83.376, 86.160        R0    177.888, 2.160
+``u_patch_ram``    R0    83.376, 174.864       R0    26.160, 88.512
+``u_desc_ram0``    R0    188.544, 2.160        MY    59.376, 137.664
+``u_desc_ram1``    R0    188.544, 86.160       R0    156.192, 137.664
+``u_pos_ram0``     MY    181.104, 179.664      R0    213.456, 179.664
+``u_pos_ram1``     R0    213.456, 179.664      R0    213.456, 137.664
+=================  ====  ====================  ====  ====================
+
+Channels in front of pin edges:
+
+===========================  ========================  ========================
+Channel                      A: columns                B: rows
+===========================  ========================  ========================
+front end (line RAMs)        47.97 um, y 2 to 170      47.97 um, y 2 to 86
+suppression (score RAM)      71.92 um, shared with     28.00 um, y 2 to 86
+                             the lanes
+fetch (patch RAM to pins)    81.22 um, y 172 to 222    24.00 um
+lanes (descriptor RAMs)      71.92 um, y 2 to 170      63.57 um, y 138 to 222
+match output (position RAMs) 23.99 um                  24.00 um
+===========================  ========================  ========================
+
+In A the line RAMs stand stacked at the west edge and face ``u_line_ram2``
+across the front-end channel over the pixel pins; the score RAM stands on
+``u_line_ram2`` and faces the suppression and matching logic; the descriptor
+RAMs stand at the east edge and face west, so the lanes lie between them and
+the score RAM; the patch RAM stands on the score RAM and faces west, so the
+fetch logic and the descriptor's row register, which takes the RAM's read
+word, lie in the north-west band between it and the read port, a band that
+opens south into the front-end channel; the position RAMs face each other
+across the match output under the match pins. In B the south
+row holds the line RAMs and the score RAM (``u_line_ram0`` facing
+``u_line_ram1`` across the front-end channel, ``u_line_ram2`` back to back with
+``u_line_ram1`` and facing the score RAM), the patch RAM stands off the west
+edge at mid-height, and the north row holds the descriptor RAMs facing each
+other across the lanes, with the position RAMs stacked at the north-east
+corner facing the match output. In B ``u_line_ram2`` faces away from the front-end channel behind
+``u_line_ram1``. One 256-bit assembly register writes all three line RAMs,
+so its 266 inputs cross ``u_line_ram1`` and ``u_line_ram2`` (66.5 um), and so
+does its read word on the way to the window. The RTL captures it in the line
+buffer's slot registers (``slot_word4`` and ``slot_word5``) and has no register
+for the crossing, so the crossing lies either in the RAM's read path (240 ps
+of access with the derate) or in the path from the slot registers to the
+window, wherever the placer puts those registers.
+
+Stacked RAMs abut (A), so no sliver lies between them. Soft keep-outs of
+10 um cover every pin edge, as in the 1.1 GHz part. Spare groups have the
+1.1 GHz part's contents (about 2% of the standard-cell area) on a grid
+centred on the core at 14.4 um: 15 by 15 points, 9 um in from every edge.
+Outside the RAMs and their 3 um clearance, 126 points remain in A and 120 in
+B (117 on the 16 um grid of the 1.1 GHz part), so the inventory is 8% and 3%
+larger, about 232 and 221 um2. Every fourth group has a flop, and those
+flops are in the clock tree as sinks of the ungated trunk, with their data
+inputs on ties of their own.
+
+Power and IR drop. The chip's bump rule (integration notes, bump map) gives
+the square die 25 ``VDD`` and 16 ``VSS`` feed points (``scripts/power_sources.py``
+on the derivative's floorplan, in signoff/gme_square.toml), against 24 of each
+in the 1.1 GHz part. ``VSS`` bumps stand at x and y from 37.0 to 187.0 um,
+and feed the nearest ``VSS`` M9 strap at x 27.76, 92.56, 135.76 or 178.96 um,
+so the strips without a ``VSS`` point are 45.0 um on the east edge, 27.8 um on
+the west and 36.9 um on the south and north. In A the descriptor RAMs stand
+in the east strip and ``u_line_ram0`` in the south-west corner; in B the score
+RAM stands in the south-east corner and the descriptor and position RAMs
+reach into the north strip. The IR check at the first placement of both
+arrangements decides whether they may stay there.
+
+Timing budget. The budgets are the 1.1 GHz part's (above): 360 ps outside for
+the pixel stream, 450 ps for the read port and 410 ps for the match stream.
+Each group's pins stand near the logic that registers them: the read port
+faces the fetch logic across the fetch band (A) or channel (B), the pixel
+pins lie under the front-end channel and the match pins over the match
+output. At about 400 ps to spare on each port path, the distance from pin
+to flop does not limit them.
