@@ -69,7 +69,7 @@ BENCH_DIR := $(SQUARE)/sim
 EXTRA_RUNS := fullsize ratiofull resetaxi
 PIN_REFERENCE ?= doc/lef_pins_square.txt
 # the floorplan check's figures of the slot
-CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=57.5 CHECK_ASPECT=1.0 CHECK_SLIVERS=0 \
+CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=57.5 CHECK_ASPECT=1.0 CHECK_SLIVERS=$(if $(filter columns,$(ARRANGEMENT)),3,1) \
 	CHECK_CORE_HEIGHT=219.0 'CHECK_PIN_SIDES=$(PIN_SIDES_square)'
 else
 $(error PART is 1g1, 1g2 or square)
@@ -323,6 +323,17 @@ $(LAYOUT_REPORTS): %: $(BUILD)/results/asap7/gme/$(REPORT_VARIANT)/$(REPORT_STAG
 	$(FLOW) FLOW_VARIANT=$(REPORT_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/$($@_SCRIPT).tcl STAGE=$(REPORT_STAGE) \
 		RUN_LOG_NAME_STEM=$(REPORT_STAGE)_$($@_SCRIPT) > $(KEYS)/$($@_SCRIPT).log 2>&1 \
 		|| { tail -5 $(KEYS)/$($@_SCRIPT).log; exit 1; }
+
+# global-route congestion of the part, as a map and a picture
+.PHONY: picture-congestion
+picture-congestion: $(KEYS)/gme_congestion.png
+
+$(KEYS)/gme_congestion.png: $(RESULTS)/5_1_grt.odb scripts/congestion_map.tcl scripts/congestion_picture.py
+	mkdir -p $(@D)
+	$(FLOW) run RUN_SCRIPT=$(ROOT)/scripts/congestion_map.tcl CONGESTION_OUT=$(ROOT)/$(KEYS)/congestion.txt \
+		RUN_LOG_NAME_STEM=5_1_grt_congestion > $(KEYS)/congestion.log 2>&1 || { tail -5 $(KEYS)/congestion.log; exit 1; }
+	grep '^congestion map' $(KEYS)/congestion.log
+	python3 scripts/congestion_picture.py $(KEYS)/congestion.txt $@ 800
 
 # layout pictures of the placed and the routed design
 picture: $(KEYS)/gme_place.png

@@ -142,19 +142,26 @@ columns {
     require_edges columns
     set big [ram_height u_line_ram0]
     set wide [ram_width u_line_ram0]
+    # Stacked rams that abut leave the pins at the lower one's top corner no
+    # spacing to the upper one's obstruction, so the router cannot close
+    # there. The height that column b leaves over its three rams is split
+    # into two equal gaps, and every stack takes that gap.
+    set stack_gap [expr {($core_top - $core_bottom - 2 * $big - [ram_height u_patch_ram]) / 2}]
+    set upper [expr {$core_bottom + $big + $stack_gap}]
     put_ram u_line_ram0 $core_left $core_bottom MY
-    put_ram u_line_ram1 $core_left [expr {$core_bottom + $big}] MY
+    put_ram u_line_ram1 $core_left $upper MY
     set column_b [expr {$core_left + $wide + $front_end}]
     put_ram u_line_ram2 $column_b $core_bottom R0
-    put_ram u_score_ram $column_b [expr {$core_bottom + $big}] MY
+    put_ram u_score_ram $column_b $upper MY
     set column_c [expr {$core_right - [ram_width u_desc_ram0]}]
     put_ram u_desc_ram0 $column_c $core_bottom R0
-    put_ram u_desc_ram1 $column_c [expr {$core_bottom + $big}] R0
+    put_ram u_desc_ram1 $column_c $upper R0
     put_ram u_patch_ram $column_b [expr {$core_top - [ram_height u_patch_ram]}] R0
     set pos_width [ram_width u_pos_ram1]
     set pos_y [expr {$core_top - [ram_height u_pos_ram1]}]
     put_ram u_pos_ram1 [expr {$core_right - $pos_width}] $pos_y R0
     put_ram u_pos_ram0 [expr {$core_right - 2 * $pos_width - $match_channel}] $pos_y MY
+    block_slivers {u_line_ram0 u_line_ram1 u_line_ram2 u_score_ram u_desc_ram0 u_desc_ram1}
 }
 rows {
     # B: rows. The south row holds the line rams and the score ram: u_line_ram0
@@ -179,10 +186,12 @@ rows {
     set pos_width [ram_width u_pos_ram0]
     set pos_x [expr {$core_right - $pos_width}]
     put_ram u_pos_ram0 $pos_x [expr {$core_top - [ram_height u_pos_ram0]}] R0
-    put_ram u_pos_ram1 $pos_x [expr {$core_top - 2 * [ram_height u_pos_ram1]}] R0
+    set stack_gap 2.4
+    put_ram u_pos_ram1 $pos_x [expr {$core_top - 2 * [ram_height u_pos_ram1] - $stack_gap}] R0
     set desc1_x [expr {$pos_x - $match_channel - $wide}]
     put_ram u_desc_ram1 $desc1_x $north R0
     put_ram u_desc_ram0 [expr {$core_left + $fetch + $wide}] $north MY
+    block_slivers {u_pos_ram1 u_pos_ram0}
 }
 default {
     error "macros: no arrangement $arrangement"
