@@ -70,7 +70,7 @@ EXTRA_RUNS := fullsize ratiofull resetaxi
 PIN_REFERENCE ?= doc/lef_pins_square.txt
 # the floorplan check's figures of the slot
 CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=57.5 CHECK_ASPECT=1.0 CHECK_SLIVERS=$(if $(filter columns,$(ARRANGEMENT)),3,1) \
-	CHECK_CORE_HEIGHT=219.0 'CHECK_PIN_SIDES=$(PIN_SIDES_square)'
+	CHECK_CORE_HEIGHT=219.0 CHECK_PIN_SIDES='$(PIN_SIDES_square)'
 else
 $(error PART is 1g1, 1g2 or square)
 endif
@@ -79,7 +79,7 @@ endif
 PIN_SIDES_released = west {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*} north {m_axi_fs_*} east {m_axis_match_*}
 PIN_SIDES_square = south {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*} west {m_axi_fs_*} north {m_axis_match_*}
 CHECK_FLOORPLAN ?= CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=3 CHECK_CORE_HEIGHT=170.0 \
-	'CHECK_PIN_SIDES=$(PIN_SIDES_released)'
+	CHECK_PIN_SIDES='$(PIN_SIDES_released)'
 
 # the synthesis is the part's, whatever the arrangement
 SYNTH_KEY := $(if $(filter square,$(PART)),build/square/synth.key,$(KEYS)/synth.key)
