@@ -31,3 +31,19 @@ gme_1g2,setup_slack_ns,0.032282
 gme_1g2,synth_cells,45609
 gme_1g2,timed_endpoints,75778
 gme_1g2,wire_length_um,619783
+gme_square,bench_match_cycles,902
+gme_square,bench_stream_cycles,369568
+gme_square,bench_stream_pixels,368640
+gme_square,cell_area_um2,10624.5
+gme_square,core_area_um2,48220.2
+gme_square,die_area_um2,50136.1
+gme_square,excepted_endpoints,0
+gme_square,exceptions,2
+gme_square,hold_slack_ns,0.009124
+gme_square,period_ns,0.909
+gme_square,pixel_rate,0.997489
+gme_square,power_mw,28.599
+gme_square,setup_slack_ns,0.030455
+gme_square,synth_cells,45822
+gme_square,timed_endpoints,75778
+gme_square,wire_length_um,534712
