@@ -23,3 +23,11 @@ g12_copies3,trial,global route (flow),23.7,0.0,,,,51271,,
 g12_noungated,trial,sign-off slack and clocks,32.3,0.0,9.3,,,51271,,
 record_1_3,0372a97,sign-off record run,32.3,0.0,9.3,,0,51271,10800,55744
 release_1_3,0372a97,sign-off with --release,32.3,0.0,9.3,,0,51271,10800,55744
+sq_first_route,53e2933,detailed route (flow),,,,,5,48220,,
+sq_columns_grt,417a32d,global route (flow),19.6,0.0,9.9,1,,48220,,
+sq_rows_grt,trial,global route (flow),4.2,0.0,3.4,8,,48220,,
+sq_rows_routed,trial,sign-off slack and clocks,36.2,0.0,9.3,,0,48220,,
+ir_place_columns,53e2933,sign-off IR at placement (error),,,,,,48220,,
+record_1_4,905a5b6,sign-off record run,30.5,0.0,9.1,,0,48220,10625,53666
+sq_copies1,trial,global route (flow),26.6,0.0,3.5,2,,48220,,
+release_1_4,905a5b6,sign-off with --release,30.5,0.0,9.1,,0,48220,10625,53666
