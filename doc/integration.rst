@@ -742,3 +742,113 @@ standard-cell area, 30 flops; table in section Spare cells) and the same names
 (``spare_rRR_cCC_TYPE``). Their places are the grade's own: each spare goes
 into the free site nearest its grid point, and where none is free within
 6 um the search widens to 12 and then 24 um. None is in use.
+
+The square slot
+---------------
+
+``gme_square`` is the same function at the same clock for the next chip's
+square slot of 224 x 224 um, with the scaler to the south, the memory fabric
+to the west and the global-motion fit to the north. It has the 1.1 GHz
+part's corners, uncertainties (25 ps setup, 8 ps hold), port budgets (360,
+450 and 410 ps), modes, scan chains and clock gating, and Release 1.2's
+function, q = 0 included. ``make PART=square gds`` builds it into
+``build/flow/results/asap7/gme/square`` and ``make PART=square views``
+writes its views into ``build/square/views`` with the same files and names as
+the 1.1 GHz part's. Its figures come from run ``release_1_4`` (runs/ record
+Release 1.4); RAM paths, power and IR drop are estimates.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 223.992 x 223.830 um (50,136.1 um2) with the core 2.16 um in from
+every edge. Signal pins are 0.024 x 0.084 um at a 0.096 um pitch:
+
+=======  ================================================  =====  =====  ==========================
+Edge     Ports                                             Pins   Layer  Span along the edge (um)
+=======  ================================================  =====  =====  ==========================
+south    ``s_axis_pix_*``, ``clk``, ``rst_n``, ``scan_*``  31     M5     x 69.132 to 72.012
+west     ``m_axi_fs_*``                                    308    M4     y 184.332 to 213.804
+north    ``m_axis_match_*``                                67     M5     x 166.188 to 172.524
+east     none                                              0
+=======  ================================================  =====  =====  ==========================
+
+Within each group the pins follow the order of the port list: on the south
+edge the pixel stream, then ``clk``, ``rst_n`` and the scan ports; on the others
+each bus from bit 0 up. doc/lef_pins_square.txt lists every shape of the
+abstract, and ``make PART=square check-pins`` compares the LEF with it.
+
+Power pins and grid
+~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the M8 and M9 straps at the 1.1 GHz part's pitch: 1.6 um
+wide, 21.6 um apart on each layer, alternating ``VDD`` and ``VSS``, with the
+same offsets from the core's edges; the grid below them is the 1.1 GHz
+part's. The chip's bump rule on this outline gives 25 ``VDD`` and 16 ``VSS``
+feed points:
+
+=======  ==========================  =========================  ======
+Rail     Bump columns x (um)         Bump rows y (um)           Points
+=======  ==========================  =========================  ======
+``VDD``  11.996 + 50i, i = 0..4      11.915 + 50j, j = 0..4     25
+``VSS``  36.996 + 50i, i = 0..3      36.915 + 50j, j = 0..3     16
+=======  ==========================  =========================  ======
+
+Each bump feeds the nearest M9 strap of its rail at its height
+(signoff/gme_square.toml, [power]).
+
+Clock, power, Vt and IR
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin is on the south edge, and the tree runs north from it.
+Sign-off reads a mean clock arrival at the registers of 286.0 ps at SS,
+217.5 ps at TT and 181.2 ps at FF, 52.3 ps of skew over all registers and
+27.3 ps at the port registers at SS (limit 45.45 ps), and a largest clock
+slew at a register of 34.3 ps at TT. The tree has no delay buffers on its
+ungated branches.
+
+======================================  =====================  =====================
+Figure                                  1.1 GHz part           square slot
+                                        (``release_1_2``)      (``release_1_4``)
+======================================  =====================  =====================
+standard-cell power, workload at TT     4.929 mW               5.053 mW
+idle power, share of the workload's     0.446 mW, 9.1%         0.534 mW, 10.6%
+total power, sign-off, workload at TT   28.5 mW (RAMs          28.6 mW (RAMs
+                                        23.4 mW), estimate     23.4 mW), estimate
+SLVT share of the cells                 8.4%                   6.2% of 53,666
+standard-cell area, spares apart        10,483.7 um2           10,392.9 um2
+static IR drop (estimate)               1.83% on VSS           1.36% on VDD,
+                                                               1.60% on VSS
+======================================  =====================  =====================
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+The base layers hold 126 spare groups on a 14.4 um grid centred on the core,
+with the 1.1 GHz part's group contents and names (``spare_rRR_cCC_TYPE``):
+2,174 cells, 231.6 um2 (2.2% of the standard-cell area), 126 ties and 32
+flops. The flops are clocked from the tree, each with its data input on a
+tie of its own (``spare_rRR_cCC_dff_tie``), so a revision that uses one
+changes its data wiring only. None is in use.
+
+What differs from the 1.1 GHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline, the pin sides and every layer: the square slot's netlist,
+  GDS, SPEF, LEF and timing models are its own, and a metal-only revision of
+  either released part does not apply to it.
+* The clock root on the south edge, and spare flops in the clock tree.
+* 1,066 hold buffers against 1,465, 6.2% SLVT against 8.4%, 90.8 um2 less
+  standard-cell area, and 0.124 mW more standard-cell power at TT.
+* The sign-off margins: setup +30.5 ps at SS (the 1.1 GHz part +32.2 ps),
+  hold +9.1 ps at FF and +26.1 ps at SS.
+
+The views pass ``make PART=square check-views`` with these largest
+differences between each model and flat timing (ps, model less flat):
+
+======  ==================  ================  ==================  =================
+Corner  Setup, optimistic   Hold, optimistic  Setup, pessimistic  Hold, pessimistic
+======  ==================  ================  ==================  =================
+SS      -0.11               -0.09             +6.27               +5.84
+TT      -0.17               -0.03             +3.95               +4.06
+FF      -0.12               -0.03             +2.74               +2.55
+======  ==================  ================  ==================  =================

@@ -579,9 +579,12 @@ other track (0.096 um pitch), 0.024 x 0.084 um as in the 1.1 GHz part, at
 least 10 um from a corner, off every stretch of the edge that a RAM within
 10 um of it fronts (with its 2 um halo), and as near as that allows to the
 mean place of the registers of the unit behind it as the placement without
-pins leaves them (``flow/pins.tcl``). The pins'
-places are then fixed by the derivative's pin list, which is written from its
-LEF abstract.
+pins leaves them (``flow/pins.tcl``). The derivative's pin list
+(doc/lef_pins_square.txt, written from its LEF abstract) records the places
+that this gave, and ``make PART=square check-pins`` holds every later build
+to them. In the kept arrangement the south group stands at x 69.1 to 72.0 um,
+the read port at y 184.3 to 213.8 um (10 um from the north-west corner) and
+the match stream at x 166.2 to 172.5 um.
 
 =======  ================================================  =====  =====  ==========================
 Edge     Ports                                             Pins   Layer  Centred on
@@ -607,7 +610,8 @@ report calls for them.
 Macros. Every RAM is R0 (pins on its west edge) or MY (east), and each pin
 edge faces the logic that uses it across a channel of at least 20 um. Two
 arrangements are built (``flow/macros.tcl``, ``ARRANGEMENT=columns`` or
-``rows``); both are compared at placement and global route and one is kept.
+``rows``); both were compared at placement, global route and after routing,
+and A is the derivative's (runs/ record Release 1.4).
 Lower left corners in um, die coordinates:
 
 =================  ====  ====================  ====  ====================
@@ -616,28 +620,28 @@ RAM                A: columns                  B: rows
 \                  Or.   x, y                  Or.   x, y
 =================  ====  ====================  ====  ====================
 ``u_line_ram0``    MY    2.160, 2.160          MY    2.160, 2.160
-``u_line_ram1``    MY    2.160, 86.160         R0    83.376, 2.160
+``u_line_ram1``    MY    2.160, 88.512         R0    83.376, 2.160
 ``u_line_ram2``    R0    83.376, 2.160         MY    116.640, 2.160
-``u_score_ram``    MY    83.376, 86.160        R0    177.888, 2.160
+``u_score_ram``    MY    83.376, 88.512        R0    177.888, 2.160
 ``u_patch_ram``    R0    83.376, 174.864       R0    26.160, 88.512
 ``u_desc_ram0``    R0    188.544, 2.160        MY    59.376, 137.664
-``u_desc_ram1``    R0    188.544, 86.160       R0    156.192, 137.664
+``u_desc_ram1``    R0    188.544, 88.512       R0    156.192, 137.664
 ``u_pos_ram0``     MY    181.104, 179.664      R0    213.456, 179.664
-``u_pos_ram1``     R0    213.456, 179.664      R0    213.456, 137.664
+``u_pos_ram1``     R0    213.456, 179.664      R0    213.456, 135.264
 =================  ====  ====================  ====  ====================
 
 Channels in front of pin edges:
 
-===========================  ========================  ========================
-Channel                      A: columns                B: rows
-===========================  ========================  ========================
-front end (line RAMs)        47.97 um, y 2 to 170      47.97 um, y 2 to 86
-suppression (score RAM)      71.92 um, shared with     28.00 um, y 2 to 86
-                             the lanes
-fetch (patch RAM to pins)    81.22 um, y 172 to 222    24.00 um
-lanes (descriptor RAMs)      71.92 um, y 2 to 170      63.57 um, y 138 to 222
-match output (position RAMs) 23.99 um                  24.00 um
-===========================  ========================  ========================
+=============================  ========================  ========================
+Channel                        A: columns                B: rows
+=============================  ========================  ========================
+front end (line RAMs)          47.97 um, y 2 to 173      47.97 um, y 2 to 86
+suppression (score RAM)        71.92 um, shared with     28.00 um, y 2 to 86
+                               the lanes
+fetch (patch RAM to pins)      81.22 um, y 172 to 222    24.00 um
+lanes (descriptor RAMs)        71.92 um, y 2 to 173      63.57 um, y 138 to 222
+match output (position RAMs)   23.99 um                  24.00 um
+=============================  ========================  ========================
 
 In A the line RAMs stand stacked at the west edge and face ``u_line_ram2``
 across the front-end channel over the pixel pins; the score RAM stands on
@@ -662,7 +666,11 @@ for the crossing, so the crossing lies either in the RAM's read path (240 ps
 of access with the derate) or in the path from the slot registers to the
 window, wherever the placer puts those registers.
 
-Stacked RAMs abut (A), so no sliver lies between them. Soft keep-outs of
+Stacked RAMs stand 2.35 um apart: in A, the height that the column of
+``u_line_ram2``, the score RAM and the patch RAM leaves is split into two equal
+gaps, and every stack takes that gap; the sliver is blocked. Abutting RAMs
+leave the pins at the lower one's top corner without spacing to the upper
+one's obstruction, and the router could not close there. Soft keep-outs of
 10 um cover every pin edge, as in the 1.1 GHz part. Spare groups have the
 1.1 GHz part's contents (about 2% of the standard-cell area) on a grid
 centred on the core at 14.4 um: 15 by 15 points, 9 um in from every edge.

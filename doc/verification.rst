@@ -452,6 +452,13 @@ the table below, and 1,252 of 1,252 lines and 533 of 534 branches covered.
 Its gate-level simulations ran ``resetsaxi`` from each start on the
 synthesised and the final netlist and passed.
 
+The square slot (level ``gme_square``) runs the grade's twelve runs at
+0.909 ns. In its release run (run ``release_1_4``) sign-off drew the mutants
+on the same RTL: 26 of 30 over all modules and 17 of 20 in control logic,
+with the same seven survivors, and 1,252 of 1,252 lines and 533 of 534
+branches covered; its gate-level simulations passed from each start on the
+synthesised and the final netlist.
+
 The RTL of Release 1.1 passes no descriptor with q = 0, so it fails the
 ratio-off, full-list and back-to-back runs at their first frame with q = 0 and
 a previous keypoint.
