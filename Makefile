@@ -108,11 +108,13 @@ ROUTE_SCRIPTS = flow/route_eco.tcl flow/spares.tcl flow/spare_grid.tcl constrain
 .DELETE_ON_ERROR:
 
 # a stage runs again only when the content of its inputs changes: each key file is
-# rewritten only when the digest of those inputs differs from the one it holds
+# rewritten only when the digest of those inputs differs from the one it holds.
+# The digest goes to a file named after the shell's process, since two parts
+# built side by side refresh the same key of the changed RTL.
 define content_key
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(1))'; cat $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo '$(strip $(1))'; cat $(2); } | sha256sum > $@.$$$$.new; \
+		if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 FORCE:
