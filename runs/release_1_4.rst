@@ -442,8 +442,8 @@ wrote (commit 905a5b6).
 The released parts still build
 ------------------------------
 
-On a clean checkout of commit 905a5b6 (the derivative's release commit; the
-commits after it change documents alone), ``make gds`` rebuilt the 1.1 GHz
+On a clean checkout of commit 905a5b6 (the derivative's release commit),
+``make gds`` rebuilt the 1.1 GHz
 part's base and revision in 136 s and ``make PART=1g2 gds`` the grade in
 142 s, and
 their DEFs are byte for byte those of runs ``base_1_2``, ``release_1_2`` and
@@ -471,6 +471,26 @@ revision, with ``frozen`` judging it against the base (338 s):
    PASS  macros       15 of 15 items passed, 335 s
    PASS  goals        2 of 2 items passed, 0 s
    SIGNOFF PARTIAL gme (not signed off): 9 passed; not run: coverage, mutants, ...
+
+The commits after 905a5b6 change documents and the way key files are
+written (commit ade97f5). On a clean checkout of commit ade97f5, ``make gds``,
+``make PART=1g2 gds`` and ``make PART=square gds`` built all four layouts in
+332 s, and the four DEFs are again those above and the derivative's
+(``9281eaa5d0744544f6400da748729113``).
+
+Landing checks
+--------------
+
+On a clean clone of commit ade97f5, with an empty HOME and the locked limits
+beside it, ``.ci/run`` passed 28 of 28 steps in 684 s. The function step of the
+grade (lock, design, bench, coverage and mutants on the changed RTL) took
+369 s, the 1.1 GHz part's 77 s and the square slot's (lock, design, bench)
+56 s; each part's flow through placement, its equivalence proof, floorplan
+check, stage report and early checks ran side by side. The first try, on a
+clean clone of commit 0a87656, failed one step, the square slot's synthesis:
+the grade's chain and the square slot's both refreshed the key of the changed
+RTL through the same temporary file, and one ``mv`` found it gone. Key files
+are now written through a temporary file named after the shell's process.
 
 Not checked or open
 -------------------
