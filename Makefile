@@ -71,9 +71,45 @@ PIN_REFERENCE ?= doc/lef_pins_square.txt
 # the floorplan check's figures of the slot
 CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=57.5 CHECK_ASPECT=1.0 CHECK_SLIVERS=$(if $(filter columns,$(ARRANGEMENT)),3,1) \
 	CHECK_CORE_HEIGHT=219.0 CHECK_PIN_SIDES='$(PIN_SIDES_square)'
+else ifeq ($(PART),ram128)
+# the part with 128-bit rams (ram128/design.json): the revision's RTL at 1.1 GHz
+# with each 256x256 built from two 256x128, in the 1.1 GHz part's outline and pin
+# edges. ARRANGEMENT names the arrangement of the halves; the one other than
+# the part's own is a trial, built in a folder of its own.
+ARRANGEMENT ?= stacked
+VARIANT := ram128$(if $(filter stacked,$(ARRANGEMENT)),,_$(ARRANGEMENT))
+FINAL_VARIANT := $(VARIANT)
+LEVEL := gme_ram128
+DESIGN_JSON := ram128/design.json
+FLOW_CONFIG := flow/config_ram128.mk
+FUNC_SDC := constraints/gme_func.sdc
+RAM128 := build/$(VARIANT)
+SYNTH := build/ram128/synth
+KEYS := $(RAM128)
+RTL_READY := $(ECO)/rtl/applied
+FINAL_RTL_FILES = $(RTL_FILES)
+FINAL_RTL_READY = $(ECO)/rtl/applied
+SIGNOFF_CONFIG ?= signoff/gme_ram128.toml
+EARLY_CONFIG := signoff/gme_ram128.toml
+VIEWS := $(RAM128)/views
+BENCH_DESIGN := ram128/design.json
+BENCH_DIR := $(RAM128)/sim
+EXTRA_RUNS := fullsize ratiofull resetaxi
+PIN_REFERENCE ?= doc/lef_pins_ram128.txt
+PIN_INPUT := doc/lef_pins_ram128.txt
+RAM_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram7_256x32
+CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=6 CHECK_CORE_HEIGHT=170.0 \
+	CHECK_PIN_SIDES='$(PIN_SIDES_released)' CHECK_RAMS=15
 else
-$(error PART is 1g1, 1g2 or square)
+$(error PART is 1g1, 1g2, square or ram128)
 endif
+
+# the pin list that placement reads, where the flow configuration names one
+PIN_INPUT ?= doc/lef_pins.txt
+
+# the rams' masters, for the scripts that read their views
+RAM_MASTERS ?= fakeram7_256x256 fakeram7_64x256 fakeram7_256x32
+export RAM_MASTERS
 
 # the floorplan check's pin sides: where each interface meets the edge
 PIN_SIDES_released = west {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*} north {m_axi_fs_*} east {m_axis_match_*}
@@ -82,14 +118,14 @@ CHECK_FLOORPLAN ?= CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=3 
 	CHECK_PIN_SIDES='$(PIN_SIDES_released)'
 
 # the synthesis is the part's, whatever the arrangement
-SYNTH_KEY := $(if $(filter square,$(PART)),build/square/synth.key,$(KEYS)/synth.key)
+SYNTH_KEY := $(if $(filter square ram128,$(PART)),build/$(PART)/synth.key,$(KEYS)/synth.key)
 RESULTS := $(BUILD)/results/asap7/gme/$(VARIANT)
 BASE_RESULTS := $(BUILD)/results/asap7/gme/base
 REPORTS := $(BUILD)/reports/asap7/gme/$(VARIANT)
 FINAL_RESULTS := $(BUILD)/results/asap7/gme/$(FINAL_VARIANT)
 FINAL_REPORTS := $(BUILD)/reports/asap7/gme/$(FINAL_VARIANT)
 FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(BUILD) $(if $(filter-out 1g1,$(PART)),FLOW_VARIANT=$(VARIANT)) $(if $(filter square,$(PART)),MACRO_ARRANGEMENT=$(ARRANGEMENT))
+	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(BUILD) $(if $(filter-out 1g1,$(PART)),FLOW_VARIANT=$(VARIANT)) $(if $(filter square ram128,$(PART)),MACRO_ARRANGEMENT=$(ARRANGEMENT))
 
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
 RTL_FILES ?= $(call design_files,$(DESIGN_JSON))
@@ -100,7 +136,7 @@ include tb/bench.mk
 FLOW_CONFIGS = $(sort flow/config.mk $(FLOW_CONFIG))
 FLOW_SCRIPTS = $(FLOW_CONFIGS) flow/rc.tcl tools/tools.mk
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl flow/spare_flops.tcl flow/spare_grid.tcl doc/lef_pins.txt
+PLACE_SCRIPTS = flow/scan_swap.tcl flow/scan_stitch.tcl flow/pins.tcl flow/clone.tcl flow/spare_flops.tcl flow/spare_grid.tcl $(PIN_INPUT)
 CTS_SCRIPTS = flow/cts_pre.tcl flow/cts_post.tcl $(FUNC_SDC)
 ROUTE_SCRIPTS = flow/route_eco.tcl flow/spares.tcl flow/spare_grid.tcl constraints/gme_shift.sdc
 
@@ -135,7 +171,7 @@ $(SYNTH)/gme.v: $(SYNTH_KEY)
 floorplan: $(RESULTS)/2_floorplan.def
 
 $(KEYS)/floorplan.key: $(SYNTH)/gme.v FORCE
-	$(call content_key,$(if $(filter square,$(PART)),$(ARRANGEMENT)),$(SYNTH)/gme.v $(FUNC_SDC) $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPTS))
+	$(call content_key,$(if $(filter square ram128,$(PART)),$(ARRANGEMENT)),$(SYNTH)/gme.v $(FUNC_SDC) $(FLOW_SCRIPTS) $(FLOORPLAN_SCRIPTS))
 
 $(RESULTS)/2_floorplan.def: $(KEYS)/floorplan.key
 	mkdir -p $(RESULTS)
@@ -380,7 +416,7 @@ $(KEYS)/gme_clock.png: $(FINAL_RESULTS)/6_final.def scripts/picture_clock.tcl
 		openroad -exit -no_splash -threads 1 scripts/picture_clock.tcl > $(KEYS)/picture_clock.log 2>&1 || { tail -5 $(KEYS)/picture_clock.log; exit 1; }
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(GRADE) build/square build/square_*
+	rm -rf $(BUILD) $(ECO) $(GRADE) build/square build/square_* build/ram128 build/ram128_*
 
 # cells by module, from a synthesis that keeps the hierarchy
 cell-counts: $(KEYS)/counts/cells.rpt
@@ -405,7 +441,7 @@ SPEF ?= $(FINAL_RESULTS)/6_final.spef
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
 RESET_RTL ?= $(FINAL_RTL_FILES)
 SLVT_LIMIT_PCT ?= 32
-CHECKS := $(if $(filter 1g2,$(PART)),$(GRADE)/checks,$(if $(filter square,$(PART)),$(SQUARE)/checks,build/checks))
+CHECKS := $(if $(filter 1g2,$(PART)),$(GRADE)/checks,$(if $(filter square ram128,$(PART)),$(KEYS)/checks,build/checks))
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 NETLIST_MODELS = $(CELL_MODELS) tests/cells/asap7_icg.v $(wildcard tb/macros/*.v)

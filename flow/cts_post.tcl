@@ -95,9 +95,9 @@ estimate_parasitics -placement
 # RAM_HOLD_AIM_OUT out of it, since a higher level loads the upper tree and
 # delays the branch. Where no level reaches both, it is kept where the worse
 # of the two shortfalls is least. Only levels that leave RAM_SETUP_RESERVE of
-# setup at SS into the RAM and out of it are taken. The aim into the RAM is
-# the larger, because the long wire from the tree to the RAM's own buffer
-# comes out slower once routed than on the placement's estimate.
+# setup at SS into the RAM and out of it are taken, if any does. The aim into
+# the RAM is the larger, because the long wire from the tree to the RAM's own
+# buffer comes out slower once routed than on the placement's estimate.
 set reserve $::env(RAM_SETUP_RESERVE)
 set aim_in $::env(RAM_HOLD_AIM_IN)
 set aim_out $::env(RAM_HOLD_AIM_OUT)
@@ -191,12 +191,17 @@ foreach entry $::ram_clocks {
     set best ""
     set chosen $feed
     set level 0
+    set most_setup ""
     foreach net $levels {
         tap_level $buffer $net
         lassign [ram_slacks $ram_name] hold_in hold_out setup_in setup_out
         lassign [clock_arrivals "$ram_name/clk"] late early
         puts $report [format "%-20s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $ram_name $level $early $late \
             $hold_in $hold_out $setup_in $setup_out [$net getName]]
+        set setup [expr {min($setup_in, $setup_out)}]
+        if {$most_setup eq "" || $setup > [lindex $most_setup 0]} {
+            set most_setup [list $setup $net]
+        }
         if {$setup_in >= $reserve && $setup_out >= $reserve} {
             set score [expr {min($hold_in - $aim_in, $hold_out - $aim_out)}]
             if {$best eq "" || $score > $best} {
@@ -207,8 +212,11 @@ foreach entry $::ram_clocks {
         }
         incr level
     }
+    # where no level leaves the reserve, the one with the most setup is kept,
+    # and timing repair below takes the rest
     if {$best eq ""} {
-        error "$ram_name: no level of its branch leaves $reserve ps of setup"
+        set chosen [lindex $most_setup 1]
+        puts $report [format "%s: no level leaves %s ps of setup, %.1f ps at best" $ram_name $reserve [lindex $most_setup 0]]
     }
     tap_level $buffer $chosen
     puts $report "$ram_name: kept at [$chosen getName]"

@@ -1,8 +1,9 @@
 # ram placement. MACRO_ARRANGEMENT picks one of the arrangements below, each
 # written for the outline and the interface edges of its part: three_columns
 # (the default) is the 1.1 GHz part's and the grade's, columns and rows are the
-# square slot's. Every ram is found by its instance name, and every place is
-# reckoned from the core's edges and the rams' own sizes.
+# square slot's, stacked and across the 128-bit ram part's. Every ram is found
+# by its instance name, and every place is reckoned from the core's edges and
+# the rams' own sizes.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,14 +27,20 @@ proc find_ram {role} {
     return [lindex $found 0]
 }
 
-# the pins are on m4 at the left edge of the master, so r0 faces them west and my
-# faces them east. Origins go on the 48 nm m4 pitch so that every pin meets a track.
+# the pins are on m4 at the left edge of the master, so r0 and mx face them west
+# and my and r180 face them east. Origins go on the 48 nm m4 pitch so that every
+# pin meets a track; a master flipped upside down (mx, r180) puts its pins 24 nm
+# off the tracks there, so its origin goes 24 nm up from the pitch.
 proc put_ram {role x y orientation} {
     set inst [find_ram $role]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set pitch 0.048
     set x [expr {floor($x / $pitch) * $pitch}]
-    set y [expr {floor($y / $pitch) * $pitch}]
+    if {$orientation in {MX R180}} {
+        set y [expr {floor(($y - $pitch / 2) / $pitch) * $pitch + $pitch / 2}]
+    } else {
+        set y [expr {floor($y / $pitch) * $pitch}]
+    }
     $inst setOrient $orientation
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -57,11 +64,16 @@ proc ram_width {role} {
     return [expr {double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# the slivers between stacked rams are too short for tapped rows
-proc block_slivers {pairs} {
+# The slivers between stacked rams are too short for tapped rows. With
+# to_edges, a sliver that ends within a site of the core's edge is blocked up
+# to it, since the row's end cap stands there.
+proc block_slivers {pairs {to_edges 0}} {
+    global core_left core_right
     foreach {south north} $pairs {
         lassign [ram_box [find_ram $south]] left bottom right top
         set ceiling [lindex [ram_box [find_ram $north]] 1]
+        if {$to_edges && $left - $core_left < 0.054} { set left $core_left }
+        if {$to_edges && $core_right - $right < 0.054} { set right $core_right }
         create_blockage -region [list $left $top $right $ceiling]
     }
 }
@@ -193,6 +205,87 @@ rows {
     put_ram u_desc_ram0 [expr {$core_left + $fetch + $wide}] $north MY
     block_slivers {u_pos_ram1 u_pos_ram0}
 }
+stacked -
+across {
+    # The 128-bit ram part: each 256x256 is two 256x128 halves (u_low, u_high),
+    # which stand in six columns of two around three channels, in the 1.1 GHz
+    # part's outline and edges. From the west: u_line_ram0 at the edge facing
+    # east, the front-end channel, u_line_ram1 facing west back to back with
+    # u_line_ram2 facing east, the middle channel, u_score_ram facing west back
+    # to back with u_desc_ram0 facing east, the lanes' channel, and u_desc_ram1
+    # flush with the east edge facing west. The match pins pass through the
+    # gap at its mid-height. The patch ram stands in the middle channel under
+    # the read port's pins, low enough to leave the fetch logic a band beneath
+    # them, and the position rams stand back to back at its south end.
+    #
+    # stacked: the halves of a ram share a column, u_low south, and u_high
+    # north upside down, so that both address rows meet at mid-height. across:
+    # the line rams 0 and 1 and the descriptor rams are split across their
+    # channel, u_low west and u_high east, line ram 0 and descriptor ram 0 in
+    # the south slots; line ram 2 and the score ram stay stacked.
+    set wide [ram_width u_line_ram0.u_low]
+    set big [ram_height u_line_ram0.u_low]
+    set back_to_back 2.35
+    set front_end 40.0
+    set lanes 67.4
+    set pin_channel 20.0
+    set fetch_band 24.0
+    set upper [expr {$core_top - $big}]
+    set column_1 $core_left
+    set column_2 [expr {$column_1 + $wide + $front_end}]
+    set column_3 [expr {$column_2 + $wide + $back_to_back}]
+    set column_6 [expr {$core_right - $wide}]
+    set column_5 [expr {$column_6 - $lanes - $wide}]
+    set column_4 [expr {$column_5 - $back_to_back - $wide}]
+
+    # each column: x, the ram in its south and north slots, and whether its pins face east
+    set columns [list \
+        $column_3 u_line_ram2.u_low u_line_ram2.u_high 1 \
+        $column_4 u_score_ram.u_low u_score_ram.u_high 0]
+    if {$arrangement eq "stacked"} {
+        lappend columns \
+            $column_1 u_line_ram0.u_low u_line_ram0.u_high 1 \
+            $column_2 u_line_ram1.u_low u_line_ram1.u_high 0 \
+            $column_5 u_desc_ram0.u_low u_desc_ram0.u_high 1 \
+            $column_6 u_desc_ram1.u_low u_desc_ram1.u_high 0
+    } else {
+        lappend columns \
+            $column_1 u_line_ram0.u_low u_line_ram1.u_low 1 \
+            $column_2 u_line_ram0.u_high u_line_ram1.u_high 0 \
+            $column_5 u_desc_ram0.u_low u_desc_ram1.u_low 1 \
+            $column_6 u_desc_ram0.u_high u_desc_ram1.u_high 0
+    }
+    set slivers {}
+    foreach {x south north east} $columns {
+        # a half above its twin is turned upside down to bring the two address
+        # rows together; halves of two rams keep their address rows at the top
+        set twins [expr {[lindex [split $south .] 0] eq [lindex [split $north .] 0]}]
+        put_ram $south $x $core_bottom [expr {$east ? "MY" : "R0"}]
+        if {$twins} {
+            put_ram $north $x $upper [expr {$east ? "R180" : "MX"}]
+        } else {
+            put_ram $north $x $upper [expr {$east ? "MY" : "R0"}]
+        }
+        lappend slivers $south $north
+    }
+
+    # patch ram: pins east across a pin channel to the score ram's, its back a
+    # pin channel or more from line ram 2's, and the fetch band above it
+    set patch_x [expr {$column_4 - $pin_channel - [ram_width u_patch_ram]}]
+    set line_ram2_right [lindex [ram_box [find_ram u_line_ram2.u_low]] 2]
+    if {$patch_x - $line_ram2_right < $pin_channel} {
+        error [format "macros: the middle channel leaves %.2f um behind the patch ram, under %.1f" \
+            [expr {$patch_x - $line_ram2_right}] $pin_channel]
+    }
+    put_ram u_patch_ram $patch_x [expr {$core_top - $fetch_band - [ram_height u_patch_ram]}] MY
+
+    # position rams back to back at the south end, each facing its own pin channel
+    set pos_x [expr {$line_ram2_right + $pin_channel}]
+    set pos_width [ram_width u_pos_ram0]
+    put_ram u_pos_ram0 $pos_x $core_bottom R0
+    put_ram u_pos_ram1 [expr {$pos_x + $pos_width + $back_to_back}] $core_bottom MY
+    block_slivers $slivers 1
+}
 default {
     error "macros: no arrangement $arrangement"
 }
@@ -205,7 +298,7 @@ set keep_out 10.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     lassign [ram_box $inst] left bottom right top
-    if {[$inst getOrient] eq "MY"} {
+    if {[$inst getOrient] in {MY R180}} {
         set edge [list $right $bottom [expr {min($right + $keep_out, $core_right)}] $top]
     } else {
         set edge [list [expr {max($left - $keep_out, $core_left)}] $bottom $left $top]

@@ -9,7 +9,7 @@ VIEWS_FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $
 	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS)
 
 # libraries of one corner; the rams have a typical view only, which stands in at every corner
-VIEW_RAMS = $(foreach ram,fakeram7_256x256 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+VIEW_RAMS = $(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 view_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
 	SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) $(VIEW_RAMS)
