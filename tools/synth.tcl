@@ -9,7 +9,7 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
     }
 }
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeram7_256x32} {
+foreach macro $env(RAM_MASTERS) {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -14,7 +14,7 @@ export PNR_SEED = 1
 
 # equivalence: $(1) folder, $(2) netlist; the rtl list is $(1)/files.txt
 SS_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
-	$(foreach ram,fakeram7_256x256 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+	$(foreach ram,$(RAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 
 # job template of the equivalence check
 EQUIVALENCE_JOB := tools/eqcheck.yaml.in
