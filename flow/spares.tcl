@@ -114,11 +114,11 @@ proc free_x {index x width reach} {
 }
 
 # Where the rows near a grid point are full, the search widens: 6 um to each
-# side first, then 12 and 24.
+# side first, then 12, 24 and 48.
 proc place_spare {inst x y} {
     global rows taken row_height row_of_y dbu
     set width [[$inst getMaster] getWidth]
-    foreach reach_um {6 12 24} {
+    foreach reach_um {6 12 24 48} {
         set best [nearest_site $x $y $width [expr {round($reach_um * $dbu)}]]
         if {$best ne ""} break
     }
