@@ -70,7 +70,7 @@ EXTRA_RUNS := fullsize ratiofull resetaxi
 PIN_REFERENCE ?= doc/lef_pins_square.txt
 # the floorplan check's figures of the slot
 CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=57.5 CHECK_ASPECT=1.0 CHECK_SLIVERS=$(if $(filter columns,$(ARRANGEMENT)),3,1) \
-	CHECK_CORE_HEIGHT=219.0 CHECK_PIN_SIDES='$(PIN_SIDES_square)'
+	CHECK_CORE_HEIGHT=219.0 CHECK_PIN_SIDES='$(PIN_SIDES_square)' CHECK_RAMS=9
 else ifeq ($(PART),ram128)
 # the part with 128-bit rams (ram128/design.json): the revision's RTL at 1.1 GHz
 # with each 256x256 built from two 256x128, in the 1.1 GHz part's outline and pin
@@ -98,8 +98,10 @@ EXTRA_RUNS := fullsize ratiofull resetaxi
 PIN_REFERENCE ?= doc/lef_pins_ram128.txt
 PIN_INPUT := doc/lef_pins_ram128.txt
 RAM_MASTERS := fakeram_256x128 fakeram7_64x256 fakeram7_256x32
-CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=6 CHECK_CORE_HEIGHT=170.0 \
+CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=7 CHECK_CORE_HEIGHT=170.0 \
 	CHECK_PIN_SIDES='$(PIN_SIDES_released)' CHECK_RAMS=15
+# the ram-enable bench counts each half of a pair
+RAM_ENABLE_DEFINES := -DRAM_HALVES
 else
 $(error PART is 1g1, 1g2, square or ram128)
 endif
@@ -115,7 +117,7 @@ export RAM_MASTERS
 PIN_SIDES_released = west {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*} north {m_axi_fs_*} east {m_axis_match_*}
 PIN_SIDES_square = south {clk rst_n s_axis_pix_* scan_en scan_in* scan_out*} west {m_axi_fs_*} north {m_axis_match_*}
 CHECK_FLOORPLAN ?= CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=3 CHECK_CORE_HEIGHT=170.0 \
-	CHECK_PIN_SIDES='$(PIN_SIDES_released)'
+	CHECK_PIN_SIDES='$(PIN_SIDES_released)' CHECK_RAMS=9
 
 # the synthesis is the part's, whatever the arrangement
 SYNTH_KEY := $(if $(filter square ram128,$(PART)),build/$(PART)/synth.key,$(KEYS)/synth.key)
@@ -427,6 +429,13 @@ $(KEYS)/counts/cells.rpt: $(SYNTH_KEY)
 	$(call count_cells,$(KEYS)/counts,$(KEYS)/counts/files.txt,$(FUNC_SDC))
 	grep -E '^=== |cells$$' $@
 
+# standard-cell density of each channel between ram columns, on the placed design
+.PHONY: channel-density
+channel-density: $(RESULTS)/3_place.def scripts/channel_density.tcl
+	DEF=$(RESULTS)/3_place.def openroad -exit -no_splash scripts/channel_density.tcl > $(REPORTS)/channel_density.log 2>&1 \
+		|| { tail -5 $(REPORTS)/channel_density.log; exit 1; }
+	grep -E '^(column|channel)' $(REPORTS)/channel_density.log
+
 # line buffer access rules, proved by induction
 formal:
 	sh tests/formal/prove.sh $(ROOT)/build/formal
@@ -510,7 +519,7 @@ RAM_ENABLES := $(CHECKS)/ram_enables
 ram-enables: $(BENCH_DIR)/files.f
 	mkdir -p $(RAM_ENABLES)
 	{ cat $(BENCH_DIR)/files.f; echo tests/power/ram_enable_tb.sv; } > $(RAM_ENABLES)/files.f
-	verilator --binary --timing -O3 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ram_enable_tb \
+	verilator --binary --timing -O3 -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ram_enable_tb $(RAM_ENABLE_DEFINES) \
 		-Mdir $(RAM_ENABLES)/obj -f $(RAM_ENABLES)/files.f > $(RAM_ENABLES)/build.log 2>&1 \
 		|| { tail -20 $(RAM_ENABLES)/build.log; exit 1; }
 	$(RAM_ENABLES)/obj/Vram_enable_tb +test=workload +from_cycle=$(WORKLOAD_FROM_CYCLE) +cycles=$(WORKLOAD_CYCLES) \

@@ -8,7 +8,10 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $lib
     }
 }
-foreach ram {fakeram7_256x256 fakeram7_64x256 fakeram7_256x32} {
+if {![info exists ::env(RAM_MASTERS)] || $::env(RAM_MASTERS) eq ""} {
+    error "RAM_MASTERS is not set"
+}
+foreach ram $::env(RAM_MASTERS) {
     read_liberty $lib_dir/$ram.lib
 }
 

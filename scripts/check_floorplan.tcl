@@ -2,10 +2,10 @@
 
 # The part's own figures come from the Makefile: the most utilization at the
 # floorplan, the core's aspect (width over height), the least core height,
-# the least number of hard blockages between stacked rams, and each edge's
-# ports (CHECK_PIN_SIDES, edge and port patterns).
+# the least number of hard blockages between stacked rams, each edge's ports
+# (CHECK_PIN_SIDES, edge and port patterns), the number of rams and their masters.
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach name {CHECK_UTILIZATION_MOST CHECK_ASPECT CHECK_CORE_HEIGHT CHECK_SLIVERS CHECK_PIN_SIDES} {
+foreach name {CHECK_UTILIZATION_MOST CHECK_ASPECT CHECK_CORE_HEIGHT CHECK_SLIVERS CHECK_PIN_SIDES CHECK_RAMS RAM_MASTERS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "floorplan check: $name is not set"
     }
@@ -15,6 +15,7 @@ set aspect_target $::env(CHECK_ASPECT)
 set aspect_tolerance 0.01
 set least_core_height $::env(CHECK_CORE_HEIGHT)
 set least_slivers $::env(CHECK_SLIVERS)
+set ram_count $::env(CHECK_RAMS)
 set least_channel 20.0
 set chain_count 8
 set top_signal_layer M7
@@ -42,7 +43,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach ram {fakeram7_256x256 fakeram7_64x256 fakeram7_256x32} {
+foreach ram $::env(RAM_MASTERS) {
     read_lef $platform/lef/$ram.lef
 }
 
@@ -108,17 +109,84 @@ foreach blockage [$block getBlockages] {
         lappend hard [box_microns [$blockage getBBox]]
     }
 }
-result [expr {[llength $macros] == 9}] macro_count "[llength $macros] rams"
+result [expr {[llength $macros] == $ram_count}] macro_count \
+    "[llength $macros] rams[expr {[llength $macros] == $ram_count ? "" : " ($ram_count wanted)"}]"
+
+# M4 tracks of the placed block, along the layer's preferred direction
+set m4 [[$block getTech] findLayer M4]
+set m4_vertical [expr {[$m4 getDirection] eq "VERTICAL"}]
+set grid [$block findTrackGrid $m4]
+set m4_tracks [dict create]
+if {$grid ne "NULL"} {
+    foreach track [expr {$m4_vertical ? [$grid getGridX] : [$grid getGridY]}] {
+        dict set m4_tracks $track 1
+    }
+}
+if {[dict size $m4_tracks] == 0} {
+    set m4_pitch [expr {$m4_vertical ? [$m4 getPitchX] : [$m4 getPitchY]}]
+    set m4_offset [expr {$m4_vertical ? [$m4 getOffsetX] : [$m4 getOffsetY]}]
+    puts [format "floorplan check: no M4 tracks in %s, so the tech pitch %.3f um from offset %.3f um stands in" \
+        $::env(PLACED_DEF) [microns $m4_pitch] [microns $m4_offset]]
+}
+proc on_m4_track {coordinate} {
+    global m4_tracks m4_pitch m4_offset
+    if {[dict size $m4_tracks]} {
+        return [dict exists $m4_tracks $coordinate]
+    }
+    expr {($coordinate - $m4_offset) % $m4_pitch == 0}
+}
+
+# Pin centres across the M4 direction, in the master's frame, are kept
+# doubled, so that a centre half a unit off a track is not rounded onto it.
+proc m4_pin_centres {master} {
+    global m4 m4_vertical
+    set centres {}
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        foreach pin [$term getMPins] {
+            foreach box [$pin getGeometry] {
+                if {[$box getTechLayer] ne $m4} continue
+                lappend centres [expr {$m4_vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+            }
+        }
+    }
+    return $centres
+}
+
 foreach inst $macros {
     set name [$inst getName]
     set orientation [$inst getOrient]
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-    result [expr {$orientation in {R0 MY}}] orientation/$name $orientation
+    result [expr {$orientation in {R0 MY MX R180}}] orientation/$name \
+        [expr {$orientation in {MX R180} ? "$orientation, allowed with its M4 pins on tracks" : $orientation}]
+
+    # A master mirrored across the tracks meets them only at origins of its
+    # own, because its pins do not sit symmetrically, so a mirrored ram needs
+    # every M4 pin on a track.
+    set master [$inst getMaster]
+    if {![info exists pin_centres([$master getName])]} {
+        set pin_centres([$master getName]) [m4_pin_centres $master]
+    }
+    set transform [$inst getTransform]
+    lassign [$transform getOffset] offset_x offset_y
+    set offset [expr {$m4_vertical ? $offset_x : $offset_y}]
+    set flipped [expr {$orientation in ($m4_vertical ? {MY R180} : {MX R180})}]
+    set on_track 0
+    foreach centre $pin_centres([$master getName]) {
+        set placed [expr {$flipped ? 2 * $offset - $centre : 2 * $offset + $centre}]
+        if {$placed % 2 == 0 && [on_m4_track [expr {$placed / 2}]]} { incr on_track }
+    }
+    set pin_count [llength $pin_centres([$master getName])]
+    set detail "$on_track of $pin_count M4 pins on tracks"
+    if {$on_track < $pin_count} {
+        append detail [expr {$orientation in {R0 MY} ? " (not needed at $orientation)" : " (all needed at $orientation)"}]
+    }
+    result [expr {$pin_count > 0 && ($on_track == $pin_count || $orientation in {R0 MY})}] tracks/$name $detail
     result [expr {$x0 >= $left - 1e-3 && $y0 >= $bottom - 1e-3 && $x1 <= $right + 1e-3 && $y1 <= $top + 1e-3}] \
         inside/$name [format "(%.2f %.2f) (%.2f %.2f)" $x0 $y0 $x1 $y1]
 
-    # the pins lie on the master's left edge, which my turns to the east
-    if {$orientation eq "MY"} {
+    # the pins lie on the master's left edge, which my and r180 turn to the east
+    if {$orientation in {MY R180}} {
         set edge $x1
         set side east
         set reach [expr {$right - $x1}]

@@ -3,7 +3,10 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
-foreach ram {fakeram7_256x256 fakeram7_64x256 fakeram7_256x32} {
+if {![info exists ::env(RAM_MASTERS)] || $::env(RAM_MASTERS) eq ""} {
+    error "RAM_MASTERS is not set"
+}
+foreach ram $::env(RAM_MASTERS) {
     read_lef $platform/lef/$ram.lef
 }
 read_def $::env(DEF)
