@@ -699,3 +699,147 @@ faces the fetch logic across the fetch band (A) or channel (B), the pixel
 pins lie under the front-end channel and the match pins over the match
 output. At about 400 ps to spare on each port path, the distance from pin
 to flop does not limit them.
+
+Floorplan of the 128-bit RAM part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The part ``gme_ram128`` is the same function (Release 1.2's RTL, the
+revision's) at the same clock, corners, uncertainties, port budgets, modes and
+outline as the 1.1 GHz part, for a chip whose memory library has no 256-word
+macro wider than 128 bits. Its flow configuration is ``flow/config_ram128.mk``
+(``make PART=ram128``).
+
+Memories. Each of the six 256x256 RAMs (``u_line_ram0..2``, ``u_score_ram``,
+``u_desc_ram0..1``) is a pair of ``fakeram_256x128`` macros behind the same
+wrapper ports, in the part's own wrapper (``ram128/sram_256x256.v``):
+``u_low`` holds bits 127:0 and ``u_high`` bits 255:128, and both take the same
+address, chip enable and write enable. No unit's RTL changes, so latency,
+bench stimulus and results are those of the 1.1 GHz part. A 256x128 is
+16.72 x 84.0 um (1,404.5 um2) with its signal pins on M4 along the west edge
+of the master and obstructions on M1 to M4, and its Liberty view gives the
+256x256's access time, pin timing and internal power. The block then holds
+15 macros, 19,112.1 um2 drawn, and the synthesised netlist's 8,556.0 um2 of
+cells start at 53.96% of the core of 286.416 x 179.010 um. The six pairs
+have 1,656 input pins (1,536 data inputs as before, and each address and
+enable now twice), each with 50 ps of hold to meet at SS and FF. For static IR
+drop each 256x128 is modelled at 0.82 mW, 9.84 mW for the twelve against the
+9.0 mW of the six 256x256.
+
+Columns. A macro's pins lie along one 84 um edge, so two macros stack in a
+column of the 179.01 um core, flush with its south and north edges, with a
+gap of 10.97 um at mid-height that is blocked for cells. Twelve macros make six
+columns, and since a channel is faced by at most two pin edges, the columns
+stand around three channels. Back-to-back columns stand 2.38 um apart (at
+least 2.35 um, rounded up to the 48 nm grid). From west to east:
+
+====  ===============  ===============  ============  ===========
+Col.  x (um)           Pins face        A: stacked    B: across
+====  ===============  ===============  ============  ===========
+1     2.160-18.880     east             line RAM 0    line RAMs 0 and 1, ``u_low``
+2     58.848-75.568    west             line RAM 1    line RAMs 0 and 1, ``u_high``
+3     77.952-94.672    east             line RAM 2    line RAM 2
+4     168.624-185.344  west             score RAM     score RAM
+5     187.728-204.448  east             desc. RAM 0   desc. RAMs 0 and 1, ``u_low``
+6     271.824-288.544  west             desc. RAM 1   desc. RAMs 0 and 1, ``u_high``
+====  ===============  ===============  ============  ===========
+
+In A the halves of a RAM share a column: ``u_low`` in the south slot (R0 or
+MY) and ``u_high`` in the north slot turned upside down (MX or R180), so that
+the two rows of address and enable pins meet across the mid-height gap,
+12 to 22 um apart instead of 96. In B the line RAMs 0 and 1 and the
+descriptor RAMs are split across their channel, the RAM 0 of each pair in the
+south slots and ``u_low`` to the west, all R0 or MY; the line RAM 2 and the
+score RAM stay stacked as in A, since a half across the middle channel would
+put a 128-bit read and write word about 93 um farther from its logic. An MX
+or R180 macro at an origin on the 48 nm grid puts its M4 pins 24 nm off the
+tracks, so its origin lies 24 nm above that grid (y 97.128 um) and every pin
+lands on a track. The floorplan check holds each flipped macro to that.
+
+Channels. The columns leave 181.30 um of channel:
+
+=============  =========  ===========================================================
+Channel        Width      Holds
+=============  =========  ===========================================================
+front end      39.97 um   pixel input, line buffer, window, frame table, scoring
+middle         73.95 um   suppression, grid selection, queue, fetch, descriptor, the
+                          patch RAM and the position RAMs
+lanes          67.38 um   matcher, lanes and match output
+=============  =========  ===========================================================
+
+The patch RAM (33.25 x 46.8 um) stands in the middle channel with its pins
+east, 20.0 um from the score RAM's pin edge, and its back 20.7 um from the
+line RAM 2's pins. That needs 74 um, and the 60 um middle channel with a
+16 um east strip for the match output would leave the patch RAM's back 6.8 um
+from the line RAM 2's pins. The patch RAM's and the score RAM's pin edges
+share their 20 um alley, which the two 10 um keep-outs fill: giving each of
+them 20 um of its own takes 93.3 um. The rule for this pair is therefore
+20 um between the facing macros. The
+descriptor RAM 1 column therefore stands flush with the east core edge, the
+match output sits at the east end of the lanes' channel, and the match pins
+pass through that column's mid-height gap. The patch RAM's top is 24 um
+below the north core edge (y 110.352 to 157.152 um), which leaves the fetch
+logic a band under the read port's pins. The position RAMs stand stacked at
+the south end of the middle channel (x 114.672 um, y 2.160 and 46.512 um),
+with their pins east toward the lanes and the match output, 45.6 um from the
+score RAM's pin edge, and their backs 20.0 um from the line RAM 2's pins.
+
+With the 1.1 GHz part's areas by unit (lanes and matcher 5,030 um2, middle
+units 2,733 um2, front end 2,150 um2) the free area outside the 2 um halos is
+about 6,440 um2 in the front end, 9,580 um2 in the middle and 11,350 um2 in
+the lanes' channel, 33%, 29% and 44% filled at the start; outside the 10 um
+keep-outs at the pin edges the front end and the lanes are about 60% filled.
+The widths were set so that the lanes, the densest logic, have the most room
+that the patch RAM leaves; the density of each channel at placement is in the
+run record of Release 1.5.
+
+Pins. Every interface stays on its released edge and inside its allowed
+range (integration notes, pins), on every second track, 0.024 x 0.084 um.
+The pixel, clock, reset and scan pins keep their released places, which lie
+in the line RAM 0 column's mid-height gap. The read port's 308 pins move,
+in their released order, to a row of least pitch over the middle of the
+middle channel, and the match stream's 67 pins to a row in the descriptor
+RAM 1 column's gap:
+
+==============  =====  =====  ====  =======================  ======================
+Interface       Edge   Layer  Pins  Span (um)                Allowed range (um)
+==============  =====  =====  ====  =======================  ======================
+pixel stream    west   M4     14    y 94.860 to 96.492       y 86.660 to 96.652
+scan            west   M4     17    y 86.700 to 96.588       y 86.660 to 96.652
+frame-store     north  M5     308   x 116.940 to 146.412     x 116.434 to 194.304
+read
+match stream    east   M4     67    y 88.524 to 94.860       y 44.660 to 138.652
+==============  =====  =====  ====  =======================  ======================
+
+The list of places is ``doc/lef_pins_ram128.txt``, written by
+``scripts/lef_pins.py move`` from the 1.1 GHz part's list, and
+``make PART=ram128 check-pins`` holds the part's LEF abstract to it.
+
+Crossings. Three groups of buses cross columns, on M6 over the macros (the
+only horizontal layer that they leave free, since M4 is blocked there):
+
+* The line RAM 2's read word goes from the RAM straight into the line
+  buffer's slot registers (``slot_word4``, ``slot_word5``), and its write word
+  comes from the one assembly register that writes all three line RAMs. Both
+  cross the line RAM 1 and 2 pair, 36 to 76 um from pin to register.
+* The descriptor's writes to the descriptor RAM 1 go from registers to the
+  RAM across the score and descriptor RAM 0 pair and the lanes' channel, 100
+  to 170 um.
+* The position RAMs' read words pass two multiplexers on their way into the
+  match output's queue registers, and their requests (``pos_read``, built
+  from the match output's valid flags, and the address through the matcher's
+  list multiplexer) come through logic. Both cross the score and descriptor
+  RAM 0 pair and the lanes' channel, 160 to 225 um.
+
+The RTL is fixed for this part, so no register can be added on these paths.
+At about 480 ps for the longest (240 ps of access with the derate, 60 ps of
+multiplexers, 130 ps of wire and 26 ps of setup, with the OCV) against
+884 ps, each meets its budget by estimate; placement and routing report
+them.
+
+Clock and power. One tree from the west ``clk`` pin, as in the 1.1 GHz part,
+with twelve 256x128 clock pins where there were six 256x256 ones; delay
+buffers on the ungated branches only if the part's own clock report calls
+for them. The grid is the 1.1 GHz part's, with M5 straps over every macro
+(``flow/pdn.tcl``), and the feed points are its 24 of each rail. Spares and
+clocked spare flops are as in the square slot, on the 1.1 GHz part's 16 um
+grid.

@@ -216,7 +216,7 @@ across {
     # flush with the east edge facing west. The match pins pass through the
     # gap at its mid-height. The patch ram stands in the middle channel under
     # the read port's pins, low enough to leave the fetch logic a band beneath
-    # them, and the position rams stand back to back at its south end.
+    # them, and the position rams stand stacked at its south end.
     #
     # stacked: the halves of a ram share a column, u_low south, and u_high
     # north upside down, so that both address rows meet at mid-height. across:
@@ -233,7 +233,8 @@ across {
     set upper [expr {$core_top - $big}]
     set column_1 $core_left
     set column_2 [expr {$column_1 + $wide + $front_end}]
-    set column_3 [expr {$column_2 + $wide + $back_to_back}]
+    # rounded up to the grid, so that back-to-back columns keep the whole gap
+    set column_3 [expr {ceil(($column_2 + $wide + $back_to_back) / 0.048) * 0.048}]
     set column_6 [expr {$core_right - $wide}]
     set column_5 [expr {$column_6 - $lanes - $wide}]
     set column_4 [expr {$column_5 - $back_to_back - $wide}]
@@ -271,7 +272,8 @@ across {
 
     # patch ram: pins east across a pin channel to the score ram's, its back a
     # pin channel or more from line ram 2's, and the fetch band above it
-    set patch_x [expr {$column_4 - $pin_channel - [ram_width u_patch_ram]}]
+    set score_left [lindex [ram_box [find_ram u_score_ram.u_low]] 0]
+    set patch_x [expr {$score_left - $pin_channel - [ram_width u_patch_ram]}]
     set line_ram2_right [lindex [ram_box [find_ram u_line_ram2.u_low]] 2]
     if {$patch_x - $line_ram2_right < $pin_channel} {
         error [format "macros: the middle channel leaves %.2f um behind the patch ram, under %.1f" \
@@ -279,11 +281,13 @@ across {
     }
     put_ram u_patch_ram $patch_x [expr {$core_top - $fetch_band - [ram_height u_patch_ram]}] MY
 
-    # position rams back to back at the south end, each facing its own pin channel
+    # position rams stacked at the south end, pins east toward the match
+    # logic, their backs a pin channel from line ram 2's pins
     set pos_x [expr {$line_ram2_right + $pin_channel}]
-    set pos_width [ram_width u_pos_ram0]
-    put_ram u_pos_ram0 $pos_x $core_bottom R0
-    put_ram u_pos_ram1 [expr {$pos_x + $pos_width + $back_to_back}] $core_bottom MY
+    set pos_upper [expr {ceil(($core_bottom + [ram_height u_pos_ram0] + $back_to_back) / 0.048) * 0.048}]
+    put_ram u_pos_ram0 $pos_x $core_bottom MY
+    put_ram u_pos_ram1 $pos_x $pos_upper MY
+    lappend slivers u_pos_ram0 u_pos_ram1
     block_slivers $slivers 1
 }
 default {
