@@ -215,7 +215,10 @@ area, pin, timing and IR budgets before the first placement.
      - note
      - None: the registered reset terms keep the gate open on every edge the
        matcher's reset needs.
-     - bench runs ``resets``, ``idlereset``, ``resetaxi``
+     - bench runs ``idlereset`` and ``resetaxi`` (own bench of the 1.1 GHz
+       part) or ``idlereset`` and ``resetsaxi`` (own bench of the grade, the
+       square slot and the 128-bit RAM part), ``resets`` or ``resetaxi`` in
+       each part's extra bench, and the four-state reset check
    * - A10
      - The broadcast copies (commit 6a52549) could change the match result.
      - note

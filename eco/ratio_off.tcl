@@ -1,6 +1,8 @@
-# q = 0 turns the ratio test off: the matcher's run and the match output's
-# word_valid registers take new inputs from spare gates. Cells, places and
-# sizes stay as the base has them; only the touched nets are routed again.
+# q = 0 turns the ratio test off: spare gates hold the ratio test's failing
+# output (the comparator's net, found by its synthesized name) low while the
+# ratio is zero, and give the matcher's run register a new input. Cells,
+# places and sizes stay as the base has them; only the touched nets are
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_base.odb 6_0_base.sdc
