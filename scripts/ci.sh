@@ -76,16 +76,20 @@ step model python3 model/test_model.py
 # copies of the configurations without their extra bench, and judge the
 # design's own bench alone, as a release does. The mutant draw runs on the
 # 1.2 GHz grade's configuration; the 1.1 GHz part's bench, coverage and lock
-# run on its own, and the square slot's lock and bench on its own.
+# run on its own, and the square slot's and the 128-bit RAM part's lock and
+# bench on their own.
 step own-bench-config python3 scripts/own_bench_config.py signoff/gme_eco.toml build/ci/gme.toml
 step own-bench-config-1g2 python3 scripts/own_bench_config.py signoff/gme_1g2.toml build/ci/gme_1g2.toml
 step own-bench-config-square python3 scripts/own_bench_config.py signoff/gme_square.toml build/ci/gme_square.toml
+step own-bench-config-ram128 python3 scripts/own_bench_config.py signoff/gme_ram128.toml build/ci/gme_ram128.toml
 step function-1g2 signoff run build/ci/gme_1g2.toml -j 14 --only lock,design,bench,coverage,mutants \
     --out build/signoff/gme_1g2.function
 step function-1g1 signoff run build/ci/gme.toml -j 14 --only lock,design,bench,coverage \
     --out build/signoff/gme.function
 step function-square signoff run build/ci/gme_square.toml -j 14 --only lock,design,bench \
     --out build/signoff/gme_square.function
+step function-ram128 signoff run build/ci/gme_ram128.toml -j 14 --only lock,design,bench \
+    --out build/signoff/gme_ram128.function
 
 # each part's flow through placement, side by side
 flow_steps="synth place equivalence check-floorplan stage-report early"
@@ -95,11 +99,14 @@ chain 1g2 $flow_steps &
 flow_1g2=$!
 chain square $flow_steps &
 flow_square=$!
-wait "$flow_1g1" "$flow_1g2" "$flow_square"
+chain ram128 $flow_steps &
+flow_ram128=$!
+wait "$flow_1g1" "$flow_1g2" "$flow_square" "$flow_ram128"
 chain_steps 1g1
 chain_steps 1g2
 chain_steps square
-grep -E '^(PASS|FAIL|floorplan check|stage|floor|SIGNOFF)' build/ci/1g1.log build/ci/1g2.log build/ci/square.log
+chain_steps ram128
+grep -E '^(PASS|FAIL|floorplan check|stage|floor|SIGNOFF)' build/ci/1g1.log build/ci/1g2.log build/ci/square.log build/ci/ram128.log
 
 step formal make formal
 
