@@ -352,8 +352,9 @@ stage-slack: $(RESULTS)/$(SLACK_STAGE).odb scripts/stage_slack.tcl
 # copies with the pipeline's stage gates, at a saved stage (REPORT_STAGE)
 REPORT_STAGE ?= 6_final
 REPORT_VARIANT ?= $(FINAL_VARIANT)
-LAYOUT_REPORTS = hold-report clock-report copies-report cell-classes
+LAYOUT_REPORTS = hold-report clock-report copies-report cell-classes ram-paths
 hold-report_SCRIPT = hold_breakdown
+ram-paths_SCRIPT = ram_paths
 clock-report_SCRIPT = clock_report
 copies-report_SCRIPT = copies_report
 cell-classes_SCRIPT = cell_classes
@@ -375,9 +376,15 @@ $(KEYS)/gme_congestion.png: $(RESULTS)/5_1_grt.odb scripts/congestion_map.tcl sc
 	grep '^congestion map' $(KEYS)/congestion.log
 	python3 scripts/congestion_picture.py $(KEYS)/congestion.txt $@ 800
 
-# layout pictures of the placed and the routed design
+# layout pictures of the floorplan, the placed and the routed design
 picture: $(KEYS)/gme_place.png
 picture-routed: $(KEYS)/gme_final.png
+picture-floorplan: $(KEYS)/gme_floorplan.png
+
+$(KEYS)/gme_floorplan.png: $(RESULTS)/2_floorplan.def scripts/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$(RESULTS)/2_floorplan.def IMAGE=$@ \
+		openroad -exit -no_splash scripts/picture.tcl > $(KEYS)/picture_floorplan.log 2>&1 || { tail -5 $(KEYS)/picture_floorplan.log; exit 1; }
 
 $(KEYS)/gme_final.png: $(FINAL_RESULTS)/6_final.def scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$@ \
@@ -398,7 +405,7 @@ $(KEYS)/gme_spares.png: $(FINAL_RESULTS)/6_final.def scripts/picture_spares.tcl
 
 # cells coloured by unit with the rams named, at placement and small from the final layout,
 # and the clock tree over the final placement
-.PHONY: picture-units picture-clock
+.PHONY: picture-units picture-clock picture-floorplan
 picture-units: $(KEYS)/gme_units.png $(KEYS)/gme_units_small.png
 picture-clock: $(KEYS)/gme_clock.png
 
