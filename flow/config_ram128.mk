@@ -18,3 +18,8 @@ export PIN_LIST = $(ROOT_DIR)/doc/lef_pins_ram128.txt
 # spares: the 1.1 GHz part's inventory and grid, with the flops clocked from the tree
 export SPARE_FLOPS_CLOCKED = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_flops.tcl
+
+# clock tree
+# the halves of each pair share one clock buffer: six buffers and six clock
+# pins more than the 1.1 GHz part otherwise cost about 0.2 mW at TT
+export RAM_CLOCK_SHARE = 30

@@ -33,19 +33,54 @@ proc driver_place {net} {
     return {}
 }
 
-# each ram gets a buffer of its own beside its clock pin, fed from the net that
-# feeds the nearest leaf of its branch, so that it is clocked with the registers
-# of that leaf without loading it
-set ram_buffer [[ord::get_db] findMaster $::env(RAM_CLOCK_BUFFER)]
+# The two halves of a 256-bit ram (u_low, u_high) share one clock buffer
+# where their clock pins lie within RAM_CLOCK_SHARE um of each other, since the
+# buffer and the clock pin of each ram cost power in every cycle that its
+# branch runs. Without RAM_CLOCK_SHARE each ram has its own.
+set ram_groups {}
 foreach entry $::ram_clocks {
     lassign $entry ram_name branch_name
-    set ram [$block findInst $ram_name]
+    set key $ram_name
+    if {[info exists ::env(RAM_CLOCK_SHARE)] && [regexp {^(.*)\.u_(low|high)$} $ram_name -> wrapper]} {
+        set key $wrapper
+    }
+    dict lappend ram_groups $key [list $ram_name $branch_name]
+}
+set ::ram_clock_groups {}
+dict for {key members} $ram_groups {
+    set shared [expr {[llength $members] == 2 && [lindex $members 0 1] eq [lindex $members 1 1]}]
+    if {$shared} {
+        lassign [lrange [[[$block findInst [lindex $members 0 0]] findITerm clk] getAvgXY] 1 2] x0 y0
+        lassign [lrange [[[$block findInst [lindex $members 1 0]] findITerm clk] getAvgXY] 1 2] x1 y1
+        set apart [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+        set shared [expr {$apart <= $::env(RAM_CLOCK_SHARE)}]
+    }
+    if {$shared} {
+        lappend ::ram_clock_groups [list $key [lindex $members 0 1] [lmap member $members {lindex $member 0}]]
+    } else {
+        foreach member $members {
+            lappend ::ram_clock_groups [list [lindex $member 0] [lindex $member 1] [list [lindex $member 0]]]
+        }
+    }
+}
+
+# each ram or pair gets a buffer of its own beside its clock pins, fed from the
+# net that feeds the nearest leaf of its branch, so that it is clocked with the
+# registers of that leaf without loading it
+set ram_buffer [[ord::get_db] findMaster $::env(RAM_CLOCK_BUFFER)]
+foreach group $::ram_clock_groups {
+    lassign $group ram_name branch_name members
     set branch [$block findNet $branch_name]
     if {$branch eq "NULL"} {
         error "clock net $branch_name of $ram_name is gone after the tree"
     }
-    set pin [$ram findITerm clk]
-    lassign [lrange [$pin getAvgXY] 1 2] ram_x ram_y
+    set ram_x 0
+    set ram_y 0
+    foreach member $members {
+        lassign [lrange [[[$block findInst $member] findITerm clk] getAvgXY] 1 2] x y
+        set ram_x [expr {$ram_x + $x / double([llength $members])}]
+        set ram_y [expr {$ram_y + $y / double([llength $members])}]
+    }
     set nearest ""
     set best {}
     foreach leaf [leaf_nets $branch] {
@@ -71,7 +106,9 @@ foreach entry $::ram_clocks {
     $clock_net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $clock_net
-    $pin connect $clock_net
+    foreach member $members {
+        [[$block findInst $member] findITerm clk] connect $clock_net
+    }
     $buffer setLocation [expr {round($ram_x)}] [expr {round($ram_y)}]
     $buffer setPlacementStatus PLACED
     puts "cts: $ram_name clock from [$feed getName]"
@@ -152,9 +189,9 @@ proc min_of {a b} {
 
 # input and output slacks of a RAM: hold in and out over both corners, setup
 # in and out at ss
-proc ram_slacks {ram_name} {
-    set inputs [get_pins -of_objects [get_cells $ram_name] -filter "direction == input && name != clk"]
-    set outputs [get_pins -of_objects [get_cells $ram_name] -filter "direction == output"]
+proc ram_slacks {members} {
+    set inputs [get_pins -of_objects [get_cells $members] -filter "direction == input && name != clk"]
+    set outputs [get_pins -of_objects [get_cells $members] -filter "direction == output"]
     set hold_in ""
     set hold_out ""
     foreach corner {fast slow} {
@@ -165,7 +202,7 @@ proc ram_slacks {ram_name} {
     set setup_out [worst_path_slack -path_delay max -corner slow -through $outputs]
     foreach value [list $hold_in $hold_out $setup_in $setup_out] {
         if {$value eq ""} {
-            error "$ram_name: a path into or out of it is not timed"
+            error "$members: a path into or out of it is not timed"
         }
     }
     return [list $hold_in $hold_out $setup_in $setup_out]
@@ -173,8 +210,8 @@ proc ram_slacks {ram_name} {
 
 set report [open $::env(REPORTS_DIR)/ram_clocks.txt w]
 puts $report [format "%-20s %5s %8s %8s %8s %8s %8s %8s  %s" ram level ff_early ss_late hold_in hold_out setup_in setup_out net]
-foreach entry $::ram_clocks {
-    set ram_name [lindex $entry 0]
+foreach group $::ram_clock_groups {
+    lassign $group ram_name branch_name members
     set buffer [$block findInst "${ram_name}_clock_buffer"]
     set feed [[$buffer findITerm A] getNet]
 
@@ -194,8 +231,8 @@ foreach entry $::ram_clocks {
     set most_setup ""
     foreach net $levels {
         tap_level $buffer $net
-        lassign [ram_slacks $ram_name] hold_in hold_out setup_in setup_out
-        lassign [clock_arrivals "$ram_name/clk"] late early
+        lassign [ram_slacks $members] hold_in hold_out setup_in setup_out
+        lassign [clock_arrivals "[lindex $members 0]/clk"] late early
         puts $report [format "%-20s %5d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f  %s" $ram_name $level $early $late \
             $hold_in $hold_out $setup_in $setup_out [$net getName]]
         set setup [expr {min($setup_in, $setup_out)}]
