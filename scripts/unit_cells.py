@@ -9,7 +9,9 @@ reaches (scan inputs included), so repair and hold buffers count where they
 sit on a path, and gates that reach only RAM pins count as RAM inputs. Clock
 tree cells, spare cells and the gates that drive output ports alone are
 counted apart (with gates whose fanout reaches no register or RAM, as
-"output ports and the rest"), and taps, fill and macros are left out.
+"output ports and the rest"), and taps, fill and macros are left out. The
+hold column counts the hold buffers (instances named hold*) among each unit's
+cells.
 """
 
 import collections
@@ -108,7 +110,7 @@ def main():
         return memo[net]
 
     sys.setrecursionlimit(100000)
-    table = collections.defaultdict(lambda: [0, 0, 0.0])
+    table = collections.defaultdict(lambda: [0, 0, 0.0, 0])
     for name, (master, outputs) in cells.items():
         category = kind(name, master)
         if category == 'register':
@@ -126,14 +128,15 @@ def main():
         entry[0] += 1
         entry[1] += master.endswith('_SL')
         entry[2] += sizes[master]
+        entry[3] += name.lstrip('\\').startswith('hold')
 
-    total = [0, 0, 0.0]
-    print(f'{"unit":32s} {"cells":>7s} {"slvt":>6s} {"slvt_%":>7s} {"area_um2":>9s}')
+    total = [0, 0, 0.0, 0]
+    print(f'{"unit":32s} {"cells":>7s} {"slvt":>6s} {"slvt_%":>7s} {"area_um2":>9s} {"hold":>6s}')
     for unit in sorted(table, key=lambda unit: -table[unit][2]):
-        count, slvt, area = table[unit]
-        print(f'{unit:32s} {count:7d} {slvt:6d} {100.0 * slvt / count:7.1f} {area:9.1f}')
-        total = [total[0] + count, total[1] + slvt, total[2] + area]
-    print(f'{"all":32s} {total[0]:7d} {total[1]:6d} {100.0 * total[1] / total[0]:7.1f} {total[2]:9.1f}')
+        count, slvt, area, hold = table[unit]
+        print(f'{unit:32s} {count:7d} {slvt:6d} {100.0 * slvt / count:7.1f} {area:9.1f} {hold:6d}')
+        total = [total[0] + count, total[1] + slvt, total[2] + area, total[3] + hold]
+    print(f'{"all":32s} {total[0]:7d} {total[1]:6d} {100.0 * total[1] / total[0]:7.1f} {total[2]:9.1f} {total[3]:6d}')
 
 
 if __name__ == '__main__':
