@@ -20,6 +20,8 @@ export SPARE_FLOPS_CLOCKED = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_flops.tcl
 
 # clock tree
-# the halves of each pair share one clock buffer: six buffers and six clock
-# pins more than the 1.1 GHz part otherwise cost about 0.2 mW at TT
+# The halves of each pair share one clock buffer, a BUFx6f for the two pins:
+# a BUFx12f for each half took 34.5 uW a pair at TT on the workload, and the
+# part stood 0.35 mW over the 1.1 GHz part's standard-cell power with them
 export RAM_CLOCK_SHARE = 30
+export RAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
