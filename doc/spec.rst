@@ -727,7 +727,9 @@ drop each 256x128 is modelled at 0.82 mW, 9.84 mW for the twelve against the
 
 Columns. A macro's pins lie along one 84 um edge, so two macros stack in a
 column of the 179.01 um core, flush with its south and north edges, with a
-gap of 10.97 um at mid-height that is blocked for cells. Twelve macros make six
+gap of 10.97 um at mid-height that is blocked for cells. Its rows cross the
+gap between back-to-back columns too, far from any tap, so that stretch is
+blocked as well. Twelve macros make six
 columns, and since a channel is faced by at most two pin edges, the columns
 stand around three channels. Back-to-back columns stand 2.38 um apart (at
 least 2.35 um, rounded up to the 48 nm grid). From west to east:

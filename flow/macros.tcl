@@ -257,7 +257,9 @@ across {
             $column_6 u_desc_ram0.u_high u_desc_ram1.u_high 0
     }
     set slivers {}
+    set south_of [dict create]
     foreach {x south north east} $columns {
+        dict set south_of $x $south
         # a half above its twin is turned upside down to bring the two address
         # rows together; halves of two rams keep their address rows at the top
         set twins [expr {[lindex [split $south .] 0] eq [lindex [split $north .] 0]}]
@@ -289,6 +291,14 @@ across {
     put_ram u_pos_ram1 $pos_x $pos_upper MY
     lappend slivers u_pos_ram0 u_pos_ram1
     block_slivers $slivers 1
+
+    # the mid-height rows that cross the gap between back-to-back columns
+    # are as far from a tap as the slivers, so they are blocked too
+    foreach {west east} [list $column_2 $column_3 $column_4 $column_5] {
+        lassign [ram_box [find_ram [dict get $south_of $west]]] left bottom right top
+        set gap_right [lindex [ram_box [find_ram [dict get $south_of $east]]] 0]
+        create_blockage -region [list $right $top $gap_right [expr {$top + $core_top - $core_bottom - 2 * $big}]]
+    }
 }
 default {
     error "macros: no arrangement $arrangement"
