@@ -18,6 +18,21 @@ plan's derivative for the square slot (level ``gme_square``), and S1 to S8 from
 a review of its floorplan as the specification gives it, worked against the
 area, pin, timing and IR budgets before the first placement.
 
+Notes E1 and E2 come from a second review of the six RTL changes after freeze
+(the out-of-range reads, the dropped keypoint score, the matcher gate's reset
+term, the broadcast copies, the row numbers clocked only when they change, and
+the ratio test turned off at q = 0), read against the requirements, the
+specification, the model and the RTL. It found no fault with a failing case.
+It ran no simulation, read no netlist, and did not read the testbench body,
+``harris``, ``fast_test`` or ``carry_save_tree``, so the proof gap of A2 stays
+open. Findings D6 to D10 come from a review of the plan's derivative with
+128-bit RAMs (level ``gme_ram128``), and M1 to M3 from a review of its
+floorplan as the specification gives it (arrangements A and B of
+``flow/macros.tcl``, the pin list and the grid), worked against the area, pin,
+timing, hold and IR budgets. That review read the first floorplan DEFs of
+both arrangements; the first trial placements of the part had run before it,
+and its fixes went into the layout before the arrangements were compared.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 30 17
@@ -403,3 +418,99 @@ area, pin, timing and IR budgets before the first placement.
      - The specification and the record give each arrangement's groups,
        flops and spare area.
      - spares line of the route log (record Release 1.4)
+   * - E1
+     - The header comment of the revision's ECO script said that the match
+       output's ``word_valid`` registers take new inputs, but the script
+       gates the comparator's output net, found by its synthesized name, and
+       the matcher's ``run`` register.
+     - note
+     - The comment says what the script does. The ECO stays covered by its
+       equivalence run.
+     - sign-off ``equiv`` and ``frozen`` on the revision; byte-for-byte
+       rebuild of its DEF (record Release 1.5)
+   * - E2
+     - With the run ``resets`` moved to the extra bench, the design's own
+       bench exercises the matcher gate's reset change only through
+       ``idlereset`` and ``resetaxi``.
+     - note
+     - A9 names the runs of each part's own and extra bench that cover the
+       change.
+     - A9
+   * - D6
+     - A 55 um lanes' channel left 6,265 um2 outside the 10 um keep-outs at
+       both descriptor pin edges for 5,030 um2 of lanes and matcher, 80%
+       against a placement density of 0.62.
+     - high
+     - Channel widths at equal density, set from the first placement's
+       density by channel, with the fallback of ``u_desc_ram1`` flush with
+       the east edge and the match pins through its mid-height gap. The
+       patch RAM took the fallback from the start (specification, Floorplan
+       of the 128-bit RAM part): the lanes' channel is 67.4 um.
+     - density by channel (``make channel-density``) and worst slack by unit
+       at placement and global route, both arrangements (record Release 1.5)
+   * - D7
+     - With the released pin places, the 256 ``m_axi_fs_rdata`` pins and 8 AR
+       pins stood over the score and descriptor RAM pair, 7 to 32 um from
+       their first flop.
+     - medium
+     - The read port's pins move inside their allowed range to x 116.9 to
+       146.4 um, over the middle channel, at the least pitch, in the part's
+       own pin list (doc/lef_pins_ram128.txt).
+     - ``make PART=ram128 check-pins``; port slack of the read port at
+       placement and sign-off
+   * - D8
+     - In B as first written, ``u_line_ram2.u_high`` stood 102.8 um from the
+       front end with a 128-bit read and write word and no register for it.
+     - medium
+     - B keeps ``u_line_ram2`` and ``u_score_ram`` whole in their columns.
+     - line buffer slack by unit at placement in both arrangements
+   * - D9
+     - A 16 um east strip left 3.6 um of rows in front of a position RAM's
+       pins after halos.
+     - medium
+     - The position RAMs stand in the middle channel; the east strip is
+       gone (D6).
+     - floorplan check (keep-outs, channels); match output slack at
+       placement
+   * - D10
+     - The bench, the netlist reset and scan-shift checks and the RAM-enable
+       check named the 256x256 macro paths and had no 256x128 model. The
+       locked power was rounded down, A's address span was overstated, only
+       M6 carries east-west crossings, and an MX macro at the released origin
+       grid puts its pins 24 nm off track.
+     - low
+     - A 256x128 model (tb/macros), the RAM-enable bench with the halves
+       (``RAM_HALVES``), RAM views from ``RAM_MASTERS`` in every own check,
+       0.82 mW in the locked limits, flipped macros 24 nm above the grid.
+     - the part's own checks in its release run; floorplan check of pins on
+       tracks
+   * - M1
+     - ``u_pos_ram0`` faced the line RAM 2's pins across 20.00 um, which the
+       two 10 um keep-outs filled, and faced away from the logic that reads
+       it (about 19 um more on each of its 75 nets). The patch RAM's pins
+       face the score RAM's across 20.03 um, and giving each its own 20 um
+       takes 93.3 um of the 74 um middle channel.
+     - medium
+     - The position RAMs stand stacked with their pins east, 45.6 um from
+       the score RAM's pin edge. The patch RAM and the score RAM keep their
+       shared 20 um alley, and the specification states that rule for them.
+     - floorplan check; placement density and global-route congestion in
+       the middle channel (record Release 1.5)
+   * - M2
+     - The crossings were called flop to flop, but the position RAMs' read
+       words pass two multiplexers into the match output's queue, their
+       requests come through logic, they run 160 to 225 um rather than about
+       130, and the line RAM 2's words go straight to and from the line
+       buffer's registers. A register copy on each side, the planned first
+       fix, adds a cycle that the RTL cannot take.
+     - low
+     - The specification describes them as RAM-to-register paths with their
+       lengths, and the record gives their slack.
+     - ``make PART=ram128 ram-paths`` at placement and on the routed design
+   * - M3
+     - The address rows of a stacked pair are 12 to 22 um apart, not about
+       14; back-to-back columns stood 2.336 um apart against at least 2.35.
+     - low
+     - Column 3 is rounded up to the grid (2.384 um), and the specification
+       gives the figures.
+     - floorplan check; specification
