@@ -25,3 +25,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spare_flops.tcl
 # part stood 0.35 mW over the 1.1 GHz part's standard-cell power with them
 export RAM_CLOCK_SHARE = 30
 export RAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+
+# routing: the clock branches that the tree leaves early get delay buffers on
+# the routed wires (flow/route_eco.tcl). The flow's timer reads the spread of
+# the register arrivals at SS about an eighth wider than sign-off's, so 60 ps
+# here stands for about 53 ps against the part's 58.2 ps of skew.
+export CLOCK_SPREAD = 60
+export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
+export CLOCK_DELAY_STEP = 15
