@@ -15,8 +15,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the rams have a typical view only, so they get 10% instead of 5%
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # scan shift is on in this mode
 set_case_analysis 1 [get_ports scan_en]
