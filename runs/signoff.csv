@@ -31,6 +31,22 @@ gme_1g2,setup_slack_ns,0.032282
 gme_1g2,synth_cells,45609
 gme_1g2,timed_endpoints,75778
 gme_1g2,wire_length_um,619783
+gme_ram128,bench_match_cycles,902
+gme_ram128,bench_stream_cycles,369568
+gme_ram128,bench_stream_pixels,368640
+gme_ram128,cell_area_um2,10606.9
+gme_ram128,core_area_um2,51271.3
+gme_ram128,die_area_um2,53300.6
+gme_ram128,excepted_endpoints,0
+gme_ram128,exceptions,2
+gme_ram128,hold_slack_ns,0.007079
+gme_ram128,period_ns,0.909
+gme_ram128,pixel_rate,0.997489
+gme_ram128,power_mw,42.1593
+gme_ram128,setup_slack_ns,0.039449
+gme_ram128,synth_cells,45678
+gme_ram128,timed_endpoints,75898
+gme_ram128,wire_length_um,575299
 gme_square,bench_match_cycles,902
 gme_square,bench_stream_cycles,369568
 gme_square,bench_stream_pixels,368640
