@@ -852,3 +852,131 @@ SS      -0.11               -0.09             +6.27               +5.84
 TT      -0.17               -0.03             +3.95               +4.06
 FF      -0.12               -0.03             +2.74               +2.55
 ======  ==================  ================  ==================  =================
+
+The 128-bit RAMs
+----------------
+
+``gme_ram128`` is the same function at the same clock for a chip whose memory
+library has no 256-word macro wider than 128 bits. It has the 1.1 GHz part's
+outline (die 290.736 x 183.330 um), interface edges, corners, uncertainties,
+port budgets, modes, scan chains and clock gating, and Release 1.2's function,
+q = 0 included. ``make PART=ram128 gds`` builds it into
+``build/flow/results/asap7/gme/ram128`` and ``make PART=ram128 views`` writes
+its views into ``build/ram128/views`` with the same files and names as the
+1.1 GHz part's. Its figures come from run ``release_1_5`` (runs/ record
+Release 1.5); RAM paths, power and IR drop are estimates.
+
+Memories
+~~~~~~~~
+
+Each 256x256 RAM is two ``fakeram_256x128`` macros on one address, chip
+enable and write enable (``u_low`` bits 127:0, ``u_high`` bits 255:128, such
+as ``u_line_ram0.u_low``). The block holds 15 macros:
+
+============================  ===================  ======  ===================
+Instances                     Macro                Count   Power for IR (each)
+============================  ===================  ======  ===================
+``u_line_ram0..2``,           fakeram_256x128      12      0.82 mW
+``u_score_ram``,
+``u_desc_ram0..1``, each
+``.u_low`` and ``.u_high``
+``u_patch_ram``               fakeram7_64x256      1       0.8 mW
+``u_pos_ram0..1``             fakeram7_256x32      2       0.3 mW
+============================  ===================  ======  ===================
+
+The GDS holds the 256x128's layout in place of the 256x256's, and the chip's
+RAM library must hold it.
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer and shape, and stands inside the allowed range
+of the Pins section above. Two interfaces moved within their ranges:
+
+==============  =====  ============================  ============================
+Interface       Edge   1.1 GHz part (um)             128-bit RAM part (um)
+==============  =====  ============================  ============================
+frame-store     north  x 116.460 to 194.220          x 116.940 to 146.412
+read
+match stream    east   y 94.476 to 138.636           y 88.524 to 94.860
+==============  =====  ============================  ============================
+
+Both rows are at the least pitch of 0.096 um, in the order of the 1.1 GHz
+part's pins along the edge. The match stream's row passes through the
+mid-height gap of the ``u_desc_ram1`` column, which stands flush with the
+east edge. The pixel, clock, reset and scan pins and the supply straps are
+where the 1.1 GHz part has them. doc/lef_pins_ram128.txt lists every shape of
+the abstract, and ``make PART=ram128 check-pins`` compares the LEF with it.
+
+Clock, power, Vt and IR
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin is on the west edge, as in the 1.1 GHz part. Sign-off reads a
+mean clock arrival at the registers of 312.1 ps at SS, 237.9 ps at TT and
+198.6 ps at FF, 56.8 ps of skew over all registers and 25.6 ps at the port
+registers at SS (limit 45.45 ps), and a largest clock slew at a register of
+35.3 ps at TT. The two halves of each RAM share one clock buffer, and one
+trunk net of the tree (the describe, output and frame table gates, the ungated
+registers and most spare flops) has two delay buffers after its driver, which
+the routed stage set from the extracted arrivals.
+
+======================================  =====================  =====================
+Figure                                  1.1 GHz part           128-bit RAM part
+                                        (``release_1_2``)      (``release_1_5``)
+======================================  =====================  =====================
+standard-cell power, workload at TT     4.929 mW               5.148 mW
+idle power, share of the workload's     0.446 mW, 9.1%         0.569 mW, 11.1%
+total power, sign-off, workload at TT   28.5 mW (RAMs          42.2 mW (RAMs
+                                        23.4 mW), estimate     36.9 mW), estimate
+SLVT share of the cells                 8.4%                   6.8% of 53,326
+standard-cell area, spares apart        10,483.7 um2           10,423.9 um2
+static IR drop (estimate)               1.83% on VSS           1.71% on VDD,
+                                                               1.57% on VSS
+======================================  =====================  =====================
+
+The RAMs' power doubles in the sign-off estimate because the 256x128's
+Liberty view charges the 256x256's energy at every clock edge, and twelve
+macros are clocked where six were. A compiled memory with its own array gate
+would not; the figure is the model's.
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+The base layers hold 100 spare groups on the 1.1 GHz part's 16 um grid, with
+its group contents and names: 1,733 cells, 183.0 um2, 100 ties and 25 flops.
+The RAM columns and their 3 um clearances take 17 of the 1.1 GHz part's 117
+grid points. The flops are clocked from the tree, each with its data input on
+a tie of its own, so a revision that uses one changes its data wiring only.
+None is in use.
+
+What differs from the 1.1 GHz part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The macros and every layer: the part's netlist, GDS, SPEF, LEF and timing
+  models are its own, and a metal-only revision of a released part does not
+  apply to it.
+* The read port's and the match stream's pin places (above).
+* Spare flops in the clock tree, 100 spare groups against 117, and two delay
+  buffers on one trunk net.
+* 1,238 hold buffers against 1,465, 6.8% SLVT against 8.4%, 59.8 um2 less
+  standard-cell area, and 0.219 mW more standard-cell power at TT.
+* The sign-off margins: setup +39.4 ps at SS (the 1.1 GHz part +32.2 ps),
+  hold +7.1 ps at FF and +24.7 ps at SS; the worst setup path is the
+  ``m_axi_fs_arready`` input into the fetch logic.
+
+``make PART=ram128 check-views`` compares the part's models with flat timing
+(largest differences, ps, model less flat):
+
+======  ==================  ================  ==================  =================
+Corner  Setup, optimistic   Hold, optimistic  Setup, pessimistic  Hold, pessimistic
+======  ==================  ================  ==================  =================
+SS      -0.16               -0.08             +0.13               +11.56
+TT      -0.09               -0.06             +0.13               +8.56
+FF      -0.11               -0.04             +0.03               +6.00
+======  ==================  ================  ==================  =================
+
+One figure fails the check's bound of 10 ps on the pessimistic side: the SS
+model asks 11.56 ps more hold at ``m_axi_fs_arready`` for a rising edge than
+the block needs (190.1 against 178.5 ps). The chip may hold that port to the
+flat figure; the router's timer, which writes the models, reads the early
+delay of an ``AO331x1`` on that path about 10 ps shorter than OpenSTA.

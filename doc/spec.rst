@@ -839,9 +839,14 @@ multiplexers, 130 ps of wire and 26 ps of setup, with the OCV) against
 them.
 
 Clock and power. One tree from the west ``clk`` pin, as in the 1.1 GHz part,
-with twelve 256x128 clock pins where there were six 256x256 ones; delay
-buffers on the ungated branches only if the part's own clock report calls
-for them. The grid is the 1.1 GHz part's, with M5 straps over every macro
+with twelve 256x128 clock pins where there were six 256x256 ones. The two
+halves of a RAM share one clock buffer between their clock pins, which lie
+12 um apart across the mid-height gap. The tree builder balances each gated
+branch on placement estimates, and the branches drift apart after it, so the
+routed stage reads every register's arrival on the extracted wires and delays
+the highest clock net whose registers all arrive more than 60 ps (the flow's
+timer, about 53 ps at sign-off) before the last register. The ungated
+branches get no delay buffers of their own. The grid is the 1.1 GHz part's, with M5 straps over every macro
 (``flow/pdn.tcl``), and the feed points are its 24 of each rail. Spares and
 clocked spare flops are as in the square slot, on the 1.1 GHz part's 16 um
 grid.

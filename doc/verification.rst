@@ -459,6 +459,15 @@ with the same seven survivors, and 1,252 of 1,252 lines and 533 of 534
 branches covered; its gate-level simulations passed from each start on the
 synthesised and the final netlist.
 
+The 128-bit RAM part (level ``gme_ram128``) runs the grade's twelve runs at
+0.909 ns on the same RTL with its own wrapper, whose two 256x128 models
+(tb/macros/fakeram_256x128.v) return the old word on a write. In its release
+run (run ``release_1_5``) sign-off drew the mutants on that RTL: 26 of 30 over
+all modules and 17 of 20 in control logic, with the same seven survivors, and
+1,252 of 1,252 lines and 533 of 534 branches covered; its gate-level
+simulations passed from each start on the synthesised and the final netlist.
+The RAM-enable bench counts each half apart (``RAM_HALVES``).
+
 The RTL of Release 1.1 passes no descriptor with q = 0, so it fails the
 ratio-off, full-list and back-to-back runs at their first frame with q = 0 and
 a previous keypoint.

@@ -31,3 +31,11 @@ ir_place_columns,53e2933,sign-off IR at placement (error),,,,,,48220,,
 record_1_4,905a5b6,sign-off record run,30.5,0.0,9.1,,0,48220,10625,53666
 sq_copies1,trial,global route (flow),26.6,0.0,3.5,2,,48220,,
 release_1_4,905a5b6,sign-off with --release,30.5,0.0,9.1,,0,48220,10625,53666
+r128_first,trial,sign-off slack and clocks (A and B),35.8,0.0,5.9,,,51271,,
+r128_route_A,trial,sign-off slack clocks power ir,35.4,0.0,8.7,,,51271,,
+r128_route_B,trial,sign-off slack clocks power ir (clocks fail),33.2,0.0,7.9,,,51271,,
+r128_x6b,trial,sign-off slack and clocks,30.2,0.0,8.6,,,51271,,
+r128_leaves,trial,routed (flow),,,,,,51271,,
+r128_copies1,trial,global route (flow),39.1,0.0,8.6,3,,51271,,
+r128_across,trial,sign-off slack clocks power ir routing,45.5,0.0,9.4,6,0,51271,,
+record_1_5,dea9610,sign-off record run,39.4,0.0,7.1,,0,51271,10607,53326
