@@ -512,7 +512,9 @@ Mutants: 26 of 30 over all modules and 17 of 20 in control logic, from the
 twelve runs of ram128/design.json, with the same seven survivors as Release
 1.2; coverage 1,252 of 1,252 lines and 533 of 534 branches. The gate-level
 simulations passed from all four starts on the synthesised and the final
-netlist. signoff/pending holds no row, and ``record`` compared the run with
+netlist. signoff/pending held no row in the run (the views check's miss
+was added afterwards as the project's own row ``ram128_check-views``), and
+``record`` compared the run with
 the rows that ``make PART=ram128 record`` wrote (run ``record_1_5``, commit
 dea9610, the same layout).
 
@@ -566,7 +568,7 @@ Not checked or open
   hold at ``m_axi_fs_arready`` at SS than flat timing, against 10 ps allowed,
   because the router's timer reads an ``AO331x1`` early arc shorter than
   OpenSTA does. The model is pessimistic, not optimistic; the check was not
-  changed.
+  changed, and the miss stands in signoff/pending (``ram128_check-views``).
 * Power (5.148 against 5.18 mW) and skew (56.8 against 58.2 ps) are met
   narrowly, on this layout.
 * Arrangement B was compared on the flow before the constraints' RAM derate
