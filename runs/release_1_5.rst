@@ -561,6 +561,17 @@ revision, with ``frozen`` judging it against the base (310 s): 9 checks
 passed, ``frozen`` 13 of 13. The commits after 85847f0 change documents
 only.
 
+Landing checks
+--------------
+
+On a clean clone of commit bec1484, with an empty HOME, ``.ci/run`` passed 36
+of 36 steps in 924 s. The function steps took 455 s (the grade, with mutants
+and coverage), 99 s (the 1.1 GHz part), 67 s (the square slot) and 71 s (the
+128-bit RAM part: lock, design and bench); each part's flow through
+placement, its equivalence proof, floorplan check, stage report and early
+checks then ran side by side, the 128-bit RAM part's in 33, 29, 12, 2 and
+131 s.
+
 Not checked or open
 -------------------
 
