@@ -4,6 +4,8 @@
 VIEWS ?= $(BUILD)/views
 VIEWS_WORK = $(VIEWS)/work
 VIEWS_THREADS ?= 4
+# the timer settings of the session that writes the timing models
+VIEW_TIMER_TCL = $(ROOT)/tools/views_timer.tcl
 VIEW_CORNERS = SS TT FF
 VIEWS_FLOW = env -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ROOT)/$(VIEWS_WORK) NUM_CORES=$(VIEWS_THREADS)
@@ -66,21 +68,23 @@ $(VIEWS_WORK)/gme_views.sdc: $(FUNC_SDC)
 	mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 
-$(VIEWS)/gme_%.lib: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $(VIEWS_WORK)/gme_views.sdc flow/views.tcl
-	@$(call view_run,views.tcl,model_$*) VIEW_OUT=$(ROOT)/$(VIEWS) VIEW_CORNER=$* VIEW_SDC=$(ROOT)/$(VIEWS_WORK)/gme_views.sdc \
+$(VIEWS)/gme_%.lib: $(FINAL_RESULTS)/6_final.odb $(FINAL_RESULTS)/6_final.spef $(VIEWS_WORK)/gme_views.sdc flow/views.tcl $(VIEW_TIMER_TCL)
+	@$(call view_run,views.tcl,model_$*) VIEW_OUT=$(ROOT)/$(VIEWS) VIEW_CORNER=$* VIEW_TIMER_TCL=$(VIEW_TIMER_TCL) VIEW_SDC=$(ROOT)/$(VIEWS_WORK)/gme_views.sdc \
 		VIEW_SPEF=$(ROOT)/$(FINAL_RESULTS)/6_final.spef 'VIEW_LIBS=$(call view_libs,$*)' $(call view_log,model_$*)
 
 # Each corner's model is timed at its ports and compared with flat timing of
 # the routed netlist at the same corner. Inputs and clk switch in 20 ps and
 # outputs drive 4 fF, on both sides.
-# A model may be at most 5 ps optimistic, and at most 10 ps pessimistic. The
-# router's timer, which writes the models, reads the early delay of some AO32x1
-# arcs shorter than the sign-off timer that gives the flat figures: 5.7 ps on
-# an RVT cell of the 1.1 GHz part, and up to 8.9 ps on an SLVT cell of the
-# 1.2 GHz grade, whose model at SS asks 8.5 ps more hold at
-# m_axis_match_tready than flat timing (10.2 ps on a trial layout that failed).
+# A model may be at most 5 ps optimistic and at most 5 ps pessimistic. The
+# models are written with each input of a gate timed on its own
+# (tools/views_timer.tcl), as the sign-off timer that gives the flat figures
+# times them. With the router timer's default, which times the inputs that
+# carry one signal as switching together, the 128-bit RAM part's SS model asked
+# 11.6 ps more hold at m_axi_fs_arready than flat timing, and the pessimistic
+# bound had been 10 ps. Written as now, no part's figure differs from flat
+# timing by more than 0.84 ps.
 VIEWS_TOLERANCE_PS ?= 5
-VIEWS_PESSIMISM_PS ?= 10
+VIEWS_PESSIMISM_PS ?= 5
 VIEWS_CHECK = $(VIEWS_WORK)/check
 PORT_TIMING = PORT_SLEW=20 PORT_LOAD=4 NETLIST=$(VIEWS)/gme.v SDC=$(VIEWS_WORK)/gme_views.sdc \
 	sta -exit -no_splash -threads 1 scripts/port_timing.tcl

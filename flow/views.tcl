@@ -7,6 +7,10 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_ODB)
 
+# the timer's settings for the models (the file that VIEW_TIMER_TCL names):
+# each input of a gate timed on its own, as the sign-off timer times it
+source $::env(VIEW_TIMER_TCL)
+
 # functional mode with the tree built and scan_en held at 0
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@
 # A model is optimistic where it asks less setup or hold than the block needs,
 # or gives an output later on its early edge or sooner on its late edge; the
 # chip would then miss what the block's own timing catches. A pessimistic model
-# only costs the chip margin, so it is allowed the wider bound.
+# only costs the chip margin; its bound is given apart.
 
 set optimistic_limit [lindex $argv 0]
 set pessimistic_limit [lindex $argv 1]
