@@ -595,31 +595,34 @@ early clock-to-output time at every output.
 
 A model is optimistic where it asks less setup or hold than the block needs,
 or gives an output later on its early edge or sooner on its late edge. The
-check fails when a figure is optimistic by more than 5 ps or pessimistic by
-more than 10 ps, when a port has a figure on one side only, or when a file is
-missing. A pessimistic model only costs the chip margin, and the router's
-timer, which writes the models, reads the early delay of some ``AO32x1`` arcs
-up to 6 ps (RVT, this part) and 9 ps (SLVT, the 1.2 GHz grade) shorter than
-OpenSTA, so that the model asks more hold than flat timing (see the tool
-notes, Hand-off views). The check also
-fails when the abstract lacks a pin for a port, or ``VDD`` or ``VSS`` on M8
-and M9.
+check fails when a figure is optimistic or pessimistic by more than 5 ps,
+when a port has a figure on one side only, or when a file is missing. The
+check also fails when the abstract lacks a pin for a port, or ``VDD`` or
+``VSS`` on M8 and M9.
 
-The views of run ``release_1_2`` pass. The table gives the largest differences
-(model less flat) of the 1,544 figures of each corner.
+The models are written with each input of a gate timed on its own, as the
+sign-off timer times it. The router's timer, which writes the models, by
+default times the inputs of a gate that carry one signal as switching
+together, which gives such a gate a shorter early delay; models written that
+way asked up to 8.7 ps more setup and 5.9 ps more hold than flat timing on
+this part, and 11.6 ps more hold on the 128-bit RAM part, and the check's
+pessimistic bound was then 10 ps (see the tool notes, Hand-off views).
+
+The views of run ``release_1_2``'s layout pass (run ``views_joint``, which
+wrote the models as above from that layout). The table gives the largest
+differences (model less flat) of the 1,544 figures of each corner.
 
 ======  ==================  ==================  ==================  ==================
 Corner  Setup, optimistic   Hold, optimistic    Setup, pessimistic  Hold, pessimistic
         (ps)                (ps)                (ps)                (ps)
 ======  ==================  ==================  ==================  ==================
-SS      -0.22               -0.12               +8.71               +5.89
-TT      -0.19               -0.07               +6.49               +3.99
-FF      -0.10               -0.05               +5.31               +2.58
+SS      -0.22               -0.12               +0.13               +0.29
+TT      -0.19               -0.07               +0.06               +0.16
+FF      -0.10               -0.05               +0.06               +0.12
 ======  ==================  ==================  ==================  ==================
 
-The largest pessimistic setup and hold figures are at ``m_axi_fs_arready`` at
-every corner. The clock-to-output figures differ by 0.67 ps at most, and by
-0.33 ps at most on the optimistic side.
+The clock-to-output figures differ by 0.67 ps at most, and by 0.33 ps at most
+on the optimistic side.
 
 Nineteen ports have no timing arc, on either side: ``m_axi_fs_rlast``, which
 is not read, ``scan_en``, which is held in the functional mode, and the
@@ -627,7 +630,7 @@ is not read, ``scan_en``, which is held in the functional mode, and the
 ``m_axi_fs_arlen[7:1]``, ``m_axi_fs_arsize`` and ``m_axi_fs_arburst``).
 
 The check was seen to fail on a bad input: a model figure edited 5.9 ps to
-the optimistic side, or 11 ps to the pessimistic side, fails it.
+either side fails it, and one edited 4.9 ps passes.
 Against flat timing whose constraints keep the port drivers, every
 clock-to-output figure of a model differs by the delay of the clock's driver,
 which the model leaves out, and most setup and hold figures by more than 5 ps.
@@ -720,18 +723,20 @@ What differs from the 1.1 GHz part
   909 ps), hold +9.3 ps at FF and +27.1 ps at SS.
 
 The views pass ``make PART=1g2 check-views`` with these largest differences
-between each model and flat timing (ps, model less flat):
+between each model and flat timing (ps, model less flat; run ``views_joint``
+on run ``release_1_3``'s layout):
 
 ======  ==================  ================  ==================  =================
 Corner  Setup, optimistic   Hold, optimistic  Setup, pessimistic  Hold, pessimistic
 ======  ==================  ================  ==================  =================
-SS      -0.19               -0.05             +6.89               +8.48
-TT      -0.11               -0.06             +4.14               +6.98
-FF      -0.06               -0.06             +3.67               +5.71
+SS      -0.19               -0.05             +0.04               +0.20
+TT      -0.11               -0.06             +0.13               +0.13
+FF      -0.06               -0.06             +0.05               +0.07
 ======  ==================  ================  ==================  =================
 
-The largest pessimistic hold figure is at ``m_axis_match_tready`` at every
-corner.
+The clock-to-output figures differ by 0.84 ps at most. Written with the
+router timer's default, the models had asked up to 8.48 ps more hold at
+``m_axis_match_tready`` than flat timing.
 
 Spare inventory
 ~~~~~~~~~~~~~~~
@@ -843,15 +848,20 @@ What differs from the 1.1 GHz part
   hold +9.1 ps at FF and +26.1 ps at SS.
 
 The views pass ``make PART=square check-views`` with these largest
-differences between each model and flat timing (ps, model less flat):
+differences between each model and flat timing (ps, model less flat; run
+``views_joint`` on run ``release_1_4``'s layout):
 
 ======  ==================  ================  ==================  =================
 Corner  Setup, optimistic   Hold, optimistic  Setup, pessimistic  Hold, pessimistic
 ======  ==================  ================  ==================  =================
-SS      -0.11               -0.09             +6.27               +5.84
-TT      -0.17               -0.03             +3.95               +4.06
-FF      -0.12               -0.03             +2.74               +2.55
+SS      -0.11               -0.15             +0.20               +0.18
+TT      -0.17               -0.03             +0.05               +0.17
+FF      -0.12               -0.04             +0.05               +0.13
 ======  ==================  ================  ==================  =================
+
+The clock-to-output figures differ by 0.66 ps at most. Written with the
+router timer's default, the models had asked up to 6.27 ps more setup and
+5.84 ps more hold than flat timing.
 
 The 128-bit RAMs
 ----------------
@@ -965,18 +975,18 @@ What differs from the 1.1 GHz part
   ``m_axi_fs_arready`` input into the fetch logic.
 
 ``make PART=ram128 check-views`` compares the part's models with flat timing
-(largest differences, ps, model less flat):
+(largest differences, ps, model less flat; run ``release_1_5``):
 
 ======  ==================  ================  ==================  =================
 Corner  Setup, optimistic   Hold, optimistic  Setup, pessimistic  Hold, pessimistic
 ======  ==================  ================  ==================  =================
-SS      -0.16               -0.08             +0.13               +11.56
-TT      -0.09               -0.06             +0.13               +8.56
-FF      -0.11               -0.04             +0.03               +6.00
+SS      -0.16               -0.08             +0.12               +0.18
+TT      -0.09               -0.06             +0.13               +0.13
+FF      -0.11               -0.04             +0.02               +0.10
 ======  ==================  ================  ==================  =================
 
-One figure fails the check's bound of 10 ps on the pessimistic side: the SS
-model asks 11.56 ps more hold at ``m_axi_fs_arready`` for a rising edge than
-the block needs (190.1 against 178.5 ps). The chip may hold that port to the
-flat figure; the router's timer, which writes the models, reads the early
-delay of an ``AO331x1`` on that path about 10 ps shorter than OpenSTA.
+The clock-to-output figures differ by 0.80 ps at most. Written with the router
+timer's default, which times the A1 and B1 inputs of the ``AO331x1`` ahead
+of ``u_patch_fetch.address_high[6]`` as switching together, the SS model had
+asked 11.56 ps more hold at ``m_axi_fs_arready`` than flat timing (190.1
+against 178.5 ps), over the check's pessimistic bound, then 10 ps.

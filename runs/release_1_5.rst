@@ -12,9 +12,10 @@ contents. Its configuration is signoff/gme_ram128.toml, which includes the
 locked limits signoff/gme_ram128.limits.toml. ``make PART=ram128 gds`` builds
 it and ``make PART=ram128 release`` signs it off.
 
-The part's run is ``release_1_5``, commit 85847f0. Every figure below is from
-that layout (final DEF md5 ``895a8a67ae79c4546459486e408e96eb``, the same in the working build and in
-the release run) unless a line names another run. Figures through the RAMs,
+The part's run is ``release_1_5``, commit 471d0e4. Every figure below is from
+that layout (final DEF md5 ``895a8a67ae79c4546459486e408e96eb``, the same in
+the working build, in the release run and in the first release run at commit
+85847f0) unless a line names another run. Figures through the RAMs,
 power and IR drop rest on the RAMs' typical-only views and the given RAM
 powers, so they are estimates.
 
@@ -270,6 +271,10 @@ routed wires (``CLOCK_SPREAD``,            after the blockage change; the tree  
 flow/route_eco.tcl)                        builder's gated branches drifted apart
 RAM derate of 10% on every fakeram         sign-off sdc check: 5% on the twelve       sdc passes; final layout below
 (constraints)                              halves (second record run)
+timing models written with each input of   views check, first release run: the SS     views check passes, every figure within
+a gate timed on its own                    model asked 11.56 ps more hold at          0.80 ps of flat timing; the bound is now
+(tools/views_timer.tcl)                    ``m_axi_fs_arready`` than flat timing      5 ps on both sides
+                                           (10 ps allowed)
 =========================================  =========================================  ==========================================
 
 Every stage of the 1.1 GHz part's flow ran in the part: scan swap and
@@ -450,49 +455,50 @@ budget; the worst register-to-register path is a lane's distance at +43.4 ps.
 Release run
 -----------
 
-On a clean checkout of commit 85847f0, with the installed tools alone and an
+On a clean checkout of commit 471d0e4, with the installed tools alone and an
 empty build folder, ``make PART=ram128 gds`` built the part from the RTL patch
-to its GDS in 105 s; its final DEF is byte for byte that of the working build
+to its GDS in 95 s; its final DEF is byte for byte that of the working build
 (md5 ``895a8a67ae79c4546459486e408e96eb``). ``make PART=ram128 release`` ran
 ``signoff run signoff/gme_ram128.toml -j 12 --release`` and then every own
-check, and exited 2 after 3,388 s (56 minutes 28 seconds), because one own
-check failed:
+check, and exited 0 after 3,282 s (54 minutes 42 seconds; sign-off's last
+check ended at 3,053 s):
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  placement    4 of 4 items passed, 23 s
-   PASS  size         2 of 2 items passed, 30 s
-   PASS  structure    7 of 7 items passed, 36 s
+   PASS  placement    4 of 4 items passed, 24 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 29 s
    PASS  grid         7 of 7 items passed, 47 s
-   PASS  design       14 of 14 items passed, 51 s
-   PASS  equiv        6 of 6 items passed, 127 s
-   PASS  parasitics   3 of 3 items passed, 146 s
-   PASS  crossings    2 of 2 items passed, 148 s
-   PASS  electrical   13 of 13 items passed, 148 s
-   PASS  slack        36 of 36 items passed, 152 s
-   PASS  bench        15 of 15 items passed, 152 s
-   PASS  corners      11 of 11 items passed, 153 s
-   PASS  macros       15 of 15 items passed, 195 s
-   PASS  coverage     3 of 3 items passed, 214 s
-   PASS  lvs          7 of 7 items passed, 239 s
-   PASS  exceptions   3 of 3 items passed, 505 s
-   PASS  clocks       10 of 10 items passed, 506 s
-   PASS  constrained  19 of 19 items passed, 506 s
-   PASS  sdc          20 of 20 items passed, 506 s
-   PASS  power        3 of 3 items passed, 802 s
-   PASS  routing      6 of 6 items passed, 828 s
-   PASS  rtl          7 of 7 items passed, 860 s
-   PASS  ir           2 of 2 items passed, 1180 s
-   PASS  drc          3 of 3 items passed, 1484 s
-   PASS  mutants      2 of 2 items passed, 1812 s
-   PASS  gatesim      24 of 24 items passed, 3153 s
+   PASS  design       14 of 14 items passed, 62 s
+   PASS  crossings    2 of 2 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  parasitics   3 of 3 items passed, 149 s
+   PASS  electrical   13 of 13 items passed, 150 s
+   PASS  slack        36 of 36 items passed, 156 s
+   PASS  corners      11 of 11 items passed, 159 s
+   PASS  bench        15 of 15 items passed, 172 s
+   PASS  lvs          7 of 7 items passed, 222 s
+   PASS  coverage     3 of 3 items passed, 246 s
+   PASS  macros       15 of 15 items passed, 256 s
+   PASS  exceptions   3 of 3 items passed, 541 s
+   PASS  constrained  19 of 19 items passed, 542 s
+   PASS  clocks       10 of 10 items passed, 542 s
+   PASS  sdc          20 of 20 items passed, 542 s
+   PASS  rtl          7 of 7 items passed, 722 s
+   PASS  routing      6 of 6 items passed, 750 s
+   PASS  power        3 of 3 items passed, 765 s
+   PASS  ir           2 of 2 items passed, 913 s
+   PASS  drc          3 of 3 items passed, 1430 s
+   PASS  mutants      2 of 2 items passed, 1798 s
+   PASS  gatesim      24 of 24 items passed, 3053 s
    PASS  goals        2 of 2 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS gme_ram128: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. code-block:: text
 
+   VIEWS CHECK PASS: every figure within 5 ps on the optimistic side and 5 ps on the pessimistic side
    PIN CHECK PASS: the outline and all 450 shapes of 408 pins equal doc/lef_pins_ram128.txt
    SCAN SHIFT PASS: 8 chains, 2738 cycles
    rtl: RESET CHECK PASS
@@ -502,19 +508,17 @@ check failed:
    RAM ENABLES DONE
    floorplan check: all passed
    floor 500.0 ps (55% of 909.0 ps): 0 of 4 stages below
-   MISS m_axi_fs_arready hold_rise: flat 178.5, model 190.1 ps, +11.6 ps
-   VIEWS CHECK FAIL: a figure is missing, optimistic by more than 5 ps or pessimistic by more than 10 ps
 
 The report marks the run as a release (``"release": true``, nothing left
-unrun). equiv and rtl proved the part's netlist, with its 256x128 halves and
-clocked spare flops, against the patched RTL with the part's wrapper.
+unrun). equiv and rtl compared the part's netlist, with its 256x128 halves
+and clocked spare flops, with the patched RTL and the part's wrapper, with
+``scan_en`` at 0 and the scan outputs left out; rtl is a full proof but for
+601 of 55,559 compare points, which rest on 20,000 random cycles.
 Mutants: 26 of 30 over all modules and 17 of 20 in control logic, from the
 twelve runs of ram128/design.json, with the same seven survivors as Release
 1.2; coverage 1,252 of 1,252 lines and 533 of 534 branches. The gate-level
 simulations passed from all four starts on the synthesised and the final
-netlist. signoff/pending held no row in the run (the views check's miss
-was added afterwards as the project's own row ``ram128_check-views``), and
-``record`` compared the run with
+netlist. signoff/pending held no row, and ``record`` compared the run with
 the rows that ``make PART=ram128 record`` wrote (run ``record_1_5``, commit
 dea9610, the same layout).
 
@@ -524,29 +528,74 @@ flat, ps):
 ======  ==================  ================  ==================  =================
 Corner  Setup, optimistic   Hold, optimistic  Setup, pessimistic  Hold, pessimistic
 ======  ==================  ================  ==================  =================
-SS      -0.16               -0.08             +0.13               +11.56
-TT      -0.09               -0.06             +0.13               +8.56
-FF      -0.11               -0.04             +0.03               +6.00
+SS      -0.16               -0.08             +0.12               +0.18
+TT      -0.09               -0.06             +0.13               +0.13
+FF      -0.11               -0.04             +0.02               +0.10
 ======  ==================  ================  ==================  =================
 
-The one figure over the bound is the hold asked at ``m_axi_fs_arready`` for a
-rising edge at SS, 11.56 ps more in the model than in flat timing against
-10 ps allowed. The model is on the safe side. The router's timer, which writes
-the models, takes the shortest path from that port through an
-``AO331x1_ASAP7_75t_R`` at 28.6 ps, where OpenSTA's shortest path, through an
-``AO32x1``, takes 39.2 ps and the ``AO331x1`` path is longer still (both
-``report_checks -path_delay min`` on the final layout with the views'
-constraints). The check passed on two earlier layouts of the part (8.5 and
-5.8 ps), whose ``arready`` paths ran through other cells, and failed on three.
+The clock-to-output figures differ by 0.80 ps at most (``m_axi_fs_arvalid``,
+late, at SS).
+
+The first release run
+~~~~~~~~~~~~~~~~~~~~~
+
+The same command on a clean checkout of commit 85847f0 (run
+``release_1_5_first``, the same layout, DEF md5 ``895a8a67...``) ended
+SIGNOFF PASS ``gme_ram128 --release`` with the same 29 checks and figures, in
+3,388 s, and every own check passed but the views check, on one figure:
+
+.. code-block:: text
+
+   MISS m_axi_fs_arready hold_rise: flat 178.5, model 190.1 ps, +11.6 ps
+   VIEWS CHECK FAIL: a figure is missing, optimistic by more than 5 ps or pessimistic by more than 10 ps
+
+The SS model asked 11.56 ps more hold at ``m_axi_fs_arready`` for a rising
+edge than flat timing, against the 10 ps then allowed on the pessimistic
+side (8.56 ps at TT, 6.00 ps at FF). The router's timer, which writes the
+models, reached the AO331x1 ahead of ``u_patch_fetch.address_high[6]`` at
+104.9 ps at SS, where OpenSTA reached it at 120.0 ps
+(``report_checks -path_delay min -rise_from m_axi_fs_arready`` on the final
+layout with the views' constraints, in each timer). The cell's A1 and B1
+share the net of the ``OR2x6`` ``_054672_``, and ``report_dcalc`` in the
+router's timer showed the arc shortened by 16.2 ps for inputs that switch
+together; OpenSTA, the sign-off timer, times each input on its own. With the
+models' session set to time each input on its own (tools/views_timer.tcl),
+the router's timer reached the cell at 120.0 ps too.
+
+Timing models of every part (run ``views_joint``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the models written so, ``make check-views`` ran on the working build's
+final layouts of the four parts (the same DEFs as their release runs), with
+the views.mk, views.tcl and compare_views.tcl of commit 471d0e4. Largest
+differences of each part over the three corners, model less flat (ps), with
+the pessimistic hold figure that the models of the router timer's default had
+given:
+
+==========================  ==========  ==========  ============  ============  =================
+Part (layout)               Setup       Hold        Setup,        Hold,         Hold, pessimistic,
+                            optimistic  optimistic  pessimistic   pessimistic   before
+==========================  ==========  ==========  ============  ============  =================
+revision (``release_1_2``)  -0.22       -0.12       +0.13         +0.29         +5.89
+grade (``release_1_3``)     -0.19       -0.06       +0.13         +0.20         +8.48
+square (``release_1_4``)    -0.17       -0.15       +0.20         +0.18         +5.84
+128-bit RAMs (this part)    -0.16       -0.08       +0.13         +0.18         +11.56
+==========================  ==========  ==========  ============  ============  =================
+
+Clock-to-output figures differed by at most 0.67, 0.84, 0.66 and 0.80 ps.
+The check now bounds both sides at 5 ps. On this part's check files, a model
+figure edited 5.9 ps to either side failed it, and one edited 4.9 ps to
+either side passed.
 
 The released parts still build
 ------------------------------
 
-On a clean checkout of commit 85847f0 with an empty build folder, ``make
-gds`` built the 1.1 GHz part's base and revision in 128 s, ``make PART=1g2
-gds`` the grade in 99 s and ``make PART=square gds`` the square slot in 83 s,
-and their DEFs are byte for byte those of runs ``base_1_2``, ``release_1_2``,
-``release_1_3`` and ``release_1_4``:
+On the clean checkout of commit 471d0e4, after the release run, in a build
+folder that held only the 128-bit RAM part's build, ``make gds`` built the
+1.1 GHz part's base and revision in 141 s, ``make PART=1g2 gds`` the grade in
+93 s and ``make PART=square gds`` the square slot in 112 s, and their DEFs are
+byte for byte those of runs ``base_1_2``, ``release_1_2``, ``release_1_3`` and
+``release_1_4``:
 
 .. code-block:: text
 
@@ -557,9 +606,10 @@ and their DEFs are byte for byte those of runs ``base_1_2``, ``release_1_2``,
 
 ``signoff run signoff/gme_eco.toml --only
 lock,design,bench,size,frozen,placement,macros,routing,goals`` then read the
-revision, with ``frozen`` judging it against the base (310 s): 9 checks
-passed, ``frozen`` 13 of 13. The commits after 85847f0 change documents
-only.
+revision, with ``frozen`` judging it against the base (360 s): 9 checks
+passed, ``frozen`` 13 of 13. The same rebuild and check had passed on commit
+85847f0 (310 s for the check). The commits after 471d0e4 change documents and
+one comment of tools/views_timer.tcl only.
 
 Landing checks
 --------------
@@ -575,11 +625,6 @@ checks then ran side by side, the 128-bit RAM part's in 33, 29, 12, 2 and
 Not checked or open
 -------------------
 
-* The hand-off views' check fails on one figure: the model asks 11.56 ps more
-  hold at ``m_axi_fs_arready`` at SS than flat timing, against 10 ps allowed,
-  because the router's timer reads an ``AO331x1`` early arc shorter than
-  OpenSTA does. The model is pessimistic, not optimistic; the check was not
-  changed, and the miss stands in signoff/pending (``ram128_check-views``).
 * Power (5.148 against 5.18 mW) and skew (56.8 against 58.2 ps) are met
   narrowly, on this layout.
 * Arrangement B was compared on the flow before the constraints' RAM derate
@@ -587,6 +632,12 @@ Not checked or open
 * The spare grid keeps 100 groups of the 1.1 GHz part's contents, not 117.
 * DRC is sampled, LVS traces metal and vias only, and figures through the RAMs
   are estimates, as for the other parts.
+* The RTL-to-netlist check rests on 20,000 random cycles for 601 of its 55,559
+  compare points; both netlist checks hold ``scan_en`` at 0 and leave the scan
+  outputs out.
+* The timing models and sign-off's flat timing both time the inputs of a gate
+  that share a net one by one; the flow's own repairs time them as switching
+  together. Neither figure was compared with a circuit simulation.
 * A release runs no extra bench; the landing checks run it on the RTL.
 * The second review of the RTL changes after freeze ran nothing, so the proof
   gap of A2 stays open.
