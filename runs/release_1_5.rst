@@ -614,13 +614,14 @@ one comment of tools/views_timer.tcl only.
 Landing checks
 --------------
 
-On a clean clone of commit bec1484, with an empty HOME, ``.ci/run`` passed 36
-of 36 steps in 924 s. The function steps took 455 s (the grade, with mutants
-and coverage), 99 s (the 1.1 GHz part), 67 s (the square slot) and 71 s (the
+On a clean clone of commit 2d97d05, with an empty HOME, ``.ci/run`` passed 36
+of 36 steps in 922 s. The function steps took 450 s (the grade, with mutants
+and coverage), 104 s (the 1.1 GHz part), 75 s (the square slot) and 66 s (the
 128-bit RAM part: lock, design and bench); each part's flow through
 placement, its equivalence proof, floorplan check, stage report and early
-checks then ran side by side, the 128-bit RAM part's in 33, 29, 12, 2 and
-131 s.
+checks then ran side by side, the 128-bit RAM part's in 10, 36, 26, 12, 2 and
+132 s (synthesis first). The landing checks build no views. On commit bec1484,
+before the views change, the same command had passed 36 of 36 in 924 s.
 
 Not checked or open
 -------------------
