@@ -102,8 +102,28 @@ CHECK_FLOORPLAN = CHECK_UTILIZATION_MOST=54.5 CHECK_ASPECT=1.6 CHECK_SLIVERS=9 C
 	CHECK_PIN_SIDES='$(PIN_SIDES_released)' CHECK_RAMS=15
 # the ram-enable bench counts each half of a pair
 RAM_ENABLE_DEFINES := -DRAM_HALVES
+else ifeq ($(PART),1g33)
+# the 1.33 GHz speed grade (grade_1g33/design.json): the revision's RTL with the
+# grade's own patches (grade_1g33/grade.mk) in the 1.1 GHz part's outline and pins
+VARIANT := 1g33
+FINAL_VARIANT := 1g33
+LEVEL := gme_1g33
+DESIGN_JSON := grade_1g33/design.json
+FLOW_CONFIG := flow/config_1g33.mk
+FUNC_SDC := constraints/gme_1g33_func.sdc
+SYNTH := build/grade_1g33/synth
+KEYS := build/grade_1g33
+RTL_READY := build/grade_1g33/rtl/applied
+FINAL_RTL_FILES = $(RTL_FILES)
+FINAL_RTL_READY = build/grade_1g33/rtl/applied
+SIGNOFF_CONFIG ?= signoff/gme_1g33.toml
+EARLY_CONFIG := signoff/gme_1g33.toml
+VIEWS := build/grade_1g33/views
+BENCH_DESIGN := grade_1g33/design.json
+BENCH_DIR := build/grade_1g33/sim
+EXTRA_RUNS := fullsize ratiofull resetaxi
 else
-$(error PART is 1g1, 1g2, square or ram128)
+$(error PART is 1g1, 1g2, 1g33, square or ram128)
 endif
 
 # the pin list that placement reads, where the flow configuration names one
@@ -260,6 +280,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 # hand-off views of the final layout and their check
 include flow/views.mk
 include eco/eco.mk
+include grade_1g33/grade.mk
 
 # the whole level from a clean build to gds, the sign-off run, then the project's own checks
 SIGNOFF_CHECKS = views check-views check-pins scan-shift reset-check vt-mix idle-power ram-enables check-floorplan stage-report-routed
@@ -425,7 +446,7 @@ $(KEYS)/gme_clock.png: $(FINAL_RESULTS)/6_final.def scripts/picture_clock.tcl
 		openroad -exit -no_splash -threads 1 scripts/picture_clock.tcl > $(KEYS)/picture_clock.log 2>&1 || { tail -5 $(KEYS)/picture_clock.log; exit 1; }
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(GRADE) build/square build/square_* build/ram128 build/ram128_*
+	rm -rf $(BUILD) $(ECO) $(GRADE) build/grade_1g33 build/square build/square_* build/ram128 build/ram128_*
 
 # cells by module, from a synthesis that keeps the hierarchy
 cell-counts: $(KEYS)/counts/cells.rpt
@@ -457,7 +478,7 @@ SPEF ?= $(FINAL_RESULTS)/6_final.spef
 SCAN_CHAIN_LIST ?= $(REPORTS)/scan_chains.txt
 RESET_RTL ?= $(FINAL_RTL_FILES)
 SLVT_LIMIT_PCT ?= 32
-CHECKS := $(if $(filter 1g2,$(PART)),$(GRADE)/checks,$(if $(filter square ram128,$(PART)),$(KEYS)/checks,build/checks))
+CHECKS := $(if $(filter 1g2,$(PART)),$(GRADE)/checks,$(if $(filter 1g33 square ram128,$(PART)),$(KEYS)/checks,build/checks))
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
 CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
 NETLIST_MODELS = $(CELL_MODELS) tests/cells/asap7_icg.v $(wildcard tb/macros/*.v)
