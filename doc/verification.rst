@@ -296,6 +296,92 @@ The workload prints three figures. ``stream_pixels`` counts its pixels and
 trailer, both inclusive, so the pixel rate is their ratio. ``match_cycles`` is
 the part of it after the last pixel.
 
+Stress testbench
+----------------
+
+A second testbench, ``tb/gme_stress_tb.sv``, stands the design once as
+``dut`` in the same way and reads the same four records from
+``tests/cases/``, so the generator writes its runs as it writes the others.
+It is written against the ports alone and adds the cases that registers added
+on the handshake paths, in the scoring pipeline or in the lanes could break.
+The words, reads, holds, reset and completion are checked as in the main
+testbench, with these differences:
+
+=================================  ===========================================================
+Check                              Rule
+=================================  ===========================================================
+inputs between edges               every input changes a quarter cycle after the rising edge,
+                                   the control inputs first at their opposite value and the
+                                   data inputs with noise, so no AXI output may change at any
+                                   time other than a rising edge
+read address hold                  ``araddr``, ``arlen``, ``arsize`` and ``arburst`` unchanged
+                                   and ``arvalid`` high until accepted
+reset                              ``arvalid``, ``rready`` and ``m_axis_match_tvalid`` low at E0,
+                                   E0 + 1 and E0 + 2, ``rready`` high on every edge from E0 + 3
+                                   until the next reset, and every reset at least 4 edges long
+=================================  ===========================================================
+
+Handshake walks set the ready input from the valid output. Rise r of
+``m_axis_match_tvalid`` (or of ``m_axi_fs_arvalid``) gets a low pulse of
+``tready`` (or ``arready``) at an offset that steps through a range, one
+offset a rise, so that the pulse meets each handshake of the burst that
+follows the rise. At offset 0 the ready input is already low when valid
+rises. At the end of a run the testbench prints the offsets at which a pulse
+stalled a valid word. The read slave can also hold ``rvalid`` low before one
+beat in every few, at a place that moves from group to group, so that the
+gaps fall between bursts and between the two beats of a burst.
+
+The runs take ``+test=NAME`` and ``+seed=N`` as in the main testbench, and
+``make sim-stress`` builds the testbench in ``build/sim/stress/`` on the same
+RTL as ``make sim`` (``build/grade_1g33/sim/stress/`` with ``PART=1g33``) and
+runs all nine.
+
+===========  ==============================================================  ============  =========
+Run          Stimulus                                                        Cycles        Time (s)
+===========  ==============================================================  ============  =========
+chain        six background frames at the least blanking; ``tready`` is low  592,627       24.8
+             from the last pixel of the 2528x209 frame (28 keypoints, three
+             passes against two) to the end of the next frame, so its third
+             pass is dropped and issued again, and it ends while the packet
+             and pixels of the frame after arrive; ratios of 0 to 15 and a
+             missing ``tlast``
+treadywalk   fourteen frames of five keypoints with q = 0, ``tready`` pulses  718,039       26.8
+             of one and of three cycles at offsets 0 to 4 of the result
+             burst, then stalls of 60 cycles
+arreadywalk  76 frames of one keypoint, ``arready`` pulses of one and two    312,981       12.0
+             cycles at offsets 0 to 35 from ``arvalid`` rising (the 32 row
+             bursts of each patch) and a stall of 120 cycles every ninth rise
+rgaps        five frames with a gap of 1, 2, 3 or 7 cycles before one beat  256,971       8.9
+             in five (320 gaps, 160 between the beats of a burst), random
+             ``arready``, ``rvalid`` and ``tready``, an error response
+resetread    resets with three bursts accepted and none of their beats       188,636       6.2
+             delivered, between the two beats of a burst, and with 48 beats
+             outstanding while results are held, each followed by a packet
+             at E0 + 1 with ``arready`` and ``tready`` high from E0, then a
+             packet whose first byte falls on E0 (flag 4)
+resetmatch   resets after the third result word under random ``tready``,     432,528       15.5
+             with a word held for 40 cycles, at full rate in a result
+             packet, and while the next frame's pixels wait, each followed
+             by frames at E0 + 1
+shortzero    n_prev 1 to 12 with q = 0 in frames sent back to back, then     1,007,734     35.9
+             fourteen keypoints (two passes) against twelve and one
+             against fourteen, ``tready`` low 900 of every 2,000 cycles
+shortratio   n_prev 12, 11, 8, 5, 3, 2 and 1 with q of 15, 11, 7, 5, 13, 9   462,159       14.7
+             and 6 (no pass for n_prev = 1), under the same stalls
+nearlanes    n_prev 12 against 28 keypoints (three passes), 28 against 13,   1,140,434     34.9
+             13 and 14 against fourteen, ``tready`` low for 2,000 of every
+             3,000 cycles and random otherwise
+===========  ==============================================================  ============  =========
+
+The times are wall times of one ``make sim-stress`` on the revision's RTL on
+a shared machine, 180 s for the nine runs, and every run passes there. The
+front end runs at about 30,000 cycles a second, so the cost of a run is
+mostly its pixels: a 64-row frame holds one keypoint for every 192 columns. Each check was seen to fail on a bad input: the testbench's
+``+flip_word=N`` inverts one expected word, and copies of the RTL outside
+the repository made ``m_axis_match_tvalid`` fall in the second cycle of a
+stall, made ``m_axis_match_tdata`` follow ``tready`` while ``tvalid`` is low,
+loaded the read address on every edge and raised ``rready`` before E0 + 2.
+
 Coverage
 --------
 

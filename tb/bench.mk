@@ -60,3 +60,24 @@ sim-extra: $(BENCH_DIR)/verilator/Vgme_tb $(BENCH_CASES)
 sim-four-state: $(BENCH_DIR)/files.f $(BENCH_CASES)
 	@test -n '$(call simulate_four_state,files,top)' || { echo 'simulate_four_state is not defined'; exit 1; }
 	$(call bench_runs,four-state,$(call simulate_four_state,$(BENCH_DIR)/files.f,gme_tb))
+
+# the stress testbench (tb/gme_stress_tb.sv) in a build of its own, on the same rtl
+STRESS_DIR = $(BENCH_DIR)/stress
+STRESS_RUNS ?= chain treadywalk arreadywalk rgaps resetread resetmatch shortzero shortratio nearlanes
+STRESS_FILES = tb/gme_stress_tb.sv $(BENCH_RTL) $(wildcard tb/macros/*.v) $(BENCH_CELLS)
+
+.PHONY: sim-stress
+
+$(STRESS_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(STRESS_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STRESS_DIR)/verilator/Vgme_stress_tb: $(STRESS_DIR)/files.f $(STRESS_FILES)
+	verilator --binary --timing -O3 -j 6 -Wno-fatal -Wno-lint -Wno-style --top-module gme_stress_tb \
+		-Mdir $(STRESS_DIR)/verilator -f $(STRESS_DIR)/files.f > $(STRESS_DIR)/verilator.log 2>&1 \
+		|| { tail -30 $(STRESS_DIR)/verilator.log; exit 1; }
+
+sim-stress: BENCH_RUNS = $(STRESS_RUNS)
+sim-stress: $(STRESS_DIR)/verilator/Vgme_stress_tb $(BENCH_CASES)
+	$(call bench_runs,stress,$(STRESS_DIR)/verilator/Vgme_stress_tb)

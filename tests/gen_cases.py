@@ -29,9 +29,19 @@ OP_TREADY = 0x09
 OP_FIGURE_START = 0x0A
 OP_FIGURE_END = 0x0B
 
+# opcodes of tb/gme_stress_tb.sv only
+OP_WALK = 0x0C
+OP_GAPS = 0x0D
+
 EVENT_AR_STALLED = 1
 EVENT_MID_BURST = 2
 EVENT_WORDS = 3
+EVENT_BURSTS = 4
+EVENT_STALLED = 5
+EVENT_OUTSTANDING = 6
+
+WALK_TREADY = 0
+WALK_ARREADY = 1
 
 KIND_RESULT = 0
 KIND_TRAILER = 1
@@ -213,6 +223,17 @@ class Run:
 
     def tready(self, probability=255, period=0, length=0):
         self.program.append(command(OP_TREADY, a=probability, b=period, c=length))
+
+    def walk(self, channel, count=0, start=0, widths=(1,), long_width=0, long_every=0):
+        """Walk a low pulse of ready over count offsets from valid rising (stress testbench only)."""
+        packed = sum(width << (8 * k) for k, width in enumerate(widths))
+        self.program.append(command(OP_WALK, a=channel | (count << 8) | (start << 16), b=packed,
+                                    c=long_width | (long_every << 16)))
+
+    def gaps(self, every=0, step=0, widths=(1,)):
+        """rvalid gaps before one beat in every, at a place moved by step (stress testbench only)."""
+        packed = sum(width << (8 * k) for k, width in enumerate(widths))
+        self.program.append(command(OP_GAPS, a=every | (step << 8), b=packed))
 
     # waits
     def wait_done(self):
@@ -922,8 +943,284 @@ def ratio_full():
     return run
 
 
+# runs of the stress testbench (tb/gme_stress_tb.sv)
+
+def keypoint_width(count):
+    """Least width of a 64-row frame whose one band holds count cells with a scored centre."""
+    return max(64, -(-((count - 1) * CELL + 17) // 32) * 32)
+
+
+def chain():
+    run = Run("chain", cycle_limit=2_000_000, stall_limit=200_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=20)
+    run.tready(200)
+
+    # No frame has an idle cycle before its packet or after it. Frame 1 has
+    # three passes against two previous keypoints. tready is low from its last
+    # pixel to the end of frame 2, so the result buffer is full and its third
+    # pass is dropped and issued again until frame 3's packet arrives, and it
+    # finishes while frame 3's packet and pixels stream.
+    frames = [
+        (run.noise(224, 64, stride=2560, region=0), 7, 20, 60, None),
+        (run.noise(2528, 209, stride=2560, region=1), 0, 20, 60, None),
+        (run.noise(64, 64, stride=4096, region=2), 5, 20, 60, None),
+        (run.noise(416, 64, stride=4160, region=3), 15, 12, 40, None),
+        (run.noise(224, 64, stride=4160, region=3, rows=5), 0, 20, 60, None),
+        (run.noise(64, 64, stride=4096, region=2, rows=3), 3, 20, 60, (1, 20)),
+    ]
+    for number, (index, ratio, fast, score, fault) in enumerate(frames):
+        if number == 3:
+            run.tready(255)
+        run.packet(run.config(index, ratio=ratio, fast=fast, score=score))
+        run.frame(index, fault=fault)
+        if number == 1:
+            run.tready(0)
+    run.wait_done()
+    run.end()
+    return run
+
+
+def tready_walk():
+    run = Run("treadywalk", cycle_limit=2_000_000, stall_limit=200_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=12)
+    # Each frame gives two rises of tvalid, its five results and its trailer,
+    # so the five offsets of the result burst are walked in five frames:
+    # pulses of one cycle, then of three, then stalls of 60 cycles.
+    phases = [(7, 5, 1), (5, 5, 3), (2, 3, 60)]
+    number = 0
+    for frames, count, width in phases:
+        run.walk(WALK_TREADY, count=count, widths=(width,))
+        for _ in range(frames):
+            index = run.noise(keypoint_width(5), 64, stride=832, region=number % 3, rows=number)
+            run.packet(run.config(index, ratio=0 if number else 7))
+            run.frame(index)
+            number += 1
+    run.wait_done()
+    run.end()
+    return run
+
+
+def arready_walk():
+    run = Run("arreadywalk", cycle_limit=1_000_000, stall_limit=200_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=8)
+    run.tready(200)
+    # one keypoint a frame, so that arvalid rises once a patch
+    run.walk(WALK_ARREADY, count=36, widths=(1, 2), long_width=120, long_every=9)
+    images = [run.noise(64, 64, stride=4096, region=k % 4, rows=k) for k in range(16)]
+    for number in range(76):
+        index = images[number % 16]
+        run.packet(run.config(index, ratio=(0, 7, 15)[number % 3]))
+        run.frame(index)
+    run.wait_done()
+    run.end()
+    return run
+
+
+def read_gaps():
+    run = Run("rgaps", cycle_limit=1_000_000, stall_limit=200_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(arready=200, rvalid=220, latency=30, error=(1, 2, 33))
+    run.tready(220)
+    # a gap before one beat in five, at every place in turn (odd places fall
+    # between the two beats of a burst)
+    run.gaps(every=5, step=2, widths=(1, 2, 3, 7))
+    frames = [
+        (run.noise(keypoint_width(7), 64, stride=1216, region=0), 7),
+        (run.noise(keypoint_width(7), 64, stride=1216, region=0, rows=2), 0),
+        (run.noise(224, 64, stride=4160, region=1), 0),
+        (run.noise(keypoint_width(7), 64, stride=1280, region=2), 11),
+        (run.noise(224, 64, stride=4160, region=1, rows=3), 0),
+    ]
+    for index, ratio in frames:
+        run.packet(run.config(index, ratio=ratio))
+        run.frame(index)
+    run.wait_done()
+    run.end()
+    return run
+
+
+def reset_read():
+    run = Run("resetread", cycle_limit=1_000_000, stall_limit=100_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=8)
+    frames = [run.noise(224, 64, stride=4160, region=k % 3, rows=k) for k in range(12)]
+
+    def after_reset(first, second):
+        # the packet's first byte at E0 + 1, arready and tready high from E0
+        run.idle(1)
+        run.axi(latency=8)
+        run.tready(255)
+        for index, ratio in ((first, 7), (second, 0)):
+            run.packet(run.config(index, ratio=ratio))
+            run.frame(index)
+        run.wait_done()
+
+    for index, ratio in ((frames[0], 7), (frames[1], 0)):
+        run.packet(run.config(index, ratio=ratio))
+        run.frame(index)
+    run.wait_done()
+
+    # bursts accepted and none of their beats delivered
+    run.axi(latency=600)
+    run.packet(run.config(frames[2]))
+    run.frame(frames[2])
+    run.wait_event(EVENT_BURSTS, 3)
+    run.reset(4)
+    after_reset(frames[3], frames[4])
+
+    # between the two beats of a burst
+    run.axi(rvalid=60, latency=20)
+    run.packet(run.config(frames[5]))
+    run.frame(frames[5])
+    run.wait_event(EVENT_MID_BURST)
+    run.reset(5)
+    after_reset(frames[6], frames[7])
+
+    # most of a patch outstanding, with results of the frame before still held
+    run.tready(0)
+    run.axi(latency=400)
+    run.packet(run.config(frames[8]))
+    run.frame(frames[8])
+    run.wait_event(EVENT_OUTSTANDING, 48)
+    run.reset(4)
+    after_reset(frames[9], frames[10])
+
+    # a packet whose first byte falls on E0 is too short, so its frame is ignored
+    run.reset(4)
+    run.packet(run.config(frames[11]))
+    run.frame(frames[11], count=224, accepted=False)
+    run.idle(20)
+    run.packet(run.config(frames[0], ratio=0))
+    run.frame(frames[0])
+    run.packet(run.config(frames[1], ratio=0))
+    run.frame(frames[1])
+    run.wait_done()
+    run.end()
+    return run
+
+
+def reset_match():
+    run = Run("resetmatch", cycle_limit=1_500_000, stall_limit=100_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=8)
+    width = keypoint_width(4)
+    frames = [run.noise(width, 64, stride=1216, region=k % 2, rows=k) for k in range(13)]
+
+    def pair(first, second, ratio=0):
+        run.packet(run.config(first, ratio=7))
+        run.frame(first)
+        run.packet(run.config(second, ratio=ratio))
+        run.frame(second)
+
+    # in a result packet under random tready
+    run.tready(60)
+    pair(frames[0], frames[1])
+    run.wait_words(1, 3)
+    run.reset(4)
+    run.idle(1)
+    run.tready(255)
+
+    # with a word held by tready low for 40 cycles
+    pair(frames[2], frames[3])
+    run.wait_done()
+    run.tready(0)
+    run.packet(run.config(frames[4], ratio=0))
+    run.frame(frames[4])
+    run.wait_event(EVENT_STALLED, 40)
+    run.reset(6)
+    run.idle(1)
+    run.tready(255)
+
+    # at full rate in the middle of a result packet
+    pair(frames[5], frames[6])
+    run.wait_words(1, 2)
+    run.reset(4)
+    run.idle(1)
+
+    # while the next frame streams: its pixels stop once the results of the
+    # frame before have started, and the reset cuts both
+    run.tready(16)
+    pair(frames[7], frames[8])
+    run.packet(run.config(frames[9], ratio=0))
+    run.frame(frames[9], count=width * 3)
+    run.wait_words(1, 1)
+    run.reset(4)
+    run.idle(1)
+    run.tready(255)
+    pair(frames[10], frames[11])
+    run.wait_done()
+    run.end()
+    return run
+
+
+def short_lists(name, counts, ratios, tready):
+    run = Run(name, cycle_limit=3_000_000, stall_limit=200_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=16)
+    run.tready(*tready)
+    # each frame is matched against the list of the one before, back to back
+    for number, (count, ratio) in enumerate(zip(counts, ratios)):
+        index = run.noise(keypoint_width(count), 64, stride=4096, region=number % 4, rows=number)
+        run.packet(run.config(index, ratio=ratio))
+        run.frame(index)
+        if number % 4 == 3:
+            run.wait_done()
+    run.wait_done()
+    run.end()
+    return run
+
+
+def short_zero():
+    # n_prev 1 to 12 with q = 0, then fourteen keypoints in two passes of N
+    # cycles against twelve and one keypoint against fourteen
+    counts = list(range(1, 13)) + [14, 1]
+    return short_lists("shortzero", counts, [7] + [0] * 13, (160, 2000, 900))
+
+
+def short_ratio():
+    # n_prev 12, 11, 8, 5, 3, 2 and 1 with q from 3 to 15 (no pass with n_prev = 1)
+    counts = [12, 11, 8, 5, 3, 2, 1, 2]
+    return short_lists("shortratio", counts, [0, 15, 11, 7, 5, 13, 9, 6], (160, 2000, 900))
+
+
+def near_lanes():
+    run = Run("nearlanes", cycle_limit=3_000_000, stall_limit=200_000)
+    run.reset(8)
+    run.idle(10)
+    run.axi(latency=16)
+    # the result buffer stays full for 2,000 of every 3,000 cycles, so passes
+    # and end markers are dropped and issued again
+    run.tready(128, period=3000, length=2000)
+    # n_prev 12 against 28 keypoints in three passes, 28 against 13, then 13
+    # and 14 against fourteen keypoints in two passes
+    frames = [
+        (run.noise(keypoint_width(12), 64, stride=4096, region=0), 7),
+        (run.noise(2528, 209, stride=2560, region=1), 0),
+        (run.noise(keypoint_width(13), 64, stride=4096, region=2), 15),
+        (run.noise(keypoint_width(14), 64, stride=4096, region=3), 0),
+        (run.noise(keypoint_width(14), 64, stride=4096, region=3, rows=2), 0),
+    ]
+    for index, ratio in frames:
+        run.packet(run.config(index, ratio=ratio))
+        run.frame(index)
+    run.wait_done()
+    run.end()
+    return run
+
+
 RUNS = [workload, stalls, back_to_back, wake, idle_reset, reset_axi, lists, slots, resets, resets_axi, packets,
-        bands, long_list, ratio_off, full_size, ratio_full]
+        bands, long_list, ratio_off, full_size, ratio_full, chain, tready_walk, arready_walk, read_gaps, reset_read,
+        reset_match, short_zero, short_ratio, near_lanes]
 
 
 def main():
