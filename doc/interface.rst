@@ -159,6 +159,10 @@ match time with ``tready`` high, no pass               2N + 11 cycles (n_prev = 
 lanes N                                                13
 =====================================================  ==============================
 
+The 1.33 GHz grade (``gme_1g33``) has L = 5 cycles and D_match = 2N + 12 in
+place of 2N + 11 in both match times; every other figure is as above, and its
+ports keep every rule of this description.
+
 Integration
 -----------
 

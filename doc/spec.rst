@@ -228,6 +228,8 @@ would lie 1.8 ps above it. A fifth stage is not needed, since four stages meet 8
 with 25 to 43 ps of slack in the stage report and +32.3 ps at sign-off, and the
 grade keeps the 1.1 GHz part's latency of 4 cycles.
 
+The 1.33 GHz grade has L = 5 (section The 1.33 GHz speed grade).
+
 Suppression and grid selection
 ------------------------------
 
@@ -389,7 +391,9 @@ does not depend on the data.
 
 When the result buffer has no room as a pass's first distance reaches the lanes,
 the pass is abandoned and issued again from its first broadcast, so a stall of
-the match stream costs time but never a result. This needs N >= 4.
+the match stream costs time but never a result. This needs N >= 4. The 1.33 GHz
+grade has one more lane stage, D_match = 2N + 12 (38) and needs N >= 5 (section
+The 1.33 GHz speed grade).
 
 Match output
 ------------
@@ -850,3 +854,103 @@ branches get no delay buffers of their own. The grid is the 1.1 GHz part's, with
 (``flow/pdn.tcl``), and the feed points are its 24 of each rail. Spares and
 clocked spare flops are as in the square slot, on the 1.1 GHz part's 16 um
 grid.
+
+The 1.33 GHz speed grade
+------------------------
+
+The grade ``gme_1g33`` runs ``clk`` at 752 ps (1.33 GHz) for 4K at 144 frames/s:
+3840 x 2160 x 144 = 1,194.4 Mpixel/s at 0.905 pixels a cycle needs 1.320 GHz.
+Its function, results and their order are the 1.2 GHz grade's, and so are the
+outline, pins, corners, uncertainties, port budgets in ps, modes, scan and
+clock gating. Its RTL is the revision's with three changes, kept as the patches
+``grade_1g33/*.patch`` and applied to a copy of the revision's RTL by
+``make PART=1g33 grade-rtl``. Their values (L = 5, the lanes' depth) are plain
+values of the patched files, so the released parts' RTL is unchanged.
+
+Scoring pipeline
+~~~~~~~~~~~~~~~~
+
+L = 5. The five stages split the chain where the four-stage pipeline had no
+register, two of them inside adder trees:
+
+=====  ====================================================================
+Stage  Logic into its registers
+=====  ====================================================================
+1      gradients, squares and product rows, column trees to four rows; the
+       32 brighter and darker compares of the segment test
+2      the earlier columns' sums, the window sums as one six-row tree and
+       its add; the nine-in-a-row test
+3      trace, the 34 response rows and the response tree to six rows
+4      the last three tree levels and the low 20 bits of the final add; the
+       least response of the score threshold
+5      the high 16 bits of the final add, the threshold compare and the
+       score code, into ``score_pipe``'s output register
+=====  ====================================================================
+
+The response registers of stages 3 and 4 load only for a centre that passed
+the segment test inside the border, through clock gates enabled by that stage's
+valid and keep bit, since every other centre scores 0. Every stage keeps its
+valid and its clock gate, so the score still leaves exactly L = 5 cycles after
+its column. ``LATENCY`` of the grade's ``score_pipe`` is 5, and the RTL asserts
+it. Every stage must take at least 55% of 752 ps (413.6 ps) at SS.
+
+Lanes and matching
+~~~~~~~~~~~~~~~~~~
+
+Each lane counts the differing bits in 16 groups of 16 bits (5-bit counts) and
+adds one registered stage between the counts and the distance, which holds the
+16 counts as three carry-save words. The distance register adds them. The counts
+and the added stage load only when their stage of the broadcast is valid, each
+through its own clock gate, so they are idle outside matching. The
+best-and-second update stays a one-cycle loop.
+
+==========================================  ==============  ==============
+Quantity                                    1.2 GHz grade   1.33 GHz grade
+==========================================  ==============  ==============
+stages from broadcast register to distance  2               3
+group counts per lane                       8 of 6 bits     16 of 5 bits
+D_match                                     2N + 11 (37)    2N + 12 (38)
+pass length                                 max(n_prev, N)  max(n_prev, N)
+lanes needed for abandon and reissue        N >= 4          N >= 5
+==========================================  ==============  ==============
+
+The end marker passes the added stage too, so D_match has seven cycles for the
+RAM, broadcast, count, partial and distance stages where the 1.2 GHz grade has
+six. A pass is abandoned or committed when its first distance reaches the
+lanes, in the sixth cycle after its first issue. The next pass's first,
+issued max(n_prev, N) cycles later, loads the active registers two cycles after
+its own issue, and that load must come after the decision, which needs
+max(n_prev, N) >= 5 and so N >= 5. The RTL asserts it.
+
+Read port and match stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``m_axi_fs_arready`` and ``m_axis_match_tready`` each drive only the select of
+a multiplexer ahead of a register's D pin, between two values that come from
+registers, and neither reaches a clock gate's enable. ``m_axi_fs_rvalid``
+reaches only the captured beat valid (``rvalid & rready``). Every output comes
+straight from a flop, so no output depends combinationally on an input.
+
+=========================  ==========================================================
+Input                      Registers whose next value it selects
+=========================  ==========================================================
+``m_axi_fs_arready``       ``m_axi_fs_arvalid``, the address and length registers,
+                           the request count and the request read pointer
+``m_axis_match_tready``    ``m_axis_match_tvalid``, the port data and last registers,
+                           the skid count, both skid pointers and the trailer flag
+=========================  ==========================================================
+
+The match stream's port register has a two-entry skid queue behind it. A word
+that arrives while the port holds a valid word is written into the free skid
+entry whether or not ``tready`` takes the port word, so the entries and their
+gates never wait for ``tready``. The rule that keeps room for the RAM's read
+data is the 1.2 GHz grade's, and the queue takes and gives words in the same
+cycles as the 1.2 GHz grade's. ``m_axi_fs_arvalid`` and ``m_axis_match_tvalid`` stay high with their
+payload unchanged until their handshake, and the RTL asserts both.
+
+The flops of ``m_axi_fs_arvalid``, ``m_axi_fs_rready`` and
+``m_axis_match_tvalid`` are clocked from the ungated trunk and keep their reset
+from the pin, so the description and output gates no longer open on the reset
+pin and every group gate opens on registered terms alone. The reset behaviour
+at the ports is unchanged.
+
