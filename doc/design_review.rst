@@ -32,6 +32,20 @@ floorplan as the specification gives it (arrangements A and B of
 timing, hold and IR budgets. That review read the first floorplan DEFs of
 both arrangements; the first trial placements of the part had run before it,
 and its fixes went into the layout before the arrangements were compared.
+Findings G1 to G5 come from a review of the plan's speed grade at 1.33 GHz
+(level ``gme_1g33``), worked against the released parts' builds, the bench
+rules, the floorplan check, the power bar and the start estimates, before the
+grade's RTL was changed. Findings G6 to G9 come from a review of the grade's
+three RTL changes (grade_1g33/*.patch) against the requirements, the
+specification and the model, by a reviewer who had no part in them, with its
+own runs: the design's, the stress and the extra bench runs on the grade's
+RTL, four-state runs of three of them, the shipped and the patched match
+output side by side over 6.4 million random cycles with about 8,500 resets,
+an exhaustive check of the lanes' partial sums over every count vector, a
+measurement of D_match on both RTLs, and the grade's flow to global route.
+It found no functional fault. It did not read the final layout, the
+gate-level simulations, power or scan on a final netlist, and the read port's
+next values rest on its reading alone.
 
 .. list-table::
    :header-rows: 1
@@ -514,3 +528,100 @@ and its fixes went into the layout before the arrangements were compared.
      - Column 3 is rounded up to the grid (2.384 um), and the specification
        gives the figures.
      - floorplan check; specification
+   * - G1
+     - The plan carried the 1.33 GHz grade's changes as parameters with the
+       shipped values as defaults. The locked bench instantiates ``gme``
+       without overrides, sign-off allows a bench none, and the design file
+       sets no parameter, so the bench, coverage, mutants and the RTL proof
+       would elaborate L = 4 while the grade's netlist has L = 5. An edit in
+       rtl/ changes the frozen base, and a patch in eco/ changes the revision.
+     - high
+     - The grade's RTL is the revision's with its own patches
+       (grade_1g33/*.patch), applied to a copy by ``make PART=1g33
+       grade-rtl``. rtl/ and eco/ are unchanged, and L = 5 and the lanes'
+       depth are plain values in the patched files.
+     - the released parts' DEFs rebuilt byte for byte on the final commit;
+       sign-off's design, bench, rtl and equiv checks of ``gme_1g33`` with
+       its latency assertion at 5 (record Release 1.6)
+   * - G2
+     - The shipped floorplan check allows at most 54.5% at the start, and the
+       grade's added registers fill more of the fixed core. Its first
+       synthesis of the patched RTL fills 54.73%.
+     - medium
+     - The grade's check allows 55.0%, set from that synthesis with its
+       reason in the Makefile, before the grade's first landing.
+     - ``make PART=1g33 check-floorplan`` in CI on the grade's synthesized
+       and placed netlist
+   * - G3
+     - A third broadcast copy for the lanes' counts lost slack in Release
+       1.3's trial. With one more lane stage a pass's first distance reaches
+       the lanes a cycle later, so the abandon-and-reissue rule needs N >= 5,
+       not N >= 4.
+     - medium
+     - Counts in 16 groups of 16 bits with the added stage inside the
+       distance sum, and two broadcast copies. The specification states
+       N >= 5 for the grade, and the RTL asserts it.
+     - the grade's copies report and unit slack at global route for one, two
+       and three copies (record Release 1.6); the bench runs ``lists``,
+       ``ratiooff`` and ``longlist`` and the stress run ``nearlanes``, which
+       abandon and reissue passes (G7)
+   * - G4
+     - The 6.3 mW bar left 0.37 mW over the frequency-scaled 5.93 mW, while
+       the added registers, clocked on every cycle as the shipped lane's
+       distance register is, take 0.47 to 1.0 mW at 1.33 GHz.
+     - medium
+     - Every added register loads through its stage's valid and clock gate,
+       and so does the grade's lane distance register. The response
+       registers of scoring stages 3 and 4 also wait for a centre that passed
+       the segment test. The bar is 6.5 mW.
+     - ``make PART=1g33 idle-power`` on the trial layouts and on the final
+       layout (record Release 1.6)
+   * - G5
+     - The plan left the line buffer under "everything else", but its estimate
+       at 752 ps is +6 ps, under the grade's +10 ps setup bar.
+     - low
+     - The line buffer has its own row in the start table, to be fixed from
+       its paths. Synthesis and repair against 752 ps took it to +89.6 ps at
+       global route, so it needed no change.
+     - the start table by unit and sign-off's setup at SS (record Release 1.6)
+   * - G6
+     - The lanes' partial-sum stage of the reviewed RTL missed setup by
+       21.8 ps after the tree and 16.6 ps at global route, and held the
+       layout's hold misses before routing (−12.9 ps at FF). The count
+       registers and the partial-sum registers sat below two gates of each
+       lane, and their clocks differed by up to 80 ps at SS (lane 1:
+       capture at 308.4 ps against launch at 388.3 ps), both ways.
+     - medium
+     - No RTL change is kept. Sharing one gate for each lane's counts,
+       partial sums and distance (trial ``g133_all3``) left two matcher
+       registers 35 ps late and read 83.6 ps of skew and +4.1 ps of setup at
+       sign-off. The repairs after the tree and after routing close the
+       stage: on the final layout its setup is +63.1 ps at SS and its hold
+       +33.6 ps at FF.
+     - sign-off's slack on the final layout; the grade's unit slack by
+       stage (record Release 1.6)
+   * - G7
+     - Row G3 named the run ``stalls`` for abandon-and-reissue, but on the
+       grade's RTL it abandons no pass. ``ratiooff`` abandons 34, ``longlist``
+       85 and the stress run ``nearlanes`` 455, and all pass.
+     - low
+     - Row G3 names those runs.
+     - this table
+   * - G8
+     - The table had no rows for the grade's plan review (G1 to G5) when the
+       reviewed commit was read.
+     - low
+     - The rows are in, with G3 as G7 corrects it.
+     - this table
+   * - G9
+     - The specification said that the equivalence proofs keep the scoring
+       latency because they compare register by register. The project's own
+       proof of the placed netlist leaves registers free, so it does not
+       prove the stage count; the grade's section still said four scoring
+       stages have row-number gates.
+     - low
+     - The specification names the checks that keep L: the RTL's assertion,
+       sign-off's equiv check (final netlist against the synthesised one,
+       register by register) and its rtl check, and gives the grade's row
+       gates.
+     - specification; sign-off's equiv and rtl checks of ``gme_1g33``

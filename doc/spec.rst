@@ -214,8 +214,11 @@ L = 4 counts clock edges from the edge that loads a column into the window to th
 edge that loads its score into the output register of ``score_pipe``. The whole
 scoring chain is about 2.3 ns of logic at SS, so four stages of 540 to 690 ps hold
 it, and a fifth stage would leave every stage under the 55% floor. L is the
-parameter ``LATENCY`` of ``score_pipe``, the RTL asserts it, and the equivalence
-proofs of every netlist keep it, since they compare register by register.
+parameter ``LATENCY`` of ``score_pipe``, and the RTL asserts it. Sign-off's
+equiv check compares every final netlist with its synthesised one register by
+register, and its rtl check the netlist with the RTL, so the netlists keep it.
+The project's own proof of the placed netlist leaves registers free and does
+not count the stages.
 
 The 1.2 GHz grade keeps L = 4, the same RTL and so the same latency in the RTL
 and every netlist. At 833 ps the floor is 458.2 ps. The grade's four routed
@@ -892,17 +895,18 @@ the segment test inside the border, through clock gates enabled by that stage's
 valid and keep bit, since every other centre scores 0. Every stage keeps its
 valid and its clock gate, so the score still leaves exactly L = 5 cycles after
 its column. ``LATENCY`` of the grade's ``score_pipe`` is 5, and the RTL asserts
-it. Every stage must take at least 55% of 752 ps (413.6 ps) at SS.
+it. The row number has a gated copy in each of the five stages. Every stage
+must take at least 55% of 752 ps (413.6 ps) at SS.
 
 Lanes and matching
 ~~~~~~~~~~~~~~~~~~
 
 Each lane counts the differing bits in 16 groups of 16 bits (5-bit counts) and
 adds one registered stage between the counts and the distance, which holds the
-16 counts as three carry-save words. The distance register adds them. The counts
-and the added stage load only when their stage of the broadcast is valid, each
-through its own clock gate, so they are idle outside matching. The
-best-and-second update stays a one-cycle loop.
+16 counts as three carry-save words. The distance register adds them. The
+counts, the added stage and the distance each load only when their stage of
+the broadcast is valid, through a clock gate of their own, so they are idle
+outside matching. The best-and-second update stays a one-cycle loop.
 
 ==========================================  ==============  ==============
 Quantity                                    1.2 GHz grade   1.33 GHz grade
