@@ -748,6 +748,21 @@ standard-cell area, 30 flops; table in section Spare cells) and the same names
 into the free site nearest its grid point, and where none is free within
 6 um the search widens to 12 and then 24 um. None is in use.
 
+The 1.33 GHz speed grade
+------------------------
+
+The grade ``gme_1g33`` runs ``clk`` at 0.752 ns in the 1.1 GHz part's outline,
+with the same 450 pin shapes (``make PART=1g33 check-pins``), supplies,
+corners, uncertainties and port budgets in ps. It is not signed off (README,
+Release 1.6). Its scoring latency is 5 cycles and its D_match 2N + 12 = 38
+cycles, one more each than the 1.2 GHz grade's; every other port rule holds.
+On the layout of commit 9f0ddd1 sign-off reads a mean clock arrival of
+287.2 ps at SS, 222.3 ps at TT and 188.1 ps at FF and 57.8 ps of skew; the
+workload takes 6.376 mW of standard-cell power at TT (idle 10.0%), with 13.7%
+SLVT. Its spare flops have no clock. ``make PART=1g33 views`` writes its views
+into ``build/grade_1g33/views``, and ``make PART=1g33 check-views`` passed on
+that layout.
+
 The square slot
 ---------------
 

@@ -132,3 +132,18 @@ of the record Release 1.3 (Release 1.2's layout timed at 833 ps, by unit)
 called for no retiming: every unit met 833 ps once synthesis and the layout
 worked against that period. None of the six changes above has had a second
 design review.
+
+The 1.33 GHz speed grade (Release 1.6)
+--------------------------------------
+
+The grade's RTL is the revision's with three patches of its own in
+grade_1g33/, applied to a copy by ``make PART=1g33 grade-rtl``, so that rtl/,
+eco/ and every released part stay as they were built. The record Release 1.6
+gives each change's report lines, cycle effect, tests and gain:
+grade_1g33/10_score_pipe.patch (five scoring stages, L = 5),
+grade_1g33/20_lanes.patch (one more lane stage, D_match 2N + 12, N >= 5) and
+grade_1g33/30_ports.patch (handshake inputs reach only selects, skid queue,
+no reset pin at the group gates; no cycle effect at the ports). A review of
+the three patches against the requirements, the specification and the model,
+by a reviewer who had no part in them, found no functional fault (design
+review, G6 to G9).

@@ -39,3 +39,17 @@ r128_leaves,trial,routed (flow),,,,,,51271,,
 r128_copies1,trial,global route (flow),39.1,0.0,8.6,3,,51271,,
 r128_across,trial,sign-off slack clocks power ir routing,45.5,0.0,9.4,6,0,51271,,
 record_1_5,dea9610,sign-off record run,39.4,0.0,7.1,,0,51271,10607,53326
+start_1g2,8b833e8,sign-off slack of release_1_3's layout at 752 ps,-48.7,,9.3,,,51271,,
+g133_shipped,trial,sign-off slack and clocks,22.9,0.0,6.2,,,51271,,
+g133_cut1,trial,routed (flow) and idle power,,,,,,51271,,
+g133_ports,trial,sign-off slack and clocks,18.3,0.0,8.8,,,51271,,
+g133_lanes,trial,routed (flow) and idle power,,,,,,51271,,
+g133_lean,trial,routed (flow) and idle power,,,,,,51271,,
+g133_all1,trial,sign-off slack clocks electrical,19.3,0.0,9.0,,,51271,,
+g133_all2,92017d2,sign-off slack and clocks,13.6,0.0,8.7,177,,51271,11096,58137
+g133_all3,trial,sign-off slack and clocks,4.1,0.0,8.4,,,51271,,
+g133_copies1,trial,global route (flow),-15.5,-38.0,,,,51271,,
+g133_copies3,trial,global route (flow),16.1,0.0,,,,51271,,
+g133_spares_port,trial,routed (flow) and idle power,,,,,,51271,,
+g133_spares_before,trial,sign-off slack and clocks,30.1,0.0,9.3,,,51271,,
+g133_spares_after,trial,sign-off slack and clocks,29.6,0.0,8.1,,,51271,,
