@@ -48,6 +48,7 @@ Reset
 ``rst_n`` is sampled on the rising edge of ``clk``. It must stay low for at least
 4 rising edges. From the first edge at which it is sampled low,
 ``m_axi_fs_arvalid``, ``m_axi_fs_rready`` and ``m_axis_match_tvalid`` are low.
+A handshake on an edge that samples ``rst_n`` low is not a transfer.
 The frame-store fabric shares ``rst_n``, so no read response that was
 outstanding at the reset is delivered after it. The consumer of the match stream
 must treat the reset as the end of every frame in flight: a frame cut by the
@@ -128,24 +129,37 @@ and flag 5 of the next accepted frame is set.
 Resources where requests meet
 -----------------------------
 
-==============================================  ===============================================================
-Case                                            Outcome
-==============================================  ===============================================================
-packet arrives while a frame is in progress     the frame ends, truncated, and sends its trailer with flag 1;
-                                                the packet is parsed
-frame start inside a frame                      the frame ends, truncated; the new frame finds no packet
-                                                pending and is ignored (flag 4 of the next accepted frame)
-second packet before a frame start              its first byte discards the pending packet
-frame f+1 described while f is matched          f+1 waits, its keypoints held in the queue, until f's trailer
-                                                is accepted
-a fifth frame while four are in flight          the new frame is dropped whole and reported as flag 5
-the queue and its two band registers are full   unmoved keypoints of the oldest held band are dropped and
-                                                reported as flag 2 of their frame
-reads and writes of one internal RAM            never in one cycle; each RAM has one owner that orders them
-==============================================  ===============================================================
++-----------------------------------------------+--------------------------------------------------------------+
+| Case                                          | Outcome                                                      |
++===============================================+==============================================================+
+| packet arrives while a frame is in progress   | the frame ends, truncated, and sends its trailer with        |
+|                                               | flag 1; the packet is parsed                                 |
++-----------------------------------------------+--------------------------------------------------------------+
+| frame start inside a frame                    | the frame ends, truncated; the new frame finds no packet     |
+|                                               | pending and is ignored (flag 4 of the next accepted frame)   |
++-----------------------------------------------+--------------------------------------------------------------+
+| second packet before a frame start            | its first byte discards the pending packet                   |
++-----------------------------------------------+--------------------------------------------------------------+
+| frame f+1 described while f is matched        | f+1 waits, its keypoints held in the queue, until f's        |
+|                                               | trailer is accepted                                          |
++-----------------------------------------------+--------------------------------------------------------------+
+| a fifth frame while four are in flight        | the new frame is dropped whole and reported as flag 5        |
++-----------------------------------------------+--------------------------------------------------------------+
+| a frame start on the edge at which the        | the slot is not yet free, so with four frames in flight the  |
+| trailer that frees a slot is accepted         | frame is dropped (flag 5)                                    |
++-----------------------------------------------+--------------------------------------------------------------+
+| the queue, the entries held beyond it         | unmoved keypoints of the oldest held band are dropped and    |
+| (specification, Keypoint queue) and the two   | reported as flag 2 of their frame                            |
+| band registers are full                       |                                                              |
++-----------------------------------------------+--------------------------------------------------------------+
+| reads and writes of one internal RAM          | never in one cycle; each RAM has one owner that orders them  |
++-----------------------------------------------+--------------------------------------------------------------+
 
 Timing at the ports
 -------------------
+
+Times are counted between the rising edges that sample the events: a transfer
+at its handshake, and a word at the first edge that samples its valid high.
 
 =====================================================  ==============================
 Quantity                                               Value
@@ -153,15 +167,25 @@ Quantity                                               Value
 scoring latency L (window column to score)             4 cycles
 wake-up latency after idle                             0 cycles (no transfer is lost)
 match time with ``tready`` high, passes run            ceil(n_cur/N)*max(n_prev, N) + 2N + 11 cycles
-                                                       (n_prev >= 2, or n_prev = 1 with q = 0)
+                                                       (n_prev >= 2, or n_prev = 1 with q = 0), from
+                                                       the matcher's take of the frame's end entry to
+                                                       the trailer's first valid edge
 match time with ``tready`` high, no pass               2N + 11 cycles (n_prev = 0, or n_prev = 1
-                                                       with q from 1 to 15)
+                                                       with q from 1 to 15), counted likewise
+matcher's take of the frame's end entry                8 cycles after the frame ends (its last pixel,
+                                                       or the transfer that truncates it), or 45 to 49
+                                                       cycles after the last R beat of its last patch
+                                                       if that is later, and never sooner than 2 cycles
+                                                       after the previous frame's trailer is accepted
 lanes N                                                13
 =====================================================  ==============================
 
+So with ``tready`` high the trailer of a frame without keypoints, with nothing
+waiting, is first valid 45 cycles after its last pixel (runs/, Port timing).
+
 The 1.33 GHz grade (``gme_1g33``) has L = 5 cycles and D_match = 2N + 12 in
-place of 2N + 11 in both match times; every other figure is as above, and its
-ports keep every rule of this description.
+place of 2N + 11 in both match times (46 cycles in place of 45 above); every
+other figure is as above, and its ports keep every rule of this description.
 
 Integration
 -----------

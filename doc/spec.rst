@@ -105,7 +105,9 @@ Frame slots
 The frame table holds four slots. Each holds a frame's base, stride, ratio,
 frame number and flags. A slot is taken at the frame's start and freed when that
 frame's trailer is accepted on the match stream, so at most four frames can be in
-flight between their first pixel and their trailer. The frame number counts
+flight between their first pixel and their trailer. A frame start sampled on the
+edge of that handshake still finds the slot taken; from the next edge on it is
+free. The frame number counts
 accepted frames from 0 after reset, modulo 256. The two-bit slot index is the
 frame's tag, and every keypoint and fetch carries it.
 
@@ -278,8 +280,12 @@ room.
 Keypoint queue
 ~~~~~~~~~~~~~~
 
-The queue holds 32 entries. An entry is a keypoint (x, y, tag) or a frame end
-(tag). Its order is the order of description. Keypoints are dropped only as
+The queue holds 32 entries. Grid selection's output register holds one more
+entry and description up to four (the entry being prepared, the two patch halves
+and a finished descriptor), so 37 entries of the queue order are kept ahead of
+the band registers when the match stream stalls, and 35 when the read port holds
+off the first request of a patch. An entry is a keypoint (x, y, tag) or a frame
+end (tag). Its order is the order of description. Keypoints are dropped only as
 described above, which needs the description to be blocked for a long time
 (see Lists), since a band register empties into a queue with room at one
 keypoint a cycle. The score of a keypoint is not carried past grid selection,
@@ -306,9 +312,11 @@ beats, where byte k of a beat is ``rdata[8k+7:8k]``.
 The patch RAM ``u_patch_ram`` holds two patches of 32 words, one row a word, at
 offsets 0 and 32. One half is filled while the other is described. Fetching for
 a keypoint starts once a half is free, and at most 32 rows (64 beats) are
-outstanding. A patch takes about 68 cycles at zero memory latency and 88 cycles
-at 40 cycles of latency, because the single-port RAM takes 32 writes and 32
-reads a patch. A frame-end entry takes a half with no beats, so it reaches the
+outstanding. In a long run of keypoints fetched back to back, with ``arready``
+and ``rvalid`` high, a patch takes 69 cycles when the first beat of each burst
+is accepted 2 cycles after its address, and 88 cycles when it is accepted 41
+cycles after; these are typical figures and not limits (runs/, Port timing).
+A frame-end entry takes a half with no beats, so it reaches the
 descriptor in order.
 
 Descriptor

@@ -53,3 +53,4 @@ g133_copies3,trial,global route (flow),16.1,0.0,,,,51271,,
 g133_spares_port,trial,routed (flow) and idle power,,,,,,51271,,
 g133_spares_before,trial,sign-off slack and clocks,30.1,0.0,9.3,,,51271,,
 g133_spares_after,trial,sign-off slack and clocks,29.6,0.0,8.1,,,51271,,
+port_timing,705f6ba,RTL probe simulation (port outcomes and description times),,,,,,,,
