@@ -176,7 +176,13 @@ matcher's take of the frame's end entry                8 cycles after the frame 
                                                        or the transfer that truncates it), or 45 to 49
                                                        cycles after the last R beat of its last patch
                                                        if that is later, and never sooner than 2 cycles
-                                                       after the previous frame's trailer is accepted
+                                                       after the previous frame's trailer is accepted;
+                                                       if the frame's first patch is read before that
+                                                       trailer is accepted, its descriptors wait for
+                                                       the list, and the take can come later, after
+                                                       the patches then held are described, by a time
+                                                       that is not specified (runs/, Take of the end
+                                                       entry behind a held list)
 lanes N                                                13
 =====================================================  ==============================
 

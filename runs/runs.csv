@@ -54,3 +54,4 @@ g133_spares_port,trial,routed (flow) and idle power,,,,,,51271,,
 g133_spares_before,trial,sign-off slack and clocks,30.1,0.0,9.3,,,51271,,
 g133_spares_after,trial,sign-off slack and clocks,29.6,0.0,8.1,,,51271,,
 port_timing,705f6ba,RTL probe simulation (port outcomes and description times),,,,,,,,
+take_held,f1b1883,RTL probe simulation (take of the end entry behind a held list),,,,,,,,
